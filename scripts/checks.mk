@@ -20,20 +20,23 @@ clock-layers-top:
 	  --clock-ports clk clk_lite --lef $(TOP_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_top.json
 
 # Move the first M5 or M6 wire of the partition's clk net, port to root
-# buffer, down to M3. The check must fail and name that net, because the
-# unchanged layout may fail on other nets.
+# buffer, down to M3. The unchanged layout may already fail on other nets, so
+# the copy must add outside wire on clk itself.
 CLOCK_FAILS_DEF ?= $(PASS_DIR)/final.def
 
 clock-layers-fails:
 	mkdir -p $(CHECKS_DIR)
 	perl -pe '$$net = /^\s*- clk \(/ if /^\s*- /; $$moved = 1 if $$net && !$$moved && s/^(\s*NEW )M[56]( \( \d+ \d+ \) \()/$${1}M3$$2/' \
 	  $(CLOCK_FAILS_DEF) > $(CHECKS_DIR)/clock_bad.def
-	@cmp -s $(CLOCK_FAILS_DEF) $(CHECKS_DIR)/clock_bad.def && { echo "clock-layers-fails: no wire of clk was moved"; exit 1; } || true
+	@if cmp -s $(CLOCK_FAILS_DEF) $(CHECKS_DIR)/clock_bad.def; then echo "clock-layers-fails: no wire of clk was moved"; exit 1; fi
+	-$(PYTHON) scripts/clock_layers.py --def $(CLOCK_FAILS_DEF) --grade $(GRADE_DIR)/mpre_pass.mk \
+	  --lef $(PASS_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_good.json > $(CHECKS_DIR)/clock_layers_good.log
 	if $(PYTHON) scripts/clock_layers.py --def $(CHECKS_DIR)/clock_bad.def --grade $(GRADE_DIR)/mpre_pass.mk \
 	  --lef $(PASS_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_bad.json; then \
 	  echo "clock-layers-fails: the check passed clk wire on M3"; exit 1; fi
-	$(PYTHON) -c "import json, sys; sys.exit('clk' not in json.load(open('$(CHECKS_DIR)/clock_layers_bad.json'))['outside_nets'])" \
-	  || { echo "clock-layers-fails: the check failed without naming clk"; exit 1; }
+	$(PYTHON) -c "import json, sys; outside = [json.load(open(f'$(CHECKS_DIR)/clock_layers_{case}.json'))['outside_nets'].get('clk', 0) \
+	  for case in ('good', 'bad')]; print(f'clock-layers-fails: clk has {outside[0]} um outside, {outside[1]} um in the copy'); \
+	  sys.exit(outside[1] <= outside[0])" || { echo "clock-layers-fails: the check missed the wire moved on clk"; exit 1; }
 	@echo "clock-layers-fails: the check refused clk wire on M3, as it must"
 
 # SLVT share

@@ -353,14 +353,17 @@ def covered_length(segment, boxes):
 
 def measure(design, masters, layers, vias, clock_layers, net):
     lowest, highest = (layers.index(layer) for layer in clock_layers)
-    segments, vias_used = parse_wiring(design["nets"][net["name"]]["text"], design["scale"], vias, layers)
+    try:
+        segments, vias_used = parse_wiring(design["nets"][net["name"]]["text"], design["scale"], vias, layers)
 
-    # Add special wiring of the same net
-    for statement in design["nets"][net["name"]]["special"]:
-        wiring = "+ " + statement.partition(" + ")[2]
-        more_segments, more_vias = parse_wiring(wiring, design["scale"], vias, layers, special=True)
-        segments += more_segments
-        vias_used += more_vias
+        # Add special wiring of the same net
+        for statement in design["nets"][net["name"]]["special"]:
+            wiring = "+ " + statement.partition(" + ")[2]
+            more_segments, more_vias = parse_wiring(wiring, design["scale"], vias, layers, special=True)
+            segments += more_segments
+            vias_used += more_vias
+    except CheckError as error:
+        raise CheckError(f"net {net['name']}: {error}") from None
     boxes = pin_boxes(design, masters, net["name"])
     net.update({"routed": bool(segments or vias_used), "layers_um": {}, "vias": len(vias_used),
                 "allowed_um": 0.0, "landing_um": 0.0, "outside_um": 0.0})
@@ -389,7 +392,9 @@ def run(args):
     for layer in clock_layers:
         if layer not in layers:
             raise CheckError(f"the grade names {layer}, which is no routing layer of the LEFs")
-    say(f"clock layers {clock_layers[0]} to {clock_layers[1]} from {args.grade}, landings within {LANDING_UM} um of a pin")
+    say(f"clock layers {clock_layers[0]} to {clock_layers[1]} from {args.grade}")
+    say(f"wire below {clock_layers[0]} counts as a landing within {LANDING_UM} um of a pin of its own net; "
+        "vias are counted, not measured")
 
     say(f"reading {args.def_file}")
     design = read_def(args.def_file, vias)
