@@ -244,6 +244,7 @@ class Level:
 
     def __init__(self, module, modules, lef_pins, chains, sub_results):
         self.module = module
+        self.modules = modules
         self.chains = chains
         self.sub_results = sub_results
         self.alias = {}
@@ -360,12 +361,16 @@ class Level:
         for name, cell in self.cells.items():
             if LOCKUP_LATCH_CELL.match(cell):
                 endpoints.append((("cell", name, "D"), self.net_of(name, "D")))
-        for name, result in self.sub_results.items():
+        for name in self.sub_results:
+            bits = self.pins[name].get("scan_in")
+            if not bits:
+                raise NetlistError(f"scan_in of {name} is unconnected")
+            pin_bits = self.modules[self.cells[name]].bits("scan_in")
             for chain in range(chain_count):
-                bits = self.pins[name].get("scan_in")
-                if not bits:
-                    raise NetlistError(f"scan_in of {name} is unconnected")
-                endpoints.append((("block", name, f"scan_in[{chain}]"), self.root(bits[chain_count - 1 - chain])))
+                pin_bit = f"scan_in[{chain}]"
+                if pin_bit not in pin_bits:
+                    raise NetlistError(f"{name} has no {pin_bit}")
+                endpoints.append((("block", name, pin_bit), self.root(bits[pin_bits.index(pin_bit)])))
         for chain in range(chain_count):
             endpoints.append((("port", f"scan_out[{chain}]", None), self.root(f"scan_out[{chain}]")))
 
@@ -387,6 +392,7 @@ class Level:
             length = 0
             inversions = 0
             flops = 0
+            blocks = []
             while True:
                 if element not in successor:
                     raise NetlistError(f"chain {chain} of {module} stops at {element[1]}, short of scan_out[{chain}]")
@@ -407,6 +413,7 @@ class Level:
                     if pin != f"scan_in[{chain}]":
                         raise NetlistError(f"chain {chain} of {module} enters {name} at {pin}")
                     sub_chain = self.sub_results[name][chain]
+                    blocks.append(name)
                     length += sub_chain["length"]
                     inversions += sub_chain["inversions"]
                     element = ("block", name, f"scan_out[{chain}]")
@@ -419,8 +426,10 @@ class Level:
                     element = ("cell", name, "QN")
                 else:
                     element = ("cell", name, "Q")
-            results.append({"chain": chain, "length": length, "own_flops": flops, "inversions": inversions})
-            progress(f"{module}: chain {chain}: {length} flops ({flops} own), {inversions} inversions")
+            results.append({"chain": chain, "length": length, "own_flops": flops, "inversions": inversions,
+                            "blocks": blocks})
+            through = f", through {' '.join(blocks)}" if blocks else ""
+            progress(f"{module}: chain {chain}: {length} flops ({flops} own), {inversions} inversions{through}")
 
         # Every own scan flop must lie on exactly one chain
         missing = [flop for flop in self.flops if flop not in on_chain]
