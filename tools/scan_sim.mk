@@ -26,8 +26,9 @@ scan_run = { $(3) 2>&1; echo $$? > $(1).status; } | tee $(1); status=$$(cat $(1)
 # ---------------
 
 # The kit ships its cell models for RVT only. The LVT and SLVT modules are
-# copies under their own names, without the shared primitives, which the
-# RVT file defines once. ICGx1_ASAP7_75t_R comes from rtl/models instead.
+# copies under their own names without the guarded primitives, which would
+# otherwise set the guards ahead of the RVT file and leave the primitives
+# undefined in some file orders. ICGx1_ASAP7_75t_R comes from rtl/models.
 SCAN_CELL_SOURCES := $(addprefix $(KIT_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
@@ -38,9 +39,9 @@ SCAN_LEFS = $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS) $(TOP_MACROS))
 $(SCAN_CELLS) &: $(SCAN_CELL_SOURCES) tools/scan_sim.mk
 	mkdir -p $(SCAN_DIR)/cells
 	cat $(SCAN_CELL_SOURCES) > $(SCAN_DIR)/cells/all_R.v
-	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SCAN_DIR)/cells/all_R.v \
+	sed -e '/^`ifdef _udp_def_/,/^`endif/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SCAN_DIR)/cells/all_R.v \
 	  > $(SCAN_DIR)/cells/cells_L.v
-	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SCAN_DIR)/cells/all_R.v \
+	sed -e '/^`ifdef _udp_def_/,/^`endif/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SCAN_DIR)/cells/all_R.v \
 	  > $(SCAN_DIR)/cells/cells_SL.v
 	sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' $(SCAN_DIR)/cells/all_R.v > $(SCAN_DIR)/cells/cells_R.v
 	@echo "scan cells: $$(grep -c '^module' $(SCAN_DIR)/cells/cells_R.v) models a flavour in $(SCAN_DIR)/cells"
