@@ -28,5 +28,13 @@ synthesize = env SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_SD
   SYNTH_DONT_USE='$(KIT_DONT_USE)' \
   $(GATESYN) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 
+# Clock tree options of the router's tree builder; without a skew bound it
+# spends skew on timing
+PNR_CTS_ARGS := -repair_clock_nets -max_skew 30 -buf_list {$(KIT_CLOCK_BUFFERS)} -root_buf $(KIT_CLOCK_ROOT)
+
+# Layer range for the clock nets above the leaves, which the router's own
+# clock range leaves out where they reach clock gates
+PNR_CLOCK_LAYERS_TCL := $(abspath $(TOOLS_DIR)clock_net_layers.tcl)
+
 SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
