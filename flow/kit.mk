@@ -32,3 +32,9 @@ macro_libs = $(foreach macro,$(1),$(KIT_LIB_DIR)/$(macro).lib)
 # the floorplan, DFFHQx4 has no scan twin, and latches, asynchronous and
 # falling-edge flops are not in the design rules
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ* DHLx* DLLx*
+
+# Clock tree cells: SLVT buffers, since the tree's insertion delay is short of
+# its budget at SS with the grade's derates, and a tree has few cells
+KIT_CLOCK_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+KIT_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL

@@ -31,6 +31,14 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
 
+# The partition's reset arrives synchronized and registered from the top, so
+# test_mode selects nothing inside it; the port keeps the partition's test
+# ports the same as the top's
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's test port set; the partition has no reset synchronizer for it to bypass"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

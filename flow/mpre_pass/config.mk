@@ -52,3 +52,18 @@ export PLACE_DENSITY = 0.62
 export MPRE_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(MPRE_ROOT)/flow/scripts/post_global_place.tcl
 export MPRE_REPORTS = $(MPRE_ROOT)/build/mpre_pass
+
+# Clock tree: the tree's own settings, then the functional constraints read
+# again and timing repaired in the hook, so that port budgets follow the tree
+export CTS_ARGS = $(PNR_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MPRE_ROOT)/flow/scripts/post_cts.tcl
+
+# Repair margins: hold inside the partition reads a few ps worse in the
+# top's flat timing than alone
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: the clock nets above the leaves get the grade's layers by name
+export PRE_GLOBAL_ROUTE_TCL = $(PNR_CLOCK_LAYERS_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(MPRE_ROOT)/flow/scripts/post_global_route.tcl

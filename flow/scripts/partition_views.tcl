@@ -17,13 +17,19 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 puts "views: $design at the $corner corner from [file tail $::env(VIEW_DB)]"
 
-# Estimate the placed wires with the flow's wire values
-source $::env(VIEW_WIRE_RC)
-estimate_parasitics -placement
-
-# Keep the clock ideal and its source latency out of the arcs. The top's
-# tree is balanced to the partitions' leaves, so both levels see one edge.
-set_clock_latency -source 0 [all_clocks]
+# Read the routed parasitics with the tree propagated, so that every arc and
+# the clock pin's insertion delay hold the partition's own tree. A placed
+# database has no tree: its wires are estimated and its clock kept ideal,
+# with no source latency in the arcs.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+  report_parasitic_annotation
+} else {
+  source $::env(VIEW_WIRE_RC)
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 puts "views: wrote $out/${design}_$corner.lib"
 
