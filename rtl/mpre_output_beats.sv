@@ -128,9 +128,10 @@ module mpre_output_beats (
   logic head_clk;
   logic skid_clk;
 
+  // Open the head's gate in reset too, so that keep and last reset with it
   mpre_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load & (skid_valid | emit)),
+    .enable(~rst_n | (head_load & (skid_valid | emit))),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
@@ -144,9 +145,17 @@ module mpre_output_beats (
 
   always_ff @(posedge head_clk) begin
     bs_tdata <= skid_valid ? skid_data : emit_data;
-    bs_tkeep <= skid_valid ? skid_keep : emit_keep;
-    bs_tlast <= skid_valid ? skid_last : emit_last;
     bs_first <= skid_valid ? skid_first : (take & chunk_first);
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      bs_tkeep <= '0;
+      bs_tlast <= 1'b0;
+    end else begin
+      bs_tkeep <= skid_valid ? skid_keep : emit_keep;
+      bs_tlast <= skid_valid ? skid_last : emit_last;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
