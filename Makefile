@@ -15,8 +15,8 @@ include flow/mpre_pass/floorplan.mk
 all: place-pass
 
 # Views of the hardened partitions, written by make views-pass
-block_lefs = $(foreach block,$(1),build/$(block)/views/$(block).lef)
-block_libs = $(foreach block,$(1),build/$(block)/views/$(block)_$(2).lib)
+block_lefs = $(foreach block,$(1),build/$(block)/views-$(VIEW_SOURCE)/$(block).lef)
+block_libs = $(foreach block,$(1),build/$(block)/views-$(VIEW_SOURCE)/$(block)_$(2).lib)
 
 # Every stage writes a key from the content of its inputs, and the key file
 # changes only when they do, so make reruns a stage for a changed input and
@@ -125,25 +125,91 @@ check-floorplan-pass: $(PASS_DIR)/placed.def
 	  --config flow/mpre_pass/config.mk --floorplan flow/mpre_pass/floorplan.mk --outline $(PASS_DIR)/outline.mk \
 	  --grade $(GRADE_DIR)/mpre_pass.json --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
 
+# Partition clock tree, routing and GDS
+# -------------------------------------
+
+PASS_CTS_SCRIPTS := post_cts clock_report check_constraints
+PASS_ROUTE_SCRIPTS := post_global_route clock_report
+
+$(PASS_DIR)/cts.key: FORCE $(PASS_DIR)/placed.def
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(PASS_DIR)/place.key \
+	  $(foreach script,$(PASS_CTS_SCRIPTS),flow/scripts/$(script).tcl)
+
+$(PASS_DIR)/cts.def: $(PASS_DIR)/cts.key
+	@echo "cts-pass: placement repair, detailed placement, clock tree and timing repair"
+	@$(call flow_step,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,cts)
+	@grep -h "^check_\|^post_cts:" $(PASS_DIR)/cts.log
+	@cat $(PASS_DIR)/cts_clock.txt $(PASS_DIR)/cts_slack.txt
+
+cts-pass: $(PASS_DIR)/cts.def
+
+$(PASS_DIR)/grt.key: FORCE $(PASS_DIR)/cts.def
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(PASS_DIR)/cts.key \
+	  $(foreach script,$(PASS_ROUTE_SCRIPTS),flow/scripts/$(script).tcl)
+
+$(PASS_DIR)/grt_slack.txt: $(PASS_DIR)/grt.key
+	@echo "grt-pass: global routing and timing repair on its parasitics"
+	@$(call flow_step,do-5_1_grt,grt)
+	@grep -h "overflow\|GRT-0096" $(PASS_DIR)/grt.log | tail -3
+	@cat $(PASS_DIR)/grt_clock.txt $(PASS_DIR)/grt_slack.txt
+
+grt-pass: $(PASS_DIR)/grt_slack.txt
+
+$(PASS_DIR)/route.key: FORCE $(PASS_DIR)/grt_slack.txt
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(PASS_DIR)/grt.key
+
+PASS_FINAL := $(PASS_DIR)/final.def $(PASS_DIR)/final.gds $(PASS_DIR)/final.v $(PASS_DIR)/final.spef
+
+$(PASS_FINAL) &: $(PASS_DIR)/route.key
+	@echo "route-pass: detailed routing, fill cells, extraction and GDS"
+	@$(call flow_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@grep -h "DRT-0199\|Number of violations" $(PASS_DIR)/route.log | tail -2
+	@$(call flow_step,do-finish,final)
+	@$(call flow_step,do-gds,gds)
+	cp $(PASS_RESULTS)/6_final.def $(PASS_DIR)/final.def
+	cp $(PASS_RESULTS)/6_final.gds $(PASS_DIR)/final.gds
+	cp $(PASS_RESULTS)/6_final.v $(PASS_DIR)/final.v
+	cp $(PASS_RESULTS)/6_final.spef $(PASS_DIR)/final.spef
+
+route-pass: $(PASS_FINAL)
+
+.PHONY: cts-pass grt-pass route-pass
+
 # Partition views for the top
 # ---------------------------
 
-# The top reads the placed partition as an abstract and one Liberty model a
-# corner. Each corner is written in a session of its own, because a session
-# with several corners gives every model the slow clock-to-output.
-PASS_VIEW_DIR := $(PASS_DIR)/views
+# The top reads the partition as an abstract and one Liberty model a corner,
+# written from the routed partition with its parasitics and tree, or from the
+# placed one with ideal clocks (VIEW_SOURCE=placed, for the checks that stop
+# at placement). Each corner is written in a session of its own, because a
+# session with several corners gives every model the slow clock-to-output.
+VIEW_SOURCE ?= final
+PASS_VIEW_DIR := $(PASS_DIR)/views-$(VIEW_SOURCE)
 VIEW_CORNERS := slow fast typical
 view_libs_slow := $(KIT_SLOW_LIBS)
 view_libs_fast := $(KIT_FAST_LIBS)
 view_libs_typical := $(KIT_TYPICAL_LIBS)
 PASS_VIEW_FILES := $(call block_lefs,mpre_pass) $(foreach corner,$(VIEW_CORNERS),$(call block_libs,mpre_pass,$(corner)))
 
-$(PASS_VIEW_DIR)/views.key: FORCE $(PASS_DIR)/placed.def
-	@$(STAGE_KEY) $@ --value "$(PNR_VERSION)" $(PASS_DIR)/place.key constraints/mpre_pass/views.sdc \
+ifeq ($(VIEW_SOURCE),placed)
+VIEW_INPUT := $(PASS_DIR)/placed.def
+VIEW_INPUT_KEY := $(PASS_DIR)/place.key
+VIEW_DB := $(PASS_RESULTS)/3_3_place_gp.odb
+VIEW_SPEF :=
+else
+VIEW_INPUT := $(PASS_DIR)/final.def
+VIEW_INPUT_KEY := $(PASS_DIR)/route.key $(PASS_DIR)/final.spef
+VIEW_DB := $(PASS_RESULTS)/6_final.odb
+VIEW_SPEF := $(PASS_DIR)/final.spef
+endif
+
+$(PASS_VIEW_DIR)/views.key: FORCE $(VIEW_INPUT)
+	@mkdir -p $(PASS_VIEW_DIR)
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(VIEW_SOURCE)" $(VIEW_INPUT_KEY) constraints/mpre_pass/views.sdc \
 	  flow/scripts/partition_views.tcl flow/scripts/wire_rc.tcl $(KIT_TYPICAL_LIBS)
 
 # $(call write_view,CORNER): one corner's model, and the abstract with the slow one
-write_view = env VIEW_CORNER=$(1) VIEW_DIR=$(PASS_VIEW_DIR) VIEW_DESIGN=mpre_pass VIEW_DB=$(PASS_RESULTS)/3_3_place_gp.odb \
+write_view = env VIEW_CORNER=$(1) VIEW_DIR=$(PASS_VIEW_DIR) VIEW_DESIGN=mpre_pass VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) \
   VIEW_SDC=constraints/mpre_pass/views.sdc VIEW_WIRE_RC=flow/scripts/wire_rc.tcl PLATFORM_DIR=$(KIT_DIR) \
   VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEFS='$(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))' \
   VIEW_LIBS='$(view_libs_$(1)) $(call macro_libs,$(PASS_MACROS))' \
@@ -153,8 +219,7 @@ write_view = env VIEW_CORNER=$(1) VIEW_DIR=$(PASS_VIEW_DIR) VIEW_DESIGN=mpre_pas
   > $(PASS_VIEW_DIR)/views_$(1).log 2>&1 || { tail -20 $(PASS_VIEW_DIR)/views_$(1).log; exit 1; }
 
 $(PASS_VIEW_FILES) &: $(PASS_VIEW_DIR)/views.key
-	@echo "views-pass: abstract and timing views of the placed partition"
-	mkdir -p $(PASS_VIEW_DIR)
+	@echo "views-pass: abstract and timing views of the $(VIEW_SOURCE) partition"
 	@$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)) && grep -h "^views:" $(PASS_VIEW_DIR)/views_$(corner).log &&) true
 	touch $(PASS_VIEW_FILES)
 
@@ -193,14 +258,14 @@ synth-top: $(TOP_DIR)/synth.v
 TOP_FLOW := $(TOP_DIR)/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/inlet_mpre/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/inlet_mpre/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_FLOW) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' KEEP_VARS=1
+  WORK_HOME=$(CURDIR)/$(TOP_FLOW) PARTITION_VIEWS=$(CURDIR)/$(PASS_VIEW_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' KEEP_VARS=1
 
 # $(call top_step,TARGETS,LOG): one flow call of the top, its output kept in the log
 top_step = $(TOP_ORFS) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }
 
 TOP_FLOOR_SCRIPTS := top_pins post_floorplan scan_swap check_constraints check_modes top_macros top_post_macros \
   check_macros top_tapcell top_pdn top_post_pdn top_bumps post_pdn check_supply routing_layers wire_rc top_wire_rc
-TOP_PLACE_SCRIPTS := top_post_global_place check_constraints trunk_estimate
+TOP_PLACE_SCRIPTS := top_post_global_place top_scan_stitch check_constraints trunk_estimate
 
 $(TOP_DIR)/outline.mk: $(TOP_DIR)/synth.v $(PASS_DIR)/outline.mk flow/inlet_mpre/floorplan.mk flow/scripts/top_outline.py
 	$(PYTHON) flow/scripts/top_outline.py $(TOP_DIR)/synth_cells.json --partition-outline $(PASS_DIR)/outline.mk \
@@ -241,6 +306,56 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.key
 	@grep -h "^trunk_estimate:" $(TOP_DIR)/trunk.log
 
 place-top: $(TOP_DIR)/placed.def
+
+# Top clock tree, routing and GDS
+# -------------------------------
+
+TOP_CTS_SCRIPTS := top_clock_trunk post_cts clock_report check_constraints
+TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
+
+$(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/place.key \
+	  $(foreach script,$(TOP_CTS_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_LAYERS_TCL)
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/cts.key
+	@echo "cts-top: placement repair, detailed placement, trunk, trees and timing repair"
+	@$(call top_step,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,cts)
+	@grep -h "^top_clock_trunk:\|^check_\|^post_cts:" $(TOP_DIR)/cts.log
+	@cat $(TOP_DIR)/cts_clock.txt $(TOP_DIR)/cts_slack.txt
+
+cts-top: $(TOP_DIR)/cts.def
+
+$(TOP_DIR)/grt.key: FORCE $(TOP_DIR)/cts.def
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/cts.key \
+	  $(foreach script,$(TOP_ROUTE_SCRIPTS),flow/scripts/$(script).tcl)
+
+$(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
+	@echo "grt-top: global routing and timing repair on its parasitics"
+	@$(call top_step,do-5_1_grt,grt)
+	@grep -h "^clock_net_layers:\|GRT-0096" $(TOP_DIR)/grt.log | tail -3
+	@cat $(TOP_DIR)/grt_clock.txt $(TOP_DIR)/grt_slack.txt
+
+grt-top: $(TOP_DIR)/grt_slack.txt
+
+$(TOP_DIR)/route.key: FORCE $(TOP_DIR)/grt_slack.txt
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key
+
+TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
+
+$(TOP_FINAL) &: $(TOP_DIR)/route.key $(PASS_DIR)/final.gds
+	@echo "route-top: detailed routing, fill cells, extraction and GDS"
+	@$(call top_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@grep -h "DRT-0199\|Number of violations" $(TOP_DIR)/route.log | tail -2
+	@$(call top_step,do-finish,final)
+	@$(call top_step,do-gds,gds)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_DIR)/final.spef
+
+route-top: $(TOP_FINAL)
+
+.PHONY: cts-top grt-top route-top
 
 TOP_CHECK_ARGS = --top --config flow/inlet_mpre/config.mk --floorplan flow/inlet_mpre/floorplan.mk \
   --outline $(TOP_DIR)/outline.mk --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(call block_lefs,$(TOP_BLOCKS))
@@ -292,4 +407,69 @@ picture-top: doc/images/inlet_mpre_placed.png
 .PHONY: picture-top
 
 include tools/equivalence.mk
+-include tools/scan_sim.mk
+-include scripts/checks.mk
+-include flow/flat.mk
 include tests/tests.mk
+
+# Sign-off of both levels
+# -----------------------
+
+# make signoff builds both levels to GDS, runs the sign-off command on the
+# partition and then the top, and runs the project's own checks. Every step
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
+  clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
+  scan-shift-fails four-state-pass four-state-top four-state-fails flat-timing flat-timing-fails \
+  flat-clock flat-clock-fails
+
+signoff-layouts: route-pass views-pass route-top
+
+signoff: signoff-layouts
+	@failed=""; \
+	for level in mpre_pass inlet_mpre; do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) > build/signoff_$$level.log 2>&1; \
+	  tail -1 build/signoff_$$level.log; \
+	  grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -2 build/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
+
+# Own floorplan checks on the routed layouts: utilization, channels, pins and chains
+check-floorplan-pass-final: $(PASS_DIR)/final.def
+	$(PYTHON) scripts/floorplan_check.py --def $(PASS_DIR)/final.def --floorplan-def $(PASS_DIR)/floorplan.def \
+	  --config flow/mpre_pass/config.mk --floorplan flow/mpre_pass/floorplan.mk --outline $(PASS_DIR)/outline.mk \
+	  --grade $(GRADE_DIR)/mpre_pass.json --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
+
+check-floorplan-top-final: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/floorplan_check.py --def $(TOP_DIR)/final.def $(TOP_CHECK_ARGS)
+
+# Hand-off views
+# --------------
+
+HANDOFF_DIR := build/handoff
+
+handoff: signoff-layouts
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/inlet_mpre $(HANDOFF_DIR)/mpre_pass $(HANDOFF_DIR)/constraints
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.spef
+	cp $(TOP_DIR)/final.def $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.def
+	cp $(PASS_DIR)/final.gds $(HANDOFF_DIR)/mpre_pass/mpre_pass.gds
+	cp $(PASS_DIR)/final.v $(HANDOFF_DIR)/mpre_pass/mpre_pass.v
+	cp $(PASS_DIR)/final.spef $(HANDOFF_DIR)/mpre_pass/mpre_pass.spef
+	cp $(PASS_VIEW_DIR)/mpre_pass.lef $(PASS_VIEW_DIR)/mpre_pass_*.lib $(HANDOFF_DIR)/mpre_pass/
+	cp -r constraints/inlet_mpre constraints/mpre_pass $(HANDOFF_DIR)/constraints/
+	cp $(GRADE_DIR)/*.sdc $(GRADE_DIR)/*.mk $(HANDOFF_DIR)/constraints/
+	cp scripts/grade.py $(HANDOFF_DIR)/constraints/
+	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+
+.PHONY: signoff signoff-layouts check-floorplan-pass-final check-floorplan-top-final handoff

@@ -2,6 +2,10 @@ include = "signoff/inlet_mpre.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "clk_lite"]]
 
+# Partition views: the routed partition, or the placed one for checks before routing
+[vars]
+views = "final"
+
 [files]
 synth = "build/inlet_mpre/synth.v"
 def = "build/inlet_mpre/final.def"
@@ -33,9 +37,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "mpre_pass"
-lef = "build/mpre_pass/views/mpre_pass.lef"
+lef = "build/mpre_pass/views-$views/mpre_pass.lef"
 gds = "build/mpre_pass/final.gds"
-lib = { slow = "build/mpre_pass/views/mpre_pass_slow.lib", fast = "build/mpre_pass/views/mpre_pass_fast.lib", typical = "build/mpre_pass/views/mpre_pass_typical.lib" }
+lib = { slow = "build/mpre_pass/views-$views/mpre_pass_slow.lib", fast = "build/mpre_pass/views-$views/mpre_pass_fast.lib", typical = "build/mpre_pass/views-$views/mpre_pass_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,6 +24,8 @@ early-pass: $(PASS_DIR)/placed.def
 	$(SIGNOFF) run signoff/mpre_pass.toml --early $(PASS_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early-pass
 
 early-top: $(TOP_DIR)/placed.def
-	$(SIGNOFF) run signoff/inlet_mpre.toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early-top
+	$(SIGNOFF) run signoff/inlet_mpre.toml -D views=$(VIEW_SOURCE) --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early-top
 
-test: model-test function-top design-pass ci-flow equiv-pass early-pass early-top
+# The checks stop at placement, so the top reads the placed partition's views
+test:
+	$(MAKE) --no-print-directory model-test function-top design-pass ci-flow equiv-pass early-pass early-top VIEW_SOURCE=placed

@@ -21,7 +21,8 @@ export MPRE_SDC_AFTER_SWAP = $(MPRE_ROOT)/constraints/inlet_mpre/handover.sdc
 
 # Corners: slow and fast, each with the record stores' typical-only view and
 # the partition's model of that corner
-PARTITION_VIEWS := $(MPRE_ROOT)/build/mpre_pass/views
+# Views of the routed partition unless the make call names others
+PARTITION_VIEWS ?= $(MPRE_ROOT)/build/mpre_pass/views-final
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(PARTITION_VIEWS)/mpre_pass_slow.lib
@@ -29,6 +30,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(
 export ADDITIONAL_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_VIEWS)/mpre_pass.lef
 export ADDITIONAL_LIBS = $(call macro_libs,$(TOP_MACROS)) $(PARTITION_VIEWS)/mpre_pass_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+
+# The routed partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(MPRE_ROOT)/build/mpre_pass/final.gds
 
 # Floorplan: die from the partition, pins by edge, partitions and stores by
 # script, spine fences, taps and the M8 and M9 grid
@@ -63,6 +67,25 @@ export LAYER_PARASITICS_FILE = $(MPRE_ROOT)/flow/scripts/top_wire_rc.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export MPRE_SCAN_CHAINS = 8
+export TOP_SCAN_HEAD_PASS TOP_SCAN_MAIN_CLOCK TOP_SCAN_LOCKUP TOP_SCAN_SYNC_FIRST
 export POST_GLOBAL_PLACE_TCL = $(MPRE_ROOT)/flow/scripts/top_post_global_place.tcl
 export MPRE_REPORTS = $(MPRE_ROOT)/build/inlet_mpre
 export GRADE_CLOCK_TRANSITION_PS
+
+# Clock tree: the trunk and taps by script, trees below the taps, the clock
+# gates and clk_lite by the tree builder, then the functional constraints
+# read again and timing repaired in the hook
+export TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_TRUNK_PAD_BUFFER TOP_TRUNK_PAD_STEP TOP_TRUNK_MAX_PADS
+export PRE_CTS_TCL = $(MPRE_ROOT)/flow/scripts/top_clock_trunk.tcl
+export CTS_ARGS = $(PNR_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MPRE_ROOT)/flow/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: the clock nets above the leaves get the grade's layers by name
+export PRE_GLOBAL_ROUTE_TCL = $(PNR_CLOCK_LAYERS_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(MPRE_ROOT)/flow/scripts/post_global_route.tcl
+
+# Final report: M8 and M9 need their resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(MPRE_ROOT)/flow/scripts/top_wire_rc.tcl

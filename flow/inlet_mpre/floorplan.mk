@@ -60,3 +60,20 @@ TOP_BUMP_PITCH := 50.0
 
 # Largest share of SLVT cells, synthesized and placed
 TOP_MAX_SLVT_SHARE := 0.28
+
+# Scan: the top's own flops lead each partition chain into this partition,
+# the AXI4-Lite clock's flops lead chain 0 ahead of a lockup latch, and no
+# segment starts or ends on a synchronizer's first stage
+TOP_SCAN_HEAD_PASS := u_pass0
+TOP_SCAN_MAIN_CLOCK := clk
+TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
+TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
+
+# Clock trunk: SLVT repeaters on the grade's layers from the clock pin up to
+# the spine and east along it, a tap buffer at each column, and pad buffers
+# that delay the nearer taps to the farthest one
+TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_STEP := 100
+TOP_TRUNK_PAD_BUFFER := BUFx4f_ASAP7_75t_SL
+TOP_TRUNK_PAD_STEP := 20
+TOP_TRUNK_MAX_PADS := 16

@@ -3,6 +3,8 @@
 set hook_dir [file dirname [info script]]
 set reports $::env(MPRE_REPORTS)
 
+source $hook_dir/top_scan_stitch.tcl
+
 # Buffer the long nets across the die (test, reset and enable fan-outs, the
 # spine's ends) before any timing is read
 estimate_parasitics -placement
