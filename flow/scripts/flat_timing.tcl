@@ -159,7 +159,7 @@ source $pass_grade
 set_propagated_clock [all_clocks]
 puts "flat_timing: constraints read from $sdc"
 
-# Summarise the worst paths of one kind, with the levels that each passes
+# Summarize the worst paths of one kind, with the levels that each passes
 proc worst_paths {delay count} {
   set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
   set rows {}
@@ -258,10 +258,14 @@ foreach {name target} $::env(FLAT_LATENCY_TARGETS) {
   set late {}
   set early_min 1e30
   set deepest {}
+  set unclocked {}
   foreach pin [all_registers -clock [get_clocks $name] -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} continue
     set full_name [get_full_name $pin]
+    if {![string is double -strict $arrival]} {
+      lappend unclocked $full_name
+      continue
+    }
     lappend late [list $arrival $full_name]
     set early_min [expr {min($early_min, [get_property $pin arrival_min_rise])}]
     set level [level_of $full_name]
@@ -271,6 +275,9 @@ foreach {name target} $::env(FLAT_LATENCY_TARGETS) {
   }
   if {![llength $late]} {
     stop "no register is clocked by $name"
+  }
+  if {[llength $unclocked]} {
+    stop "[llength $unclocked] registers get no rising edge of $name, such as [join [lrange $unclocked 0 4] {, }]"
   }
 
   # Judge insertion delay and skew over all registers, partitions included
