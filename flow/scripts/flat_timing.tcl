@@ -35,7 +35,11 @@ proc json_object {pairs} {
   return "{[join $fields {, }]}"
 }
 
+# Format a time in ps; the timer gives 1e30 where nothing is timed
 proc ps {value} {
+  if {![string is double -strict $value] || abs($value) >= 1e29} {
+    return null
+  }
   return [format %.1f $value]
 }
 
