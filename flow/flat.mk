@@ -53,8 +53,9 @@ flat-clock: | $(GRADE_FILES)
 	@rm -f $(FLAT_DIR)/flat_clock.json $(FLAT_DIR)/clock.json
 	@echo "flat-clock: insertion delay and skew at the slow corner"
 	@$(call flat_session,clock,func,slow,$(FLAT_DIR)/clock,$(FLAT_TOP_NETLIST)); status=$$?; \
-	  grep -h "^flat_timing:" $(FLAT_DIR)/clock.log; \
-	  if [ -f $(FLAT_DIR)/clock.json ]; then cp $(FLAT_DIR)/clock.json $(FLAT_DIR)/flat_clock.json; fi; \
+	  if [ -f $(FLAT_DIR)/clock.json ]; then \
+	    grep -h "^flat_timing:" $(FLAT_DIR)/clock.log; cp $(FLAT_DIR)/clock.json $(FLAT_DIR)/flat_clock.json; \
+	  else tail -20 $(FLAT_DIR)/clock.log; fi; \
 	  exit $$status
 
 # Time a copy of the top netlist without u_pass3, which must stop at the
