@@ -109,12 +109,6 @@ if {[llength $untimed]} {
 }
 puts "flat_timing: linked $cells cells, partitions [join $instances { }]"
 
-# Annotate the top, then each partition by its instance path
-read_spef $top_spef
-foreach instance $instances {
-  read_spef -path $instance $pass_spef
-}
-
 # Count the loads of a driver's net over every level; report_net follows
 # the net through the partition's ports, where get_fanout stops
 proc load_count {driver} {
@@ -131,22 +125,45 @@ proc load_count {driver} {
   return $count
 }
 
-# Count the loaded nets without parasitics, fully or partly; a driver with
+# List the loaded nets without parasitics whose driver lies at one of the
+# given levels, with the partly annotated ones too if asked; a driver with
 # no load has no wire to extract and is left out
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
-set unannotated {}
-foreach line [split $annotation \n] {
-  if {![string match " *" $line]} continue
-  set name [string trim $line]
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
+proc unannotated_drivers {levels partly} {
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
   }
-  if {$driver ne "" && [load_count $driver] == 0} continue
-  lappend unannotated $name
+  set found {}
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> section]} continue
+    if {![string match " *" $line] || ($section ne "" && !$partly)} continue
+    set name [string trim $line]
+    if {[level_of $name] ni $levels} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver ne "" && [load_count $driver] == 0} continue
+    lappend found $name
+  }
+  return $found
 }
+
+# Annotate the top and check its own drivers first: once a partition's
+# side of a boundary net is annotated, the timer no longer reports a top
+# side that the top's SPEF lacks. Until then a net into a partition is
+# only partly annotated, so those are left to the second check.
+read_spef $top_spef
+set unannotated [unannotated_drivers top 0]
+if {[llength $unannotated]} {
+  stop "[llength $unannotated] loaded nets of the top lack parasitics, such as [join [lrange $unannotated 0 9] {, }]"
+}
+
+# Annotate each partition by its instance path, then check every level
+foreach instance $instances {
+  read_spef -path $instance $pass_spef
+}
+set unannotated [unannotated_drivers [concat top $instances] 1]
 if {[llength $unannotated]} {
   stop "[llength $unannotated] loaded nets lack parasitics, such as [join [lrange $unannotated 0 9] {, }]"
 }
