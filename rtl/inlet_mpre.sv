@@ -721,8 +721,10 @@ module inlet_mpre
     handover_before <= handover;
   end
 
+  // Judge nothing while either reset pin is low, because registers start from
+  // any value until reset has acted
   property handover_held;
-    @(posedge clk_lite) handover === handover_before;
+    @(posedge clk_lite) disable iff (!rst_n || !rst_lite_n) handover === handover_before;
   endproperty
 
   assert property (handover_held);
@@ -765,12 +767,12 @@ module inlet_mpre
   end
 
   property descriptor_in_budget;
-    @(posedge clk) disable iff (!east_reset_n)
+    @(posedge clk) disable iff (!rst_n || !east_reset_n)
     far_result_history[9] & commit_history[5] |-> bs_tvalid & bs_first;
   endproperty
 
   property drained_word_in_budget;
-    @(posedge clk) disable iff (!east_reset_n)
+    @(posedge clk) disable iff (!rst_n || !east_reset_n)
     far_result_history[15] & drain_history[11] & full_word_history[10] & ready_history[5] |-> bs_tvalid & ~bs_first;
   endproperty
 
