@@ -16,7 +16,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Drop the M5 straps onto the macros' M4 supply bars
+# Cross the macros' M4 supply bars with M5 straps at a fifth of the core
+# pitch, since the 8-um register file otherwise meets one or two core straps
+# and its drop was the partition's worst
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo [lrepeat 4 $::env(MPRE_MACRO_HALO)] -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
