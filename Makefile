@@ -206,10 +206,11 @@ endif
 $(PASS_VIEW_DIR)/views.key: FORCE $(VIEW_INPUT)
 	@mkdir -p $(PASS_VIEW_DIR)
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(VIEW_SOURCE)" $(VIEW_INPUT_KEY) constraints/mpre_pass/views.sdc \
-	  flow/scripts/partition_views.tcl flow/scripts/wire_rc.tcl $(KIT_TYPICAL_LIBS)
+	  $(GRADE_DIR)/mpre_pass.sdc flow/scripts/partition_views.tcl flow/scripts/wire_rc.tcl $(KIT_TYPICAL_LIBS)
 
 # $(call write_view,CORNER): one corner's model, and the abstract with the slow one
 write_view = env VIEW_CORNER=$(1) VIEW_DIR=$(PASS_VIEW_DIR) VIEW_DESIGN=mpre_pass VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) \
+  VIEW_GRADE_SDC=$(GRADE_DIR)/mpre_pass.sdc \
   VIEW_SDC=constraints/mpre_pass/views.sdc VIEW_WIRE_RC=flow/scripts/wire_rc.tcl PLATFORM_DIR=$(KIT_DIR) \
   VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEFS='$(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))' \
   VIEW_LIBS='$(view_libs_$(1)) $(call macro_libs,$(PASS_MACROS))' \
@@ -310,7 +311,7 @@ place-top: $(TOP_DIR)/placed.def
 # Top clock tree, routing and GDS
 # -------------------------------
 
-TOP_CTS_SCRIPTS := top_clock_trunk post_cts clock_report check_constraints
+TOP_CTS_SCRIPTS := top_clock_trunk top_post_cts top_clock_pads post_cts clock_report check_constraints
 TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
 
 $(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def

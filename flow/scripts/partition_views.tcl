@@ -38,3 +38,31 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   puts "views: wrote $out/$design.lef"
 }
+
+# Write the tree's insertion delay with the grade's derates at the slow
+# corner, from an ideal edge at the clock pin, for the top to pad its own
+# registers to
+if {$corner eq "slow" && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  source $::env(VIEW_GRADE_SDC)
+  set total 0.0
+  set count 0
+  set latest 0.0
+  set earliest 1e9
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    incr count
+  }
+  if {!$count} {
+    error "views: no register clock pin"
+  }
+  set handle [open $out/${design}_clock.mk w]
+  puts $handle "# Insertion delay of the partition's tree at the slow corner with the grade's derates, in ps"
+  puts $handle [format "PARTITION_CLOCK_MEAN := %.1f" [expr {$total / $count}]]
+  puts $handle [format "PARTITION_CLOCK_LATEST := %.1f" $latest]
+  puts $handle [format "PARTITION_CLOCK_EARLIEST := %.1f" $earliest]
+  close $handle
+  puts [format "views: %d registers, insertion delay %.1f to %.1f ps, mean %.1f ps" $count $earliest $latest [expr {$total / $count}]]
+}
