@@ -12,7 +12,7 @@ from model import records as rec  # noqa: E402
 from model.casefile import write_case  # noqa: E402
 from model.frontend import SliceBuilder, SliceConfig, SliceTooLong  # noqa: E402
 from model.passes import SliceResult  # noqa: E402
-from model.tables import PASSES  # noqa: E402
+from model.tables import PASSES, SCAN_ORDER  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
@@ -425,6 +425,47 @@ def case_every_pass():
     return out
 
 
+class LongCodeBuilder(SliceBuilder):
+    """Groups of sixteen levels of one, half of them closed by a wide level at scan position 0.
+
+    The wide level's coeff_abs_level_remaining code is appended last and is longer than 16 bins,
+    so the step former's bin buffer is nearly full when the next group asks for its sign slots.
+    """
+
+    def random_levels(self, log2_size, activity):
+        rng = self.rng
+        size = 1 << log2_size
+        levels = [[0] * size for _ in range(size)]
+        for x_sb, y_sb in SCAN_ORDER[log2_size - 2][0]:
+            long_code = rng.random() < 0.5
+            for position, (x, y) in enumerate(SCAN_ORDER[2][0]):
+                magnitude = rng.randint(6000, 8191) if position == 0 and long_code else 1
+                negative = rng.random() < 0.5
+                levels[(y_sb << 2) + y][(x_sb << 2) + x] = -magnitude if negative else magnitude
+        return levels
+
+
+def case_long_codes():
+    out = []
+    # Over 1 KiB at pass 0, in the first buffer of every pass, so the buffer's upper half is read
+    config = SliceConfig(slice_type=I, qp=30, pic_width=64, pic_height=32, ctb_log2=4,
+                         min_cb_log2=3, max_tb_log2=3, split_prob=0.3, tu_split_prob=0.0,
+                         dense=1.0, wide=0.5, wide_range=(4000, 8191), sao_luma=0, sao_chroma=0,
+                         residual_prob=1.0, ctu_count=2)
+    records, _ = build(config, 901)
+    sizes = sizes_of(SliceResult(records))
+    assert 1024 < sizes[0] < 2048 - 32
+    out.append((records, sizes[0] + 2))
+    # Inter blocks of the long-code groups, diagonal scan throughout
+    config = SliceConfig(slice_type=P, qp=30, pic_width=32, pic_height=16, ctb_log2=4,
+                         min_cb_log2=3, max_tb_log2=3, split_prob=0.3, tu_split_prob=0.0,
+                         skip_prob=0.0, intra_prob=0.0, sao_luma=0, sao_chroma=0,
+                         residual_prob=1.0, ctu_count=2)
+    records = LongCodeBuilder(config, 905).build()
+    out.append((records, sizes_of(SliceResult(records))[0] + 2))
+    return finish(out)
+
+
 CASES = {
     "basic": ("short I and P slices, no WPP, sign hiding off", case_basic),
     "workload": ("sustained workload with rate-controlled targets", case_workload),
@@ -433,6 +474,7 @@ CASES = {
     "padded": ("targets far above the coded size, with emulation prevention", case_padded),
     "sdh_wpp": ("sign data hiding, many-row WPP, chroma QP offsets, forced levels", case_sdh_wpp),
     "every_pass": ("I, P and B slices, each chosen at every pass in turn", case_every_pass),
+    "long_codes": ("a slice over 1 KiB and groups closed by long remaining codes", case_long_codes),
 }
 
 
