@@ -1420,6 +1420,48 @@ module inlet_mpre_tb;
     check_registers("after every_pass stalls");
   endtask
 
+  // Run long_codes: a first slice over 1 KiB, then groups closed by long remaining codes
+  task automatic run_long_codes();
+    int list[$];
+    case_slices(load_case("long_codes"), 0, 100000, list);
+    power_on_reset();
+    send_and_drain(list, 1'b1, "long_codes slices");
+    check_registers("after long_codes slices");
+  endtask
+
+  // Run held_output: both buffers of every pass fill behind a held output
+  task automatic run_held_output();
+    int basic = load_case("basic");
+    int shortest = shortest_slice(load_case("overflow"), 0, 1);
+    int list[$];
+    int hold;
+
+    // Put a one-CTU slice third. Its start chunk waits for a free buffer with its last bin held in the
+    // encoder, so the next slice's first bins queue up right behind their slice start. Pass 0 sends that
+    // next slice (basic slice 3), where the queued bins must still wait for the new contexts.
+    case_slices(basic, 0, 2, list);
+    if (shortest < 0)
+      not_checked("slice start behind a waiting one-CTU slice: no such slice in the overflow case");
+    else
+      list.push_back(shortest);
+    case_slices(basic, 3, 1, list);
+    case_slices(basic, 2, 1, list);
+    hold = traffic_cycles(list);
+    power_on_reset();
+    allow_cycles(3 * hold + 2000);
+
+    // Hold the output until every pass has coded past the third slice
+    ready_mode = READY_LOW;
+    fork
+      send_slices(list, 1'b0);
+    join_none
+    $display("NOTE cycle %0d: output held for %0d cycles under %0d slices", cycle, hold, list.size());
+    wait_cycles(hold);
+    ready_mode = READY_HIGH;
+    drain(2 * hold);
+    check_registers("after the held output");
+  endtask
+
   // Offer two writes back to back
   task automatic overlapping_writes(logic [7:0] address, logic [31:0] first, logic [31:0] second);
     int responses = 0;
@@ -2046,6 +2088,8 @@ module inlet_mpre_tb;
       "wpp": run_wpp();
       "every_pass": run_every_pass();
       "every_pass_stalls": run_every_pass_stalls();
+      "long_codes": run_long_codes();
+      "held_output": run_held_output();
       "lite": run_lite();
       "reset_core": run_reset_core();
       "reset_lite": run_reset_lite();
