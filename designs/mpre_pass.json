@@ -63,7 +63,10 @@
     "seconds": 40,
     "instance": "dut.u_pass0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long_codes",
+      "+test=held_output",
+      "+test=wpp"
     ]
   },
   "spec": "doc/plan.rst",

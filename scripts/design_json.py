@@ -31,6 +31,13 @@ BENCH_RUNS = [
     "+test=reset_lite +seed=4",
     "+test=reset_both +seed=5",
 ]
+# The partition's checks drive it through the top, so its runs are those that reach deep into a pass
+PARTITION_RUNS = [
+    "+test=workload",
+    "+test=long_codes",
+    "+test=held_output",
+    "+test=wpp",
+]
 SDC = {
     "mpre_pass": ["constraints/mpre_pass/func.sdc"],
     "inlet_mpre": ["constraints/inlet_mpre/func.sdc"],
@@ -100,7 +107,7 @@ def main():
     top_bench = {"top": "inlet_mpre_tb", "files": BENCH_FILES, "inc": [], "data": ["tests/cases"],
                  "seconds": 40, "plusargs": BENCH_RUNS}
     pass_bench = {"top": "inlet_mpre_tb", "files": rest + BENCH_FILES, "inc": [], "data": ["tests/cases"],
-                  "seconds": 40, "instance": "dut.u_pass0", "plusargs": ["+test=workload"]}
+                  "seconds": 40, "instance": "dut.u_pass0", "plusargs": PARTITION_RUNS}
 
     outputs = {
         ROOT / "design.json": description("inlet_mpre", top_files, top_bench),
