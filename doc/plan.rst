@@ -605,8 +605,11 @@ The design is full scan with muxed scan flip-flops, in ``SCAN_CHAINS`` (8) chain
 In scan shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns in phase.
 ``test_mode`` hands each reset to its pin in place of the synchronizer, so that the tester controls it.
 Each partition's chains are stitched at the top in series with the top's own flip-flops: chain c runs from ``scan_in[c]`` through the top's flip-flops of chain c and then through chain c of ``u_pass0`` to ``u_pass7`` to ``scan_out[c]``.
-Chains stay inside one clock, or cross through a lockup latch.
+Inside a partition, the flip-flops are cut into eight chains of 671 by location.
+At the top, the ``clk`` flip-flops are ordered by location in thin strips across the die and cut so that every chain has the same length, about 457 top flip-flops ahead of 5,368 partition flip-flops.
+The 164 ``clk_lite`` flip-flops lead chain 0, followed by a lockup latch (DLLx1) on ``clk_lite`` that holds their last bit for half a cycle before the first ``clk`` flip-flop.
 No chain starts or ends at a synchronizer's first stage.
+The scan flip-flops have only an inverted output, so each flip-flop, and each inverter that timing repair puts on a chain, inverts the shifted bit. The scan shift simulation takes every chain's length and inversions from the netlist.
 Clock gates are the kit's integrated clock gate, with their test enable on ``scan_en``.
 
 Partition units
