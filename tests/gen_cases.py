@@ -454,7 +454,7 @@ def case_long_codes():
                          residual_prob=1.0, ctu_count=2)
     records, _ = build(config, 901)
     sizes = sizes_of(SliceResult(records))
-    assert 1024 < sizes[0] < 2048 - 32
+    assert 1024 < sizes[0] <= AMBIGUOUS_BAND[0]
     out.append((records, sizes[0] + 2))
     # Inter blocks of the long-code groups, diagonal scan throughout
     config = SliceConfig(slice_type=P, qp=30, pic_width=32, pic_height=16, ctb_log2=4,
