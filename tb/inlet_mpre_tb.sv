@@ -1438,7 +1438,8 @@ module inlet_mpre_tb;
 
     // Put a one-CTU slice third. Its start chunk waits for a free buffer with its last bin held in the
     // encoder, so the next slice's first bins queue up right behind their slice start. Pass 0 sends that
-    // next slice (basic slice 3), where the queued bins must still wait for the new contexts.
+    // next slice (basic slice 3), where the queued bins must still wait for the new contexts. The
+    // coincidence depends on the pass's pipeline timing, so recheck it after a pipeline change.
     case_slices(basic, 0, 2, list);
     if (shortest < 0)
       not_checked("slice start behind a waiting one-CTU slice: no such slice in the overflow case");
@@ -1450,7 +1451,7 @@ module inlet_mpre_tb;
     power_on_reset();
     allow_cycles(3 * hold + 2000);
 
-    // Hold the output until every pass has coded past the third slice
+    // Hold the output until every pass has finished two slices and waits on the third
     ready_mode = READY_LOW;
     fork
       send_slices(list, 1'b0);
