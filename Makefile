@@ -78,7 +78,7 @@ synth-pass: $(PASS_DIR)/synth.v
 PASS_FLOW := $(PASS_DIR)/flow
 PASS_RESULTS := $(PASS_FLOW)/results/asap7/mpre_pass/base
 PASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mpre_pass/config.mk \
-  WORK_HOME=$(CURDIR)/$(PASS_FLOW) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' KEEP_VARS=1
+  WORK_HOME=$(CURDIR)/$(PASS_FLOW) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_FLOW_DONT_USE)' KEEP_VARS=1
 
 # $(call flow_step,TARGETS,LOG): one flow call, its output kept in the log
 flow_step = $(PASS_ORFS) $(1) > $(PASS_DIR)/$(2).log 2>&1 || { tail -30 $(PASS_DIR)/$(2).log; exit 1; }
@@ -145,7 +145,7 @@ cts-pass: $(PASS_DIR)/cts.def
 
 $(PASS_DIR)/grt.key: FORCE $(PASS_DIR)/cts.def
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(PASS_DIR)/cts.key \
-	  $(foreach script,$(PASS_ROUTE_SCRIPTS),flow/scripts/$(script).tcl)
+	  $(foreach script,$(PASS_ROUTE_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_LAYERS_TCL)
 
 $(PASS_DIR)/grt_slack.txt: $(PASS_DIR)/grt.key
 	@echo "grt-pass: global routing and timing repair on its parasitics"
@@ -259,7 +259,7 @@ synth-top: $(TOP_DIR)/synth.v
 TOP_FLOW := $(TOP_DIR)/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/inlet_mpre/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/inlet_mpre/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_FLOW) PARTITION_VIEWS=$(CURDIR)/$(PASS_VIEW_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' KEEP_VARS=1
+  WORK_HOME=$(CURDIR)/$(TOP_FLOW) PARTITION_VIEWS=$(CURDIR)/$(PASS_VIEW_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(KIT_FLOW_DONT_USE)' KEEP_VARS=1
 
 # $(call top_step,TARGETS,LOG): one flow call of the top, its output kept in the log
 top_step = $(TOP_ORFS) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }
@@ -316,7 +316,7 @@ TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
 
 $(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/place.key \
-	  $(foreach script,$(TOP_CTS_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_LAYERS_TCL)
+	  $(foreach script,$(TOP_CTS_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_EVEN_TCL)
 
 $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.key
 	@echo "cts-top: placement repair, detailed placement, trunk, trees and timing repair"
@@ -328,7 +328,7 @@ cts-top: $(TOP_DIR)/cts.def
 
 $(TOP_DIR)/grt.key: FORCE $(TOP_DIR)/cts.def
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/cts.key \
-	  $(foreach script,$(TOP_ROUTE_SCRIPTS),flow/scripts/$(script).tcl)
+	  $(foreach script,$(TOP_ROUTE_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_LAYERS_TCL)
 
 $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 	@echo "grt-top: global routing and timing repair on its parasitics"
@@ -339,7 +339,7 @@ $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 grt-top: $(TOP_DIR)/grt_slack.txt
 
 $(TOP_DIR)/route.key: FORCE $(TOP_DIR)/grt_slack.txt
-	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL)
 
 TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
 
@@ -420,6 +420,8 @@ include tests/tests.mk
 # partition and then the top, and runs the project's own checks. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_THREADS ?= 8
+# --record writes each level's figures to runs/signoff.csv for the next runs to match
+SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
   clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
   scan-shift-fails four-state-pass four-state-top four-state-fails flat-timing flat-timing-fails \
@@ -431,9 +433,10 @@ signoff: signoff-layouts
 	@failed=""; \
 	for level in mpre_pass inlet_mpre; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) > build/signoff_$$level.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed="$$failed $$level"; \
+	  grep -E "^(FAIL|ERROR|OPEN) " build/signoff_$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \

@@ -723,13 +723,18 @@ AXI4-Lite ports have 1,250 ps in and 1,100 ps out on ``clk_lite``.
 Test and reset pins have 40% of the period.
 
 **Insertion delay and skew.**
-The core clock reaches every register within 600 ps at SS with derates.
-The top's trunk gets 360 ps and the partition tree 240 ps.
-A trunk on M6 and M7 with a double-width, double-spacing rule rises from the southwest corner to the west end of the spine and runs east along it, with one tap per column, each driving the clock pins of the column's two partitions.
-The top's own registers hang from the same taps, padded to the partitions' leaf arrival.
-Inside a partition, every clock net above the leaf buffers runs on M5 and M6, and clock gates drive their registers directly as the leaf stage.
-``clk_lite`` reaches its registers within 710 ps.
+The core clock reaches every register within 600 ps at SS with derates, and ``clk_lite`` within 710 ps.
 Skew is at most 100 ps over all registers of a clock, measured flat.
+
+Inside a partition, the tree is built of SLVT buffers, and every clock net above the leaf buffers runs on M5 and M6.
+It reaches the registers 160 to 184 ps (mean 173 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
+The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
+
+At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
+A tap buffer at each column drives the clock pins of the column's two partitions and a root buffer for the column's own registers, and ``clk_lite`` has a root buffer at its pin.
+The tree builder then builds the trees below the roots and the clock gates.
+Once they are built, pad buffers ahead of each group (a column's own registers, its two partitions, and the ``clk_lite`` registers) bring every group to the mean arrival of the latest one, and the record stores' clock pins hang on the nearest leaf of the registers' tree.
+The trunk reaches the farthest tap in about 350 ps, so the 360 and 240 ps split of the first plan stands as a budget for the trunk and the partition, with the pads taking what the partition leaves.
 
 Power and IR drop
 -----------------

@@ -33,6 +33,10 @@ macro_libs = $(foreach macro,$(1),$(KIT_LIB_DIR)/$(macro).lib)
 # falling-edge flops are not in the design rules
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ* DHLx* DLLx*
 
+# The flow may size the instantiated clock gates: ICGx1 drove its tree's
+# first wire with a 360 ps edge at the top
+KIT_FLOW_DONT_USE := $(filter-out ICG*,$(KIT_DONT_USE))
+
 # Clock tree cells: SLVT buffers, since the tree's insertion delay is short of
 # its budget at SS with the grade's derates, and a tree has few cells
 KIT_CLOCK_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \

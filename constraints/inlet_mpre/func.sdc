@@ -48,13 +48,20 @@ set_input_delay {*}$lite -min 0 $lite_inputs
 set_output_delay {*}$lite -max 1100 $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
 
-# Test and reset pins at 40% of their clock's period
-set_input_delay {*}$core -max 500 [concat $test_inputs $core_reset]
-set_input_delay {*}$core -min 0 [concat $test_inputs $core_reset]
+# Test pins at 40% of their clock's period
+set_input_delay {*}$core -max 500 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
-set_input_delay {*}$lite -max 1000 $lite_reset
-set_input_delay {*}$lite -min 0 $lite_reset
+
+# Reset pins at 40% of their clock's period, from the clock's edge at its pin.
+# They are asynchronous and bounded by a maximum delay without clock latency
+# in resets.sdc, and a delay counted from the tree's mean arrival would add
+# the whole tree to that bound.
+set_input_delay -clock clk -max 500 $core_reset
+set_input_delay -clock clk -min 0 $core_reset
+set_input_delay -clock clk_lite -max 1000 $lite_reset
+set_input_delay -clock clk_lite -min 0 $lite_reset
 
 source constraints/inlet_mpre/resets.sdc
 

@@ -45,6 +45,10 @@ TOP_SPINE_STAGES := u_bc_stageCOLUMN u_result_stageCOLUMN u_cmd_stageCOLUMN u_re
 TOP_CORE_RESET_SYNC := u_core_reset_sync
 TOP_CORE_RESET_COLUMN := 1
 
+# Length of the spine's east end that holds no cell, so that the nets into
+# the east block have its whole width
+TOP_SPINE_MOUTH := 16.2
+
 # A strip of the spine along each row of partitions, and one along the east
 # edge, stay outside the fences, for the buffers at the pins
 TOP_FENCE_STRIP := 2.16
@@ -70,10 +74,14 @@ TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
 
 # Clock trunk: SLVT repeaters on the grade's layers from the clock pin up to
-# the spine and east along it, a tap buffer at each column, and pad buffers
-# that delay the nearer taps to the farthest one
-TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
-TOP_TRUNK_STEP := 100
+# the spine and east along it, and a tap buffer at each column. Each tap
+# drives its two partitions and a root buffer for the column's own
+# registers. Once the trees are built, pad buffers bring every group (each
+# column's own registers, its partitions' registers and the AXI4-Lite
+# registers) to the latest group's mean arrival.
+TOP_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
+TOP_TRUNK_STEP := 120
+TOP_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 TOP_TRUNK_PAD_BUFFER := BUFx4f_ASAP7_75t_SL
 TOP_TRUNK_PAD_STEP := 20
-TOP_TRUNK_MAX_PADS := 16
+TOP_ROOT_MAX_PADS := 40

@@ -45,6 +45,7 @@ export MPRE_MIN_CLOCK_LAYER = $(GRADE_MIN_CLOCK_LAYER)
 export MPRE_MAX_CLOCK_LAYER = $(GRADE_MAX_CLOCK_LAYER)
 export MIN_CLK_ROUTING_LAYER = $(GRADE_MIN_CLOCK_LAYER)
 export FASTROUTE_TCL = $(MPRE_ROOT)/flow/scripts/routing_layers.tcl
+export MPRE_LAYER_ADJUSTMENT = 0.25
 export LAYER_PARASITICS_FILE = $(MPRE_ROOT)/flow/scripts/wire_rc.tcl
 
 # Placement

@@ -1,7 +1,8 @@
 # Clock tree figures
 
 # Write the latency and skew of every register clock pin at the slow corner,
-# and the worst clock transition, into PREFIX_clock.txt
+# macros and partitions aside, into PREFIX_clock.txt, with the ten earliest
+# and latest pins of each clock
 proc clock_report {prefix} {
   set handle [open ${prefix}_clock.txt w]
   foreach clock [all_clocks] {
@@ -9,13 +10,22 @@ proc clock_report {prefix} {
     set latest 0.0
     set earliest 1e9
     set count 0
+    set arrivals {}
     foreach pin [all_registers -clock $name -clock_pins] {
+      if {[get_property [$pin instance] is_macro]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF"} continue
       set latest [expr {max($latest, $arrival)}]
       set earliest [expr {min($earliest, $arrival)}]
+      lappend arrivals [list [get_full_name $pin] $arrival]
       incr count
     }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set handle_pins [open ${prefix}_clock_${name}_extremes.txt w]
+    foreach entry [concat [lrange $arrivals 0 9] [lrange $arrivals end-9 end]] {
+      puts $handle_pins [format "%-60s %.1f" {*}$entry]
+    }
+    close $handle_pins
     if {!$count} {
       puts $handle "$name no register clock pins"
       continue

@@ -5,9 +5,9 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(MPRE_REPORTS)
 set trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
-set pad_master [$db findMaster $::env(TOP_TRUNK_PAD_BUFFER)]
-if {$trunk_master eq "NULL" || $pad_master eq "NULL"} {
-  error "top_clock_trunk: unknown trunk or pad buffer"
+set root_master [$db findMaster $::env(TOP_ROOT_BUFFER)]
+if {$trunk_master eq "NULL" || $root_master eq "NULL"} {
+  error "top_clock_trunk: unknown trunk or root buffer"
 }
 set step [expr {round($::env(TOP_TRUNK_STEP) * $dbu)}]
 
@@ -44,6 +44,7 @@ set port_box [$port getBBox]
 set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set start_y [$port_box yMax]
 set column_sinks [dict create]
+set ::mpre_store_clocks {}
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} {
     error "top_clock_trunk: clk drives [[$iterm getInst] getName] through a cell of its own"
@@ -66,12 +67,12 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Lay the trunk: up from the pin to the spine, then east along it, with a
-# repeater every step and a tap buffer at each column
+# repeater at the pin and every step after it, and a tap buffer at each column
 set rise [expr {$spine_y - $start_y}]
 set points {}
 set east_end [tcl::mathfunc::max {*}[dict values $tap_x]]
 set length [expr {$rise + $east_end - $start_x}]
-for {set along $step} {$along < $length - $step / 2} {incr along $step} {
+for {set along 0} {$along < $length - $step / 2} {incr along $step} {
   lappend points [list $along repeater]
 }
 dict for {column column_x} $tap_x {
@@ -110,9 +111,29 @@ foreach point $points {
   $out setSigType CLOCK
   if {$kind eq "repeater"} {
     set net $out
-  } else {
-    foreach iterm [dict get $column_sinks $kind] {
+    continue
+  }
+
+  # Hang the column's partitions on the tap, and its own sinks on a root
+  # buffer of their own, which is padded once their tree is built. The record
+  # stores stay off until the tree is built, because the tree builder clocks
+  # a macro well ahead of the registers around it.
+  set root [odb::dbInst_create $block $root_master clock_root_$kind]
+  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $root setPlacementStatus PLACED
+  lappend trunk_cells $root
+  set local [odb::dbNet_create $block clock_local_$kind]
+  $local setSigType CLOCK
+  [$root findITerm A] connect $out
+  [$root findITerm Y] connect $local
+  foreach iterm [dict get $column_sinks $kind] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "mpre_pass"} {
       $iterm connect $out
+    } elseif {[$master isBlock]} {
+      lappend ::mpre_store_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    } else {
+      $iterm connect $local
     }
   }
 }
@@ -125,51 +146,39 @@ foreach trunk_net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
 
-# Delay the nearer taps to the farthest one's arrival, one pad buffer at a time
-source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [get_clocks clk]
-proc tap_arrival {tap} {
-  estimate_parasitics -placement
-  return [get_property [get_pins [$tap getName]/A] arrival_max_rise]
-}
-set latest 0.0
-dict for {column tap} $taps {
-  set latest [expr {max($latest, [tap_arrival $tap])}]
-}
-set pads 0
-dict for {column tap} $taps {
-  set count 0
-  while {1} {
-    set before [tap_arrival $tap]
-    if {$latest - $before < $::env(TOP_TRUNK_PAD_STEP) / 2.0} break
-    set location [list [expr {[lindex [$tap getLocation] 0] / double($dbu) - 2.0 * ($count + 1)}] \
-      [expr {$spine_y / double($dbu)}]]
-    set pad [insert_buffer -buffer_cell [$pad_master getName] -load_pins [get_pins [$tap getName]/A] \
-      -location $location -buffer_name clock_pad_${column}_ -net_name clock_pad_net_${column}_]
-    lappend trunk_cells [$block findInst [get_full_name $pad]]
-    incr count
-    incr pads
-    if {$count > $::env(TOP_TRUNK_MAX_PADS)} {
-      error "top_clock_trunk: column $column still early after $count pads"
-    }
-  }
-  puts [format "top_clock_trunk: column %d tap at %.1f ps after %d pads, the farthest at %.1f ps" \
-    $column [tap_arrival $tap] $count $latest]
-}
-
 # Keep the trunk as laid
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# Build trees below the taps and every clock gate, and on the AXI4-Lite
-# clock, and leave the trunk alone
-set tree_nets [lmap column [dict keys $taps] { set name clock_column_$column }]
-lappend tree_nets [[[$block findBTerm clk_lite] getNet] getName]
+# Give clk_lite a root buffer at its pin too, padded with the others
+set lite_port [$block findBTerm clk_lite]
+set lite_net [$lite_port getNet]
+set lite_box [$lite_port getBBox]
+set lite_root [odb::dbInst_create $block $root_master clock_root_lite]
+$lite_root setLocation [expr {([$lite_box xMin] + [$lite_box xMax]) / 2}] [$lite_box yMax]
+$lite_root setPlacementStatus PLACED
+set lite_local [odb::dbNet_create $block clock_local_lite]
+$lite_local setSigType CLOCK
+foreach iterm [$lite_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $lite_local
+  }
+}
+[$lite_root findITerm A] connect $lite_net
+[$lite_root findITerm Y] connect $lite_local
+set_dont_touch [get_cells clock_root_lite]
+
+# Build the trees below the column roots and the clk_lite root, and behind
+# every clock gate, in one call; the partitions hang on the taps with no
+# tree of their own. A second call replaces the trees of a first one, so
+# the gates' trees cannot be built ahead.
+set tree_nets [concat [lmap column [dict keys $taps] { set name clock_local_$column }] clock_local_lite]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-puts "top_clock_trunk: trees on [llength $tree_nets] nets below the taps, the clock gates and clk_lite"
+puts "top_clock_trunk: trees on [llength $tree_nets] nets below the root buffers and the clock gates"

@@ -27,12 +27,15 @@ if {[dict size $columns] != 4} {
 }
 
 # Fence a list of top-level instances into one box, matching their names
-# without the database's escapes
+# without the database's escapes. The fence is inclusive: repeaters and clock
+# buffers that join no group may stand in it too. Exclusive fences left
+# them only the strips, and legalizing moved them up to 615 um from their
+# nets, which left 650-um wires unbuffered along the spine.
 proc fence {name prefixes x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set members 0
@@ -53,9 +56,25 @@ proc fence {name prefixes x0 y0 x1 y1} {
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
+# Keep the spine's east mouth free of placed logic. Every net between the
+# columns and the east block passes its 12 um, and global routing overflowed
+# there when cells stood in it. The blockage is soft, because the row taps
+# stand in it.
+lassign [dict get $columns 0] - mouth_x1
+set mouth_x0 [expr {$mouth_x1 - round($::env(TOP_SPINE_MOUTH) * $dbu)}]
+set mouth_x1 [expr {$mouth_x1 + round($::env(TOP_PARTITION_HALO) * $dbu)}]
+set mouth [odb::dbBlockage_create $block $mouth_x0 [expr {round($spine_y0 * $dbu)}] $mouth_x1 \
+  [expr {round(($spine_y0 + $::env(TOP_SPINE)) * $dbu)}]]
+$mouth setSoft
+puts [format "top_post_macros: no cell in the spine's east mouth, x %.3f to %.3f" \
+  [expr {$mouth_x0 / double($dbu)}] [expr {$mouth_x1 / double($dbu)}]]
+
 # Fence each column's spine stages over its own stretch of the spine
 foreach column [lsort -integer [dict keys $columns]] {
   lassign [dict get $columns $column] x0 x1
+  if {$column == 0} {
+    set x1 $mouth_x0
+  }
   set members [string map [list COLUMN $column] $::env(TOP_SPINE_STAGES)]
   if {$column == $::env(TOP_CORE_RESET_COLUMN)} {
     lappend members $::env(TOP_CORE_RESET_SYNC)

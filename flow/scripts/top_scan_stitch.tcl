@@ -112,13 +112,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set start $end
 }
 
-# Find the net that a port drives into the core, past its input buffer
+# Find the port net, and check that a net reaches it back through buffers
+# alone, as the port's input buffer leaves it
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "top_scan_stitch: no port $name"
   }
   return [$bterm getNet]
+}
+
+proc reaches_port {net port_net} {
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
 }
 
 # Chain one list of flops from a source net, and return the last QN net
@@ -140,8 +157,8 @@ if {$lockup_master eq "NULL"} {
 set stitched 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set head [$head_pass findITerm "scan_in\[$chain\]"]
-  set source [port_net $block "scan_in\[$chain\]"]
-  if {[$head getNet] ne $source} {
+  set source [$head getNet]
+  if {![reaches_port $source [port_net $block "scan_in\[$chain\]"]]} {
     error "top_scan_stitch: scan_in\[$chain\] does not reach [$head_pass getName]"
   }
 
