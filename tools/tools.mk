@@ -36,9 +36,6 @@ PNR_CTS_ARGS := -repair_clock_nets -max_skew 30 -buf_list {$(KIT_CLOCK_BUFFERS)}
 # clock range leaves out where they reach clock gates
 PNR_CLOCK_LAYERS_TCL := $(abspath $(TOOLS_DIR)clock_net_layers.tcl)
 
-# Evening out of the top's clock trees after the pads
-PNR_CLOCK_EVEN_TCL := $(abspath $(TOOLS_DIR)clock_tree_even.tcl)
-
 # Repair on the routed design
 PNR_ROUTED_REPAIR_TCL := $(abspath $(TOOLS_DIR)post_route_repair.tcl)
 
