@@ -316,7 +316,7 @@ TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
 
 $(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/place.key \
-	  $(foreach script,$(TOP_CTS_SCRIPTS),flow/scripts/$(script).tcl) $(PNR_CLOCK_EVEN_TCL)
+	  $(foreach script,$(TOP_CTS_SCRIPTS),flow/scripts/$(script).tcl)
 
 $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.key
 	@echo "cts-top: placement repair, detailed placement, trunk, trees and timing repair"

@@ -90,8 +90,6 @@ export PRE_CTS_TCL = $(MPRE_ROOT)/flow/scripts/top_clock_trunk.tcl
 export CTS_ARGS = $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MPRE_ROOT)/flow/scripts/top_post_cts.tcl
-export MPRE_CLOCK_EVEN_TCL = $(PNR_CLOCK_EVEN_TCL)
-export TOP_CLOCK_MAX_SKEW = 40
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
