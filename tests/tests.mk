@@ -12,12 +12,12 @@ model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/test_review_cases.py
 
-# Testbench and mutants on the RTL
+# Testbench, coverage (from the RTL freeze on) and mutants on the RTL
 function-top:
-	$(SIGNOFF) run signoff/inlet_mpre.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function-top
+	$(SIGNOFF) run signoff/inlet_mpre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function-top
 
 design-pass:
-	$(SIGNOFF) run signoff/mpre_pass.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-design-pass
+	$(SIGNOFF) run signoff/mpre_pass.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-design-pass
 
 # Constraints and taps before routing
 early-pass: $(PASS_DIR)/placed.def
