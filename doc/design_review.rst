@@ -63,12 +63,12 @@ Each row gives the failing case, its severity, the change made or the reason for
      - Two bitstream buffers stacked need 84 um in a 75-um partition, and the two record stores stacked leave 4 um in the die.
      - medium
      - Placed side by side without turning them (see S3), with halos in the derived heights.
-     - floorplan check of both placed levels in run 004: pass; pin access at global route not yet run
+     - floorplan check of both placed levels in run 004: pass; both levels routed with no router violation in runs 006 and 007, so every pin of the macros and the partitions was reached
    * - R11
      - The commit budget added to 19 cycles from the farthest column.
      - medium
      - The descriptor goes first, and each pass holds its first word ready, so both meet 16 cycles.
-     - assertions in the top RTL, active in every testbench run: descriptor after 10 cycles and first word after 16, pass at commit c322641
+     - assertions in the top RTL, active in every testbench run on the RTL and on the partition's netlists: descriptor after 10 cycles and first word after 16, pass in run 006 (bench and gatesim)
    * - R12
      - The 600 ps insertion delay did not close with a 400 plus 200 ps split.
      - medium

@@ -686,17 +686,31 @@ In a partition, the record FIFO sits near the broadcast pins, the context bank n
 **Sizes.**
 Utilization counts cells, taps and macros over the core.
 The first estimate was a partition of about 3,000 um2 of cells (27,000 cells) and 1,919 um2 of macros (one 128x64 and one 64x64 register file and two 256x64 SRAMs), so a core of about 9,100 um2 at 54%, or 121 by 75 um.
-The synthesized partition is larger: about 30,000 cells and 4,100 um2 of cells, plus 400 um2 that the scan flip-flops add.
-At 54% and 1.6:1 its core is about 137.5 by 85.9 um, and its die, with the 1.08-um core margin, about 140 by 88 um.
+The outline below is the one that the frozen RTL gives, and the flow derives it again from the netlist at every run.
 
-The top's die follows from the partition.
-Four partitions in a row with three channels of 2.5 um (two 1.08-um halos, rounded to the site grid and the M5 tracks), the west column of 104 um (a 14-um row strip for the port buffers, the two record stores side by side with a 14-um logic channel between their pin edges, and their halos) and the east column of 45 um give a width of about 721 um.
-Two rows of partitions with the 11.88-um spine (44 rows) and the core margins give a height of about 191 um.
-The flow derives these figures from the partition's outline at every run, and they are fixed at RTL freeze.
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Derivation
+     - Core (um)
+     - Die (um)
+   * - ``mpre_pass``
+     - 3,859 um2 of cells, 391 um2 that the scan flip-flops add, 1,919 um2 of macros, 12 um2 of port buffers and about 2,520 taps make 6,255 um2, which is 54.0% of a core of 11,578 um2 at 1.6:1, rounded to the site grid and the rows
+     - 136.134 x 85.050
+     - 138.294 x 87.210, with a 1.08-um core margin
+   * - ``inlet_mpre``
+     - width: margins 2 x 1.08, west column 104.328 (a 14.04-um strip for the port buffers, the two record stores side by side with a 14.04-um channel between their pin edges, and their 2.16-um halos), four partitions, three channels of 2.538 (two 1.08-um halos rounded to the site grid and the M5 tracks) and an east column of 45.468; height: margins 2 x 1.08, two rows of partitions and the 11.88-um spine (44 rows)
+     - 710.586 x 186.300
+     - 712.746 x 188.460
+
+The 54% is the floorplan's utilization, from which the outline is sized.
+Clock tree, hold and repair buffers raise it to about 61% in the routed partition.
+
 
 **Pins.**
-A partition has about 200 signal pins (broadcast 66, result 39, drain 73, clock, reset, offset and test 24), all on its 121-um north edge, a pitch of about 0.6 um.
-The top has about 250 pins on its 172-um west edge and 83 on its east edge.
+A partition has about 200 signal pins (broadcast 66, result 39, drain 73, clock, reset, offset and test 24), all on its 136-um north edge, a pitch of about 0.7 um.
+The top has about 250 pins on its 188-um west edge and 83 on its east edge.
 
 **Layers and grid.**
 Partitions route on M1 to M6.
