@@ -161,6 +161,11 @@ module inlet_mpre_tb;
   int  record_burst = 0;
   bit  record_timed = 0;
 
+  // Replace one record's type with an unknown one, and leave that slice's output unchecked
+  bit  record_unchecked = 0;
+  int  corrupt_record = -1;
+  int  open_error_event = -1;
+
   // Report each edge to the drivers
   bit  record_fire = 0;
   bit  lite_aw_fire = 0;
@@ -207,6 +212,7 @@ module inlet_mpre_tb;
     bit     timed;
     int     in_cycle;
     int     event_index;
+    bit     unchecked;
   } pending_t;
 
   pending_t expected[$];
@@ -285,6 +291,12 @@ module inlet_mpre_tb;
 
     out_slice = expected.pop_front();
     out_active = 1'b1;
+
+    // Take a malformed slice's descriptor as it comes, for the register checks
+    if (out_slice.unchecked) begin
+      descriptor_events[out_slice.event_index].low = bs_tdata[31:0];
+      descriptor_events[out_slice.event_index].status = int'(bs_tdata[23:22]);
+    end
     out_mismatch = 1'b0;
     out_position = 0;
     out_data.delete();
@@ -332,7 +344,7 @@ module inlet_mpre_tb;
 
     out_data.push_back(bs_tdata);
     out_keep.push_back(bs_tkeep);
-    if (out_position < slices[slice].beats) begin
+    if (!out_slice.unchecked && out_position < slices[slice].beats) begin
       want = beats[slices[slice].first_beat + out_position];
       if (!out_mismatch && (bs_tdata !== want.data || bs_tkeep !== want.keep || bs_tlast !== want.last)) begin
         out_mismatch = 1'b1;
@@ -340,7 +352,7 @@ module inlet_mpre_tb;
                        slice_name(slice), out_position, bs_tlast, bs_tkeep, bs_tdata, want.last, want.keep,
                        want.data));
       end
-    end else if (out_position == slices[slice].beats) begin
+    end else if (!out_slice.unchecked && out_position == slices[slice].beats) begin
       fail($sformatf("slice %s: beat %0d past the expected %0d without tlast", slice_name(slice),
                      out_position, slices[slice].beats));
     end
@@ -348,7 +360,13 @@ module inlet_mpre_tb;
 
     if (bs_tlast === 1'b1) begin
       out_active = 1'b0;
-      check_slice_rules(slice, out_data, out_keep);
+      if (out_slice.unchecked) begin
+        if (open_error_event >= 0)
+          record_error_events[open_error_event].late = cycle;
+        open_error_event = -1;
+      end else begin
+        check_slice_rules(slice, out_data, out_keep);
+      end
       descriptor_events[out_slice.event_index].late = cycle;
       out_events.push_back('{early: cycle, late: cycle, certain: 1'b1, low: '0, status: 0});
       slices_out_total++;
@@ -374,7 +392,14 @@ module inlet_mpre_tb;
       entry.timed = record_timed;
       entry.in_cycle = in_cycle;
       entry.event_index = descriptor_events.size() - 1;
+      entry.unchecked = record_unchecked;
       expected.push_back(entry);
+    end
+
+    // The flag may rise as late as the malformed slice's descriptor
+    if (record_unchecked && record_index == corrupt_record) begin
+      record_error_events.push_back('{early: cycle, late: NEVER, certain: 1'b1, low: '0, status: 0});
+      open_error_event = record_error_events.size() - 1;
     end
     if (enable_hold && record_index == 0)
       fail($sformatf("header of slice %s accepted while ENABLE is 0", slice_name(slice)));
@@ -713,6 +738,8 @@ module inlet_mpre_tb;
         rec_tdata = records[first + r].data;
       else
         rec_tdata = records[first + 1 + r % (slices[slice].records - 1)].data;
+      if (record_unchecked && r == corrupt_record)
+        rec_tdata[127:124] = 4'd7;
       rec_tlast = r == total - 1;
       record_slice = slice;
       record_index = r;
@@ -1463,6 +1490,49 @@ module inlet_mpre_tb;
     check_registers("after the held output");
   endtask
 
+  // Run malformed: a wide group's tail replaced by a record of unknown type, between good slices
+  task automatic run_malformed();
+    int basic = load_case("basic");
+    int every = load_case("every_pass");
+    int list[$];
+    int broken = -1;
+
+    // Find the first wide group tail of the slices with wide groups
+    for (int i = 0; every >= 0 && i < case_count[every] && broken < 0; i++) begin
+      int s = case_first[every] + i;
+      for (int r = 1; r < slices[s].records && broken < 0; r++)
+        if (records[slices[s].first_record + r].data[127:124] == 4'd6) begin
+          broken = s;
+          corrupt_record = r;
+        end
+    end
+    power_on_reset();
+    if (broken < 0) begin
+      not_checked("RECORD_ERROR for an unknown record type: no wide group in the every_pass case");
+      return;
+    end
+    case_slices(basic, 0, 1, list);
+    list.push_back(broken);
+    case_slices(basic, 1, 1, list);
+    allow_cycles(traffic_cycles(list) * 2 + 2000);
+
+    // Send the broken slice between good ones, whose output must not change
+    $display("NOTE cycle %0d: slice %s sent with record %0d of unknown type", cycle, slice_name(broken),
+             corrupt_record);
+    burst_count++;
+    sender_busy = 1'b1;
+    foreach (list[i]) begin
+      record_unchecked = list[i] == broken;
+      send_slice(list[i], burst_count, 1'b0, 0);
+    end
+    record_unchecked = 1'b0;
+    idle_core_inputs();
+    sender_busy = 1'b0;
+    drain(traffic_cycles(list) * 2);
+    check_registers("after the malformed slice");
+    expect_register(REG_STATUS, 32'h4, 32'h4, "RECORD_ERROR after a record of unknown type");
+  endtask
+
   // Offer two writes back to back
   task automatic overlapping_writes(logic [7:0] address, logic [31:0] first, logic [31:0] second);
     int responses = 0;
@@ -2091,6 +2161,7 @@ module inlet_mpre_tb;
       "every_pass_stalls": run_every_pass_stalls();
       "long_codes": run_long_codes();
       "held_output": run_held_output();
+      "malformed": run_malformed();
       "lite": run_lite();
       "reset_core": run_reset_core();
       "reset_lite": run_reset_lite();
