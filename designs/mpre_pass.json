@@ -66,7 +66,8 @@
       "+test=workload",
       "+test=long_codes",
       "+test=held_output",
-      "+test=wpp"
+      "+test=wpp",
+      "+test=malformed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,7 @@ PARTITION_RUNS = [
     "+test=long_codes",
     "+test=held_output",
     "+test=wpp",
+    "+test=malformed",
 ]
 SDC = {
     "mpre_pass": ["constraints/mpre_pass/func.sdc"],
