@@ -66,15 +66,31 @@ proc pad_group {name group load_pins target} {
   puts [format "top_clock_pads: %s at a mean of %.1f ps for %.1f ps after %d pads" $name $mean $target $count]
 }
 
+# Tell whether a clock net is reached from its root through buffers alone,
+# with no clock gate on the way
+proc ungated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # Hang each record store's clock on the nearest leaf net of the registers'
-# tree, one that a clock buffer drives and no clock gate, so that the store
-# is clocked with the registers that it talks to
+# tree that no clock gate feeds, so that the store is clocked, always, with
+# the registers that it talks to
 set block [ord::get_db_block]
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
       lappend leaf_nets $net
