@@ -1,0 +1,10 @@
+// Simulation model of the inverter cell
+
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
