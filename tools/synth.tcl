@@ -59,6 +59,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the reset synchronizers' test selects as instantiated
+set selects [concat [get_cells -hierarchical -quiet -filter "ref_name =~ AO22x1_ASAP7_75t_R"] \
+  [get_cells -hierarchical -quiet -filter "ref_name =~ INVx1_ASAP7_75t_R"]]
+puts "synth: keeping [llength $selects] instantiated reset select cells"
+if {[llength $selects]} {
+  set_dont_touch $selects
+}
+
 synthesize -effort [setting SYNTH_EFFORT]
 
 # Write the netlist and the reports
