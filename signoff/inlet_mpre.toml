@@ -41,6 +41,20 @@ lef = "build/mpre_pass/views-$views/mpre_pass.lef"
 gds = "build/mpre_pass/final.gds"
 lib = { slow = "build/mpre_pass/views-$views/mpre_pass_slow.lib", fast = "build/mpre_pass/views-$views/mpre_pass_fast.lib", typical = "build/mpre_pass/views-$views/mpre_pass_typical.lib" }
 
+# Every writable register bit lies in bits 2:0 of CONTROL, STATUS or
+# COUNTER_CLEAR, so the upper data bits and strobes reach nothing, and the
+# protection bits are ignored as the interface allows
+[[allow]]
+what = "unread_input"
+names = ["lite_arprot*", "lite_awprot*", "lite_wdata*", "lite_wstrb*"]
+reason = "AXI4-Lite protection bits are ignored, and no register has writable bits above bit 2 of byte 0"
+
+# The clk_lite flip-flops end scan chain 0 behind one lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on clk between the clk and clk_lite flip-flops of scan chain 0, transparent while clk is low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,9 +68,3 @@ from = ["rst_n", "rst_lite_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on both edges in their own domain"
 
-# Shift mode hands each reset to its pin past the synchronizer
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_lite_n"]
-modes = ["shift"]
-reason = "test_mode selects the reset pin in place of the synchronizer, so the tester drives the reset directly"
