@@ -77,7 +77,7 @@ export LAYER_PARASITICS_FILE = $(MPRE_ROOT)/flow/scripts/top_wire_rc.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export MPRE_SCAN_CHAINS = 8
-export TOP_SCAN_HEAD_PASS TOP_SCAN_MAIN_CLOCK TOP_SCAN_LOCKUP TOP_SCAN_SYNC_FIRST
+export TOP_SCAN_TAIL_PASS TOP_SCAN_MAIN_CLOCK TOP_SCAN_LOCKUP TOP_SCAN_SYNC_FIRST
 export POST_GLOBAL_PLACE_TCL = $(MPRE_ROOT)/flow/scripts/top_post_global_place.tcl
 export MPRE_REPORTS = $(MPRE_ROOT)/build/inlet_mpre
 export GRADE_CLOCK_TRANSITION_PS
@@ -85,7 +85,7 @@ export GRADE_CLOCK_TRANSITION_PS
 # Clock tree: the trunk and taps by script, trees below the taps, the clock
 # gates and clk_lite by the tree builder, then the functional constraints
 # read again and timing repaired in the hook
-export TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_ROOT_BUFFER TOP_TRUNK_PAD_BUFFER TOP_TRUNK_PAD_STEP TOP_ROOT_MAX_PADS
+export TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_ROOT_BUFFER TOP_TRUNK_PAD_BUFFER TOP_TRUNK_PAD_STEP TOP_ROOT_MAX_PADS TOP_PAD_DRIVER
 export PRE_CTS_TCL = $(MPRE_ROOT)/flow/scripts/top_clock_trunk.tcl
 export CTS_ARGS = $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1

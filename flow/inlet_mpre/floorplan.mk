@@ -65,10 +65,11 @@ TOP_BUMP_PITCH := 50.0
 # Largest share of SLVT cells, synthesized and placed
 TOP_MAX_SLVT_SHARE := 0.28
 
-# Scan: the top's own flops lead each partition chain into this partition,
-# the AXI4-Lite clock's flops lead chain 0 ahead of a lockup latch, and no
-# segment starts or ends on a synchronizer's first stage
-TOP_SCAN_HEAD_PASS := u_pass0
+# Scan: the top's own flops follow each partition chain out of this
+# partition, so that no partition input changes, the AXI4-Lite clock's flops
+# end chain 0 behind a lockup latch, and no segment starts or ends on a
+# synchronizer's first stage
+TOP_SCAN_TAIL_PASS := u_pass7
 TOP_SCAN_MAIN_CLOCK := clk
 TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
@@ -78,10 +79,13 @@ TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
 # drives its two partitions and a root buffer for the column's own
 # registers. Once the trees are built, pad buffers bring every group (each
 # column's own registers, its partitions' registers and the AXI4-Lite
-# registers) to the latest group's mean arrival.
+# registers) to the latest group's mean arrival. Small LVT pads take fewer
+# cells and less spine than fast ones, and the last pad of a group, which
+# drives it, is a strong SLVT buffer.
 TOP_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
 TOP_TRUNK_STEP := 120
 TOP_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
-TOP_TRUNK_PAD_BUFFER := BUFx6f_ASAP7_75t_SL
-TOP_TRUNK_PAD_STEP := 20
+TOP_TRUNK_PAD_BUFFER := BUFx2_ASAP7_75t_L
+TOP_TRUNK_PAD_STEP := 30
+TOP_PAD_DRIVER := BUFx6f_ASAP7_75t_SL
 TOP_ROOT_MAX_PADS := 40

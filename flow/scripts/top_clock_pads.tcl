@@ -42,26 +42,31 @@ proc group_arrival {group} {
   return $mean
 }
 
-# Delay a group, one pad buffer at a time ahead of its load pins, until its
-# mean arrival reaches the target
+# Delay a group until its mean arrival reaches the target: a strong pad
+# first, which drives the group's load pins, then small pads one at a time
+# ahead of it
 proc pad_group {name group load_pins target} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
+  set pins $load_pins
+  set cell $::env(TOP_PAD_DRIVER)
   while {[set mean [group_arrival $group]] < $target - $::env(TOP_TRUNK_PAD_STEP) / 2.0} {
     if {[incr count] > $::env(TOP_ROOT_MAX_PADS)} {
       error "top_clock_pads: $name still early after $count pads"
     }
-    lassign [split [lindex $load_pins 0] /] inst_name pin_name
+    lassign [split [lindex $pins 0] /] inst_name pin_name
     set driver [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       set first [[$block findInst $inst_name] getLocation]
     } else {
       set first [[$driver getInst] getLocation]
     }
-    insert_buffer -buffer_cell $::env(TOP_TRUNK_PAD_BUFFER) -load_pins [get_pins $load_pins] \
+    set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
       -location [list [expr {[lindex $first 0] / double($dbu) - 1.0 * $count}] [expr {[lindex $first 1] / double($dbu)}]] \
-      -buffer_name clock_pad_${name}_ -net_name clock_pad_net_${name}_
+      -buffer_name clock_pad_${name}_ -net_name clock_pad_net_${name}_]
+    set pins [list [get_full_name $pad]/A]
+    set cell $::env(TOP_TRUNK_PAD_BUFFER)
   }
   puts [format "top_clock_pads: %s at a mean of %.1f ps for %.1f ps after %d pads" $name $mean $target $count]
 }
@@ -118,22 +123,21 @@ foreach store $::mpre_store_clocks {
   puts "top_clock_pads: $inst_name/$pin_name on [$nearest getName]"
 }
 
-# Measure every group: each column's own registers and its partitions, and
-# the AXI4-Lite registers
-set block [ord::get_db_block]
+# Measure every group: the registers below each root buffer, each column's
+# partitions, whose registers lie the partition's mean insertion delay behind
+# their clock pins
 set groups {}
-foreach column {0 1 2 3} {
-  set root clock_root_$column
+foreach root $::mpre_roots {
   set pins [register_pins [[[$block findInst $root] findITerm Y] getNet]]
   if {![llength $pins]} {
     error "top_clock_pads: no register below $root"
   }
-  dict set groups own$column [list [list own $pins] [list $root/A]]
+  dict set groups [string map {clock_ {}} $root] [list [list own $pins] [list $root/A]]
+}
+foreach column {0 1 2 3} {
   set partition_pins [list u_pass[expr {2 * $column}]/clk u_pass[expr {2 * $column + 1}]/clk]
   dict set groups partitions$column [list [list partitions [get_pins $partition_pins]] $partition_pins]
 }
-set lite_pins [register_pins [[[$block findInst clock_root_lite] findITerm Y] getNet]]
-dict set groups lite [list [list own $lite_pins] [list clock_root_lite/A]]
 
 # Bring every group to the latest one, so that the registers of both levels
 # and both clocks share one mean arrival
@@ -143,12 +147,12 @@ dict for {name entry} $groups {
   puts [format "top_clock_pads: %s before padding at a mean of %.1f ps" $name $mean]
   set target [expr {max($target, $mean)}]
 }
-foreach root {clock_root_0 clock_root_1 clock_root_2 clock_root_3 clock_root_lite} {
+foreach root $::mpre_roots {
   unset_dont_touch [get_cells $root]
 }
 dict for {name entry} $groups {
   pad_group $name {*}$entry $target
 }
-foreach root {clock_root_0 clock_root_1 clock_root_2 clock_root_3 clock_root_lite} {
+foreach root $::mpre_roots {
   set_dont_touch [get_cells $root]
 }

@@ -66,6 +66,21 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
 
+# Make a root buffer at a place, driven from a net, and return its new net
+proc make_root {name driver x y} {
+  set block [ord::get_db_block]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)] $name]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [string map {root local} $name]]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $driver
+  [$root findITerm Y] connect $net
+  lappend ::mpre_roots $name
+  return $net
+}
+set ::mpre_roots {}
+
 # Lay the trunk: up from the pin to the spine, then east along it, with a
 # repeater at the pin and every step after it, and a tap buffer at each column
 set rise [expr {$spine_y - $start_y}]
@@ -114,24 +129,22 @@ foreach point $points {
     continue
   }
 
-  # Hang the column's partitions on the tap, and its own sinks on a root
-  # buffer of their own, which is padded once their tree is built. The record
-  # stores stay off until the tree is built, because the tree builder clocks
-  # a macro well ahead of the registers around it.
-  set root [odb::dbInst_create $block $root_master clock_root_$kind]
-  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-  $root setPlacementStatus PLACED
-  lappend trunk_cells $root
-  set local [odb::dbNet_create $block clock_local_$kind]
-  $local setSigType CLOCK
-  [$root findITerm A] connect $out
-  [$root findITerm Y] connect $local
+  # Hang the column's partitions on the tap, its registers on one root
+  # buffer and its clock gates on another, each padded once the trees are
+  # built. The tree builder does not balance a gate's branch against free
+  # ones, so the gates get a shallow tree of their own. The record stores
+  # stay off until the trees are built, because the tree builder clocks a
+  # macro well ahead of the registers around it.
+  set local [make_root clock_root_$kind $out $x $y]
+  set gates [make_root clock_gate_root_$kind $out $x $y]
   foreach iterm [dict get $column_sinks $kind] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "mpre_pass"} {
       $iterm connect $out
     } elseif {[$master isBlock]} {
       lappend ::mpre_store_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    } elseif {[string match ICG* [$master getName]]} {
+      $iterm connect $gates
     } else {
       $iterm connect $local
     }
@@ -151,34 +164,57 @@ foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# Give clk_lite a root buffer at its pin too, padded with the others
+# Give clk_lite root buffers at its pin too, one for its registers and one
+# for its clock gates
 set lite_port [$block findBTerm clk_lite]
 set lite_net [$lite_port getNet]
 set lite_box [$lite_port getBBox]
-set lite_root [odb::dbInst_create $block $root_master clock_root_lite]
-$lite_root setLocation [expr {([$lite_box xMin] + [$lite_box xMax]) / 2}] [$lite_box yMax]
-$lite_root setPlacementStatus PLACED
-set lite_local [odb::dbNet_create $block clock_local_lite]
-$lite_local setSigType CLOCK
-foreach iterm [$lite_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
+set lite_sinks [lmap iterm [$lite_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+foreach iterm $lite_sinks {
+  $iterm disconnect
+}
+set lite_x [expr {([$lite_box xMin] + [$lite_box xMax]) / 2}]
+set lite_local [make_root clock_root_lite $lite_net $lite_x [$lite_box yMax]]
+set lite_gates [make_root clock_gate_root_lite $lite_net $lite_x [$lite_box yMax]]
+foreach iterm $lite_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $lite_gates
+  } else {
     $iterm connect $lite_local
   }
 }
-[$lite_root findITerm A] connect $lite_net
-[$lite_root findITerm Y] connect $lite_local
-set_dont_touch [get_cells clock_root_lite]
+
+# Keep the roots as laid, and drop a gate root that has no gate
+foreach name $::mpre_roots {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set ::mpre_roots [lsearch -all -inline -not -exact $::mpre_roots $name]
+    continue
+  }
+  set_dont_touch [get_cells $name]
+}
 
 # Build the trees below the column roots and the clk_lite root, and behind
 # every clock gate, in one call; the partitions hang on the taps with no
 # tree of their own. A second call replaces the trees of a first one, so
 # the gates' trees cannot be built ahead.
-set tree_nets [concat [lmap column [dict keys $taps] { set name clock_local_$column }] clock_local_lite]
+set tree_nets [lmap name $::mpre_roots { string map {root local} $name }]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-puts "top_clock_trunk: trees on [llength $tree_nets] nets below the root buffers and the clock gates"
+puts "top_clock_trunk: trees on [llength $tree_nets] nets below [llength $::mpre_roots] root buffers and the clock gates"

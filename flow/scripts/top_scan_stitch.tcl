@@ -3,9 +3,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(MPRE_SCAN_CHAINS)
-set head_pass [$block findInst $::env(TOP_SCAN_HEAD_PASS)]
-if {$head_pass eq "NULL"} {
-  error "top_scan_stitch: no partition $::env(TOP_SCAN_HEAD_PASS)"
+set tail_pass [$block findInst $::env(TOP_SCAN_TAIL_PASS)]
+if {$tail_pass eq "NULL"} {
+  error "top_scan_stitch: no partition $::env(TOP_SCAN_TAIL_PASS)"
 }
 
 # Find the clock port behind a clock pin, through clock gates and buffers
@@ -94,7 +94,7 @@ proc keep_off_ends {members} {
 }
 
 # Cut the main clock's flops into one segment a chain. The other clocks'
-# flops lead chain 0, ahead of a lockup latch, and count towards its length.
+# flops end chain 0, behind a lockup latch, and count towards its length.
 set others {}
 dict for {port flops} $domains {
   if {$port ne $main_clock} {
@@ -112,30 +112,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set start $end
 }
 
-# Find the port net, and check that a net reaches it back through buffers
-# alone, as the port's input buffer leaves it
+# Find a port's net
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "top_scan_stitch: no port $name"
   }
   return [$bterm getNet]
-}
-
-proc reaches_port {net port_net} {
-  while {$net ne $port_net} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
 }
 
 # Chain one list of flops from a source net, and return the last QN net
@@ -156,39 +139,55 @@ if {$lockup_master eq "NULL"} {
 }
 set stitched 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set head [$head_pass findITerm "scan_in\[$chain\]"]
-  set source [$head getNet]
-  if {![reaches_port $source [port_net $block "scan_in\[$chain\]"]]} {
-    error "top_scan_stitch: scan_in\[$chain\] does not reach [$head_pass getName]"
-  }
 
-  # Lead chain 0 with the other clocks' flops, each group closed by a
-  # lockup latch on its own clock, which holds the last bit for half a cycle
+  # Take the last partition's chain output off its net, which leads to the
+  # scan output, so that every partition input keeps the RTL's connection
+  set tail [$tail_pass findITerm "scan_out\[$chain\]"]
+  set out_net [$tail getNet]
+  if {$out_net eq "NULL"} {
+    error "top_scan_stitch: [$tail_pass getName]/scan_out\[$chain\] is unconnected"
+  }
+  set source [odb::dbNet_create $block scan_top_in_$chain]
+  $tail disconnect
+  $tail connect $source
+
+  # Follow the partitions with the segment's flops
+  set members [lindex $segments $chain]
+  set source [chain_flops $source $members]
+  incr stitched [llength $members]
+  puts "top_scan_stitch: chain $chain with [llength $members] flops on $main_clock behind [$tail_pass getName]"
+
+  # End chain 0 with the other clocks' flops, behind a lockup latch on the
+  # main clock, which holds the last bit for half a cycle
   if {$chain == 0} {
     foreach {port members} $others {
-      set source [chain_flops $source $members]
-      set last [lindex $members end]
+      set last [lindex [lindex $segments $chain] end]
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$port]
       $latch setLocation [lindex $last 1] [lindex $last 2]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
-      [$latch findITerm CLK] connect [port_net $block $port]
+      [$latch findITerm CLK] connect [port_net $block $main_clock]
       set source [odb::dbNet_create $block scan_lockup_${port}_q]
       [$latch findITerm Q] connect $source
+      set source [chain_flops $source $members]
       incr stitched [llength $members]
-      puts "top_scan_stitch: chain 0 leads with [llength $members] flops on $port and a lockup latch"
+      puts "top_scan_stitch: chain 0 ends with a lockup latch and [llength $members] flops on $port"
     }
   }
 
-  # Hand the segment's last QN to the partition chain in place of the port
-  set members [lindex $segments $chain]
-  set source [chain_flops $source $members]
-  $head disconnect
-  $head connect $source
-  incr stitched [llength $members]
-  puts "top_scan_stitch: chain $chain with [llength $members] flops on $main_clock ahead of [$head_pass getName]"
+  # Hand the loads of the old net, the scan output or its buffer, to the
+  # chain's last output
+  foreach iterm [$out_net getITerms] {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  foreach bterm [$out_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $source
+  }
+  odb::dbNet_destroy $out_net
 }
 if {$stitched != $total} {
   error "top_scan_stitch: stitched $stitched of $total scan flops"
 }
-puts "top_scan_stitch: $stitched flops in $chains chains ahead of the partitions' chains"
+puts "top_scan_stitch: $stitched flops in $chains chains behind the partitions' chains"
