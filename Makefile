@@ -395,17 +395,21 @@ clean-pass:
 
 FORCE:
 
-# Layout picture
-# --------------
+# Layout pictures
+# ---------------
 
-# The picture is committed, so that the guide shows the latest placed top
-doc/images/inlet_mpre_placed.png: $(TOP_DIR)/placed.def flow/scripts/picture.py
-	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/placed.def --out $@ \
+# The pictures are committed, so that the guide shows the latest routed levels
+doc/images/inlet_mpre_routed.png: $(TOP_DIR)/final.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/final.def --out $@ \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(call block_lefs,$(TOP_BLOCKS))
 
-picture-top: doc/images/inlet_mpre_placed.png
+doc/images/mpre_pass_routed.png: $(PASS_DIR)/final.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(PASS_DIR)/final.def --out $@ --width 600 \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
 
-.PHONY: picture-top
+pictures: doc/images/inlet_mpre_routed.png doc/images/mpre_pass_routed.png
+
+.PHONY: pictures
 
 include tools/equivalence.mk
 -include tools/scan_sim.mk

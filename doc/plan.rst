@@ -604,10 +604,10 @@ Test
 The design is full scan with muxed scan flip-flops, in ``SCAN_CHAINS`` (8) chains at each level.
 In scan shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns in phase.
 ``test_mode`` hands each reset to its pin in place of the synchronizer, so that the tester controls it.
-Each partition's chains are stitched at the top in series with the top's own flip-flops: chain c runs from ``scan_in[c]`` through the top's flip-flops of chain c and then through chain c of ``u_pass0`` to ``u_pass7`` to ``scan_out[c]``.
+Each partition's chains are stitched at the top in series with the top's own flip-flops: chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7`` and then through the top's flip-flops of chain c to ``scan_out[c]``, so that every partition input keeps its connection from the RTL.
 Inside a partition, the flip-flops are cut into eight chains of 671 by location.
-At the top, the ``clk`` flip-flops are ordered by location in thin strips across the die and cut so that every chain has the same length, about 457 top flip-flops ahead of 5,368 partition flip-flops.
-The 164 ``clk_lite`` flip-flops lead chain 0, followed by a lockup latch (DLLx1) on ``clk_lite`` that holds their last bit for half a cycle before the first ``clk`` flip-flop.
+At the top, the ``clk`` flip-flops are ordered by location in thin strips across the die and cut so that every chain has the same length, 5,368 partition flip-flops followed by about 457 top flip-flops.
+The 164 ``clk_lite`` flip-flops end chain 0, behind a lockup latch (DLLx1) on ``clk`` that holds the last ``clk`` flip-flop's bit for half a cycle.
 No chain starts or ends at a synchronizer's first stage.
 The scan flip-flops have only an inverted output, so each flip-flop, and each inverter that timing repair puts on a chain, inverts the shifted bit. The scan shift simulation takes every chain's length and inversions from the netlist.
 Clock gates are the kit's integrated clock gate, with their test enable on ``scan_en``.
@@ -745,9 +745,10 @@ It reaches the registers 160 to 184 ps (mean 173 ps) after an edge at the partit
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
 At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
-A tap buffer at each column drives the clock pins of the column's two partitions and a root buffer for the column's own registers, and ``clk_lite`` has a root buffer at its pin.
-The tree builder then builds the trees below the roots and the clock gates.
-Once they are built, pad buffers ahead of each group (a column's own registers, its two partitions, and the ``clk_lite`` registers) bring every group to the mean arrival of the latest one, and the record stores' clock pins hang on the nearest leaf of the registers' tree.
+A tap buffer at each column drives the clock pins of the column's two partitions, a root buffer for the column's own registers and a root buffer for its clock gates, and ``clk_lite`` has the same two roots at its pin.
+The tree builder then builds the trees below the roots and behind the clock gates.
+It does not balance a gate's branch against free branches, so the gates hang on a shallow tree of their own.
+Once the trees are built, pad buffers ahead of each group (the registers below each root, and each column's two partitions) bring every group to the mean arrival of the latest one, and the record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
 The trunk reaches the farthest tap in about 350 ps, so the 360 and 240 ps split of the first plan stands as a budget for the trunk and the partition, with the pads taking what the partition leaves.
 
 Power and IR drop
