@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 include flow/kit.mk
 include tools/tools.mk
