@@ -5,5 +5,10 @@
 # this is where the routed wires are first timed.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -rounds 8 -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+#
+# Sign-off's extraction read about ten times as many slew misses as this
+# repair's own and port hold at the fast corner 15 ps worse, so the repair
+# keeps 30% of every slew limit and 15 ps more hold in hand.
+repair_routed_timing -rounds 8 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 15}] -design_args {-slew_margin 30 -cap_margin 20} \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
