@@ -68,3 +68,10 @@ from = ["rst_n", "rst_lite_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on both edges in their own domain"
 
+# scan_in reaches only the scan inputs of flip-flops, which scan_en holds
+# unselected in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs reach only scan flip-flops' SI pins, which scan_en low leaves unselected in functional mode"
