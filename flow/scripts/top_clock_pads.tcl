@@ -119,8 +119,19 @@ foreach store $::mpre_store_clocks {
   if {$nearest eq ""} {
     error "top_clock_pads: no leaf clock net for $inst_name"
   }
-  $iterm connect $nearest
-  puts "top_clock_pads: $inst_name/$pin_name on [$nearest getName]"
+
+  # Drive the store from a twin of the leaf's buffer, fed as the leaf buffer
+  # is, so that the store's load leaves the registers' edges alone
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clock_store_[string map {. _} $inst_name]]
+  $twin setLocation {*}[$leaf_buffer getLocation]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set store_net [odb::dbNet_create $block clock_store_net_[string map {. _} $inst_name]]
+  $store_net setSigType CLOCK
+  [$twin findITerm Y] connect $store_net
+  $iterm connect $store_net
+  puts "top_clock_pads: $inst_name/$pin_name on a twin of [$leaf_buffer getName]"
 }
 
 # Measure every group: the registers below each root buffer, each column's
