@@ -56,3 +56,23 @@ Physical
 The partition ``mpre_pass`` is delivered as a hardened block (GDS, LEF and Liberty for each corner) and is placed eight times inside ``inlet_mpre``.
 The top takes its supply from bumps on M9.
 Its static drop share is 1.5% of the supply, and each partition's is 0.5%.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``inlet_mpre/``
+     - GDS with the partitions merged, the routed netlist, SPEF and DEF
+   * - ``mpre_pass/``
+     - GDS, abstract LEF, Liberty for the slow, fast and typical corners, the routed netlist and SPEF
+   * - ``constraints/``
+     - the SDC of both levels by mode, the long-life grade's SDC and settings, and the grade script that writes them from the installed kit
+
+The SDC files read the grade from ``build/grade`` and take their port budgets from the mean clock arrival at the port registers through the sign-off command's ``sdc.tcl``, which must be on hand where they are read.
+The partition's Liberty views hold its own clock tree, so the clock pin's arrival plus the tree's insertion delay (``mpre_pass_clock.mk``) is the arrival at its registers.
