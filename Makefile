@@ -474,7 +474,7 @@ handoff: signoff-layouts
 	cp $(PASS_DIR)/final.gds $(HANDOFF_DIR)/mpre_pass/mpre_pass.gds
 	cp $(PASS_DIR)/final.v $(HANDOFF_DIR)/mpre_pass/mpre_pass.v
 	cp $(PASS_DIR)/final.spef $(HANDOFF_DIR)/mpre_pass/mpre_pass.spef
-	cp $(PASS_VIEW_DIR)/mpre_pass.lef $(PASS_VIEW_DIR)/mpre_pass_*.lib $(HANDOFF_DIR)/mpre_pass/
+	cp $(PASS_VIEW_DIR)/mpre_pass.lef $(PASS_VIEW_DIR)/mpre_pass_*.lib $(PASS_VIEW_DIR)/mpre_pass_clock.mk $(HANDOFF_DIR)/mpre_pass/
 	cp -r constraints/inlet_mpre constraints/mpre_pass $(HANDOFF_DIR)/constraints/
 	cp $(GRADE_DIR)/*.sdc $(GRADE_DIR)/*.mk $(HANDOFF_DIR)/constraints/
 	cp scripts/grade.py $(HANDOFF_DIR)/constraints/
