@@ -34,8 +34,10 @@ set_input_delay {*}$lite -min 0 $lite_inputs
 set_output_delay {*}$lite -max 4000 $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
 
-# scan_en selects SI in every scan flip-flop during shift, so the reset pins
-# reach only D inputs that no flip-flop samples. Their paths keep the setup
-# check, and drop the hold check, which the synchronizers' first stages miss
-# by up to 57 ps next to the pins.
+# The tester holds both resets steady through shift, so the reset pins are
+# asynchronous to the shift clocks: bound them by one shift period, measured
+# without clock latency, and give them no hold check. Timed as synchronous,
+# the synchronizers' first stages next to the pins missed hold by up to 57 ps,
+# although scan_en selects SI there and no flip-flop samples their D.
+set_max_delay 10000 -ignore_clock_latency -from [concat $core_reset $lite_reset]
 set_false_path -hold -from [concat $core_reset $lite_reset]
