@@ -73,7 +73,7 @@ Each row gives the failing case, its severity, the change made or the reason for
      - The 600 ps insertion delay did not close with a 400 plus 200 ps split.
      - medium
      - The trunk uses a double-width rule and clock gates are the leaf stage. The split is 360 ps for the trunk and 240 ps for the partition.
-     - trial trunk in run 004: 496 ps against 360 ps, so the split does not close on the 713-um die; open for the clock tree stage
+     - run 008, flat at SS with derates: the partition tree takes 146 ps and the trunk with its pads brings every register group to a 519 ps mean, but the spread of the top's own trees leaves 635 ps insertion delay and 218.5 ps skew; open
    * - R13
      - The cell ceiling read as 54,000 at synthesis.
      - low

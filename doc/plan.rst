@@ -741,7 +741,7 @@ The core clock reaches every register within 600 ps at SS with derates, and ``cl
 Skew is at most 100 ps over all registers of a clock, measured flat.
 
 Inside a partition, the tree is built of SLVT buffers, and every clock net above the leaf buffers runs on M5 and M6.
-It reaches the registers 160 to 184 ps (mean 173 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
+It reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
 At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
@@ -749,7 +749,7 @@ A tap buffer at each column drives the clock pins of the column's two partitions
 The tree builder then builds the trees below the roots and behind the clock gates.
 It does not balance a gate's branch against free branches, so the gates hang on a shallow tree of their own.
 Once the trees are built, pad buffers ahead of each group (the registers below each root, and each column's two partitions) bring every group to the mean arrival of the latest one, and the record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
-The trunk reaches the farthest tap in about 350 ps, so the 360 and 240 ps split of the first plan stands as a budget for the trunk and the partition, with the pads taking what the partition leaves.
+The trunk reaches the farthest tap in about 280 ps, and the pads bring every group to a mean arrival of about 520 ps, so the first plan's split of 360 ps for the trunk and 240 ps for the partition stands as a budget, with the pads taking what the partition leaves.
 
 Power and IR drop
 -----------------
