@@ -78,5 +78,43 @@ A dash means the stage was not reached.
      - 
      - 
      - 29 of 30, 17 of 20 caught
-
-No run reached global routing or detailed routing yet, so there are no overflow or DRC figures.
+   * - `006 <006-partition-routed.rst>`_
+     - c40b0a3
+     - mpre_pass
+     - whole sign-off
+     - +34
+     - 0
+     - +11
+     - 
+     - 0 router, DRC pass
+     - 39,982 placed cells, 61.4% routed
+   * - `007 <007-top-routed.rst>`_
+     - 5a6c521 to 1b20c95
+     - inlet_mpre
+     - GDS, scratch runs
+     - -880.9, then +15.2
+     - -3,204, then 0
+     - 
+     - GRT-0232, then 132
+     - 12,287, then 0 router
+     - 905, then 135 slew misses
+   * - `008 <008-release-both-levels.rst>`_
+     - 7cab0fd
+     - mpre_pass
+     - whole sign-off, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +11.1
+     - 
+     - 0 router, DRC pass
+     - 40,025 placed cells, 61.2% routed
+   * - `008 <008-release-both-levels.rst>`_
+     - 7cab0fd
+     - inlet_mpre
+     - whole sign-off, failed electrical and slack
+     - -6.8 (flat -7.2)
+     - -9.5
+     - +5.0 flat
+     - 
+     - 0 router, 11,458 DRC markers in 2 rules
+     - 11,458 own cells, 1,626 slew misses
