@@ -266,7 +266,7 @@ top_step = $(TOP_ORFS) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/
 
 TOP_FLOOR_SCRIPTS := top_pins post_floorplan scan_swap check_constraints check_modes top_macros top_post_macros \
   check_macros top_tapcell top_pdn top_post_pdn top_bumps post_pdn check_supply routing_layers wire_rc top_wire_rc
-TOP_PLACE_SCRIPTS := top_post_global_place top_scan_stitch check_constraints trunk_estimate
+TOP_PLACE_SCRIPTS := top_post_global_place top_scan_stitch check_constraints
 
 $(TOP_DIR)/outline.mk: $(TOP_DIR)/synth.v $(PASS_DIR)/outline.mk flow/inlet_mpre/floorplan.mk flow/scripts/top_outline.py
 	$(PYTHON) flow/scripts/top_outline.py $(TOP_DIR)/synth_cells.json --partition-outline $(PASS_DIR)/outline.mk \
@@ -300,11 +300,8 @@ $(TOP_DIR)/place.key: FORCE $(TOP_DIR)/floorplan.def
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.key
 	@echo "place-top: global placement and placed timing"
 	@$(call top_step,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,place)
-	@grep -h "^check_\|^top_post_global_place:\|GPL-1014" $(TOP_DIR)/place.log
+	@grep -h "^check_\|^top_scan_stitch:\|^top_post_global_place:\|GPL-1014" $(TOP_DIR)/place.log
 	@cat $(TOP_DIR)/placed_slack.txt
-	@echo "place-top: trial of the clock trunk to the farthest partition"
-	@$(call top_step,run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_estimate.tcl RUN_LOG_NAME_STEM=trunk,trunk)
-	@grep -h "^trunk_estimate:" $(TOP_DIR)/trunk.log
 
 place-top: $(TOP_DIR)/placed.def
 

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reports $::env(MPRE_REPORTS)
 set trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
 set root_master [$db findMaster $::env(TOP_ROOT_BUFFER)]
 if {$trunk_master eq "NULL" || $root_master eq "NULL"} {
