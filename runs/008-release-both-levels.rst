@@ -33,6 +33,8 @@ Commit 94c4e1a bounds them by one shift period as asynchronous inputs, and ``sig
 Own checks
 ----------
 
+``make signoff`` ended with ``signoff: not passed: inlet_mpre clock-layers-top flat-clock``, and every ``-fails`` twin refused its bad input.
+
 .. list-table::
    :header-rows: 1
 
