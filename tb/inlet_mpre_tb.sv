@@ -1392,23 +1392,24 @@ module inlet_mpre_tb;
     end
   endtask
 
+  // Send every slice of one case from reset and check the registers after
+  task automatic run_whole_case(string name);
+    int list[$];
+    case_slices(load_case(name), 0, 100000, list);
+    power_on_reset();
+    send_and_drain(list, 1'b1, {name, " slices"});
+    check_registers({"after ", name, " slices"});
+  endtask
+
   // Run padded: output-bound slices
   task automatic run_padded();
-    int list[$];
     verbose_intervals = 1'b1;
-    case_slices(load_case("padded"), 0, 100000, list);
-    power_on_reset();
-    send_and_drain(list, 1'b1, "padded slices");
-    check_registers("after padded slices");
+    run_whole_case("padded");
   endtask
 
   // Run wpp: the sdh_wpp case
   task automatic run_wpp();
-    int list[$];
-    case_slices(load_case("sdh_wpp"), 0, 100000, list);
-    power_on_reset();
-    send_and_drain(list, 1'b1, "sdh_wpp slices");
-    check_registers("after sdh_wpp slices");
+    run_whole_case("sdh_wpp");
   endtask
 
   // Run every_pass: the slices without WPP, each chosen at every pass in turn
@@ -1449,11 +1450,7 @@ module inlet_mpre_tb;
 
   // Run long_codes: a first slice over 1 KiB, then groups closed by long remaining codes
   task automatic run_long_codes();
-    int list[$];
-    case_slices(load_case("long_codes"), 0, 100000, list);
-    power_on_reset();
-    send_and_drain(list, 1'b1, "long_codes slices");
-    check_registers("after long_codes slices");
+    run_whole_case("long_codes");
   endtask
 
   // Run held_output: both buffers of every pass fill behind a held output
