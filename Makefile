@@ -120,10 +120,12 @@ $(PASS_DIR)/placed.def: $(PASS_DIR)/place.key
 
 place-pass: $(PASS_DIR)/placed.def
 
+PASS_CHECK_ARGS = --floorplan-def $(PASS_DIR)/floorplan.def --config flow/mpre_pass/config.mk \
+  --floorplan flow/mpre_pass/floorplan.mk --outline $(PASS_DIR)/outline.mk --grade $(GRADE_DIR)/mpre_pass.json \
+  --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
+
 check-floorplan-pass: $(PASS_DIR)/placed.def
-	$(PYTHON) scripts/floorplan_check.py --def $(PASS_DIR)/placed.def --floorplan-def $(PASS_DIR)/floorplan.def \
-	  --config flow/mpre_pass/config.mk --floorplan flow/mpre_pass/floorplan.mk --outline $(PASS_DIR)/outline.mk \
-	  --grade $(GRADE_DIR)/mpre_pass.json --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
+	$(PYTHON) scripts/floorplan_check.py --def $(PASS_DIR)/placed.def $(PASS_CHECK_ARGS)
 
 # Partition clock tree, routing and GDS
 # -------------------------------------
@@ -449,9 +451,7 @@ signoff: signoff-layouts
 
 # Own floorplan checks on the routed layouts: utilization, channels, pins and chains
 check-floorplan-pass-final: $(PASS_DIR)/final.def
-	$(PYTHON) scripts/floorplan_check.py --def $(PASS_DIR)/final.def --floorplan-def $(PASS_DIR)/floorplan.def \
-	  --config flow/mpre_pass/config.mk --floorplan flow/mpre_pass/floorplan.mk --outline $(PASS_DIR)/outline.mk \
-	  --grade $(GRADE_DIR)/mpre_pass.json --lef $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
+	$(PYTHON) scripts/floorplan_check.py --def $(PASS_DIR)/final.def $(PASS_CHECK_ARGS)
 
 check-floorplan-top-final: $(TOP_DIR)/final.def
 	$(PYTHON) scripts/floorplan_check.py --def $(TOP_DIR)/final.def $(TOP_CHECK_ARGS)
