@@ -87,3 +87,9 @@ max = 0
 figure = "bench_target_gap_bytes"
 min = 0
 max = 2
+
+# Outline at RTL freeze: 712.746 x 188.460 um, two rows of four partitions
+# at their frozen outline with the spine, channels and edge columns.
+[[goal]]
+figure = "die_area_um2"
+max = 134500

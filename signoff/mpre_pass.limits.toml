@@ -28,3 +28,9 @@ clock_slew_ps = 55
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 138.294 x 87.210 um, the core that 54% utilization
+# gives at 1.6:1 with its margin.
+[[goal]]
+figure = "die_area_um2"
+max = 12100
