@@ -59,6 +59,7 @@ TOP_CLOCK_PIN_LAYER := M5
 
 # Supply straps over the whole die, and their bump pitch for the drop analysis
 TOP_STRAP_WIDTH := 1.6
+TOP_M7_STRAP_WIDTH := 0.544
 TOP_STRAP_PITCH := 10.8
 TOP_BUMP_PITCH := 50.0
 
