@@ -82,6 +82,9 @@ export POST_GLOBAL_PLACE_TCL = $(MPRE_ROOT)/flow/scripts/top_post_global_place.t
 export MPRE_REPORTS = $(MPRE_ROOT)/build/inlet_mpre
 export GRADE_CLOCK_TRANSITION_PS
 
+# Placement repair: the fences are dropped before detailed placement
+export POST_RESIZE_TCL = $(MPRE_ROOT)/flow/scripts/drop_fences.tcl
+
 # Clock tree: the trunk and taps by script, trees below the taps, the clock
 # gates and clk_lite by the tree builder, then the functional constraints
 # read again and timing repaired in the hook
