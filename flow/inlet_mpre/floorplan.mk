@@ -77,16 +77,21 @@ TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
 
 # Clock trunk: SLVT repeaters on the grade's layers from the clock pin up to
 # the spine and east along it, and a tap buffer at each column. Each tap
-# drives its two partitions and a root buffer for the column's own
-# registers. Once the trees are built, pad buffers bring every group (each
-# column's own registers, its partitions' registers and the AXI4-Lite
+# drives its two partitions, and the root buffers of its regions, one for
+# the registers and one for the clock gates of the column's spine stages, and
+# of the store channel or the east block where this column is the nearest.
+# Roots stand at the centre of their region's sinks. Once the trees are
+# built, pad buffers bring every group (each clock gate's registers, each
+# root's free registers, each column's partitions and the AXI4-Lite
 # registers) to the latest group's mean arrival. Small LVT pads take fewer
 # cells and less spine than fast ones, and the last pad of a group, which
-# drives it, is a strong SLVT buffer.
+# drives it, is a strong SLVT buffer. The top's clock gates are swapped for
+# a strong SLVT gate before the trees are built.
 TOP_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
 TOP_TRUNK_STEP := 120
 TOP_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 TOP_TRUNK_PAD_BUFFER := BUFx2_ASAP7_75t_L
-TOP_TRUNK_PAD_STEP := 30
+TOP_TRUNK_PAD_STEP := 20
 TOP_PAD_DRIVER := BUFx6f_ASAP7_75t_SL
 TOP_ROOT_MAX_PADS := 40
+TOP_GATE_CELL := ICGx4_ASAP7_75t_SL

@@ -56,15 +56,17 @@ proc pad_group {name group load_pins target} {
       error "top_clock_pads: $name still early after $count pads"
     }
     lassign [split [lindex $pins 0] /] inst_name pin_name
-    set driver [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
+    set load [$block findInst $inst_name]
+    set driver [[[$load findITerm $pin_name] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
-      set first [[$block findInst $inst_name] getLocation]
+      set first [$load getLocation]
     } else {
       set first [[$driver getInst] getLocation]
     }
     set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
       -location [list [expr {[lindex $first 0] / double($dbu) - 1.0 * $count}] [expr {[lindex $first 1] / double($dbu)}]] \
       -buffer_name clock_pad_${name}_ -net_name clock_pad_net_${name}_]
+    [[[$block findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
     set pins [list [get_full_name $pad]/A]
     set cell $::env(TOP_TRUNK_PAD_BUFFER)
   }
@@ -134,16 +136,56 @@ foreach store $::mpre_store_clocks {
   puts "top_clock_pads: $inst_name/$pin_name on a twin of [$leaf_buffer getName]"
 }
 
-# Measure every group: the registers below each root buffer, each column's
-# partitions, whose registers lie the partition's mean insertion delay behind
-# their clock pins
+# Collect the clock gates below a net, through buffers
+proc gates_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Measure every group: the registers below each free root buffer, the
+# registers below each clock gate, and each column's partitions, whose
+# registers lie the partition's mean insertion delay behind their clock
+# pins. Each clock gate is a group of its own, because the gates' subtrees
+# below one root spread over 110 ps, and a pad ahead of the root moves them
+# all alike.
 set groups {}
+set below_root {}
+set gate_index 0
 foreach root $::mpre_roots {
-  set pins [register_pins [[[$block findInst $root] findITerm Y] getNet]]
+  set net [[[$block findInst $root] findITerm Y] getNet]
+  if {[string match clock_gate_root* $root]} {
+    foreach gate [gates_below $net] {
+      set pins [register_pins [[$gate findITerm GCLK] getNet]]
+      if {![llength $pins]} {
+        error "top_clock_pads: no register below [$gate getName]"
+      }
+      set name gate[incr gate_index]
+      dict set groups $name [list [list own $pins] [list [$gate getName]/CLK]]
+      dict lappend below_root $root $name
+    }
+    continue
+  }
+  set pins [register_pins $net]
   if {![llength $pins]} {
     error "top_clock_pads: no register below $root"
   }
-  dict set groups [string map {clock_ {}} $root] [list [list own $pins] [list $root/A]]
+  set name [string map {clock_ {}} $root]
+  dict set groups $name [list [list own $pins] [list $root/A]]
+  dict lappend below_root $root $name
 }
 foreach column {0 1 2 3} {
   set partition_pins [list u_pass[expr {2 * $column}]/clk u_pass[expr {2 * $column + 1}]/clk]
@@ -153,16 +195,38 @@ foreach column {0 1 2 3} {
 # Bring every group to the latest one, so that the registers of both levels
 # and both clocks share one mean arrival
 set target 0.0
+set means {}
 dict for {name entry} $groups {
   set mean [group_arrival [lindex $entry 0]]
+  dict set means $name $mean
   puts [format "top_clock_pads: %s before padding at a mean of %.1f ps" $name $mean]
   set target [expr {max($target, $mean)}]
 }
 foreach root $::mpre_roots {
   unset_dont_touch [get_cells $root]
 }
-dict for {name entry} $groups {
-  pad_group $name {*}$entry $target
+
+# Pad each root first, until the latest group below it reaches the target,
+# so that the groups of one root share one chain of pads
+dict for {root names} $below_root {
+  set latest [lindex $names 0]
+  foreach name $names {
+    if {[dict get $means $name] > [dict get $means $latest]} {
+      set latest $name
+    }
+  }
+  pad_group [string map {clock_ {}} $root]_shared [lindex [dict get $groups $latest] 0] [list $root/A] $target
+}
+
+# Then pad each group that is still early, once on the pads' first places
+# and again after legalizing them. Pads stand by the net's driver, on the
+# spine for a root, where the rows have room; by the loads, in the full
+# store channel, legalizing moved them up to 60 um.
+foreach pass {placed legal} {
+  dict for {name entry} $groups {
+    pad_group $name {*}$entry $target
+  }
+  detailed_placement
 }
 foreach root $::mpre_roots {
   set_dont_touch [get_cells $root]

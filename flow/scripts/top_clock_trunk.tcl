@@ -35,34 +35,102 @@ dict for {column members} $columns {
   dict set tap_x $column [expr {round(([lindex $members 0 1] + [lindex $members 1 1]) / 2.0)}]
 }
 
+# Swap the top's clock gates for strong SLVT ones before the trees are
+# built. The synthesized ICGx1 took about 70 ps into the tree below it, the
+# largest single step between the trunk and the east block's registers.
+set gate_master [$db findMaster $::env(TOP_GATE_CELL)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "top_clock_trunk: $swapped clock gates swapped for $::env(TOP_GATE_CELL)"
+
+# Name the region of an instance: the east block, the store channel, or the
+# column nearest in x
+proc region_of {inst tap_x} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {region prefixes} [list east $::env(TOP_EAST_GROUPS) west $::env(TOP_STORE_CHANNEL_GROUPS)] {
+    foreach prefix $prefixes {
+      if {[string first "$prefix." $name] == 0} {
+        return $region
+      }
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest ""
+  dict for {column column_x} $tap_x {
+    if {$nearest eq "" || abs($x - $column_x) < abs($x - [dict get $tap_x $nearest])} {
+      set nearest $column
+    }
+  }
+  return $nearest
+}
+
 # Take every load off the clock port, each partition to its column and every
-# other sink to the column nearest in x
+# other sink to its region
 set port [$block findBTerm clk]
 set port_net [$port getNet]
 set port_box [$port getBBox]
 set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set start_y [$port_box yMax]
-set column_sinks [dict create]
+set region_sinks [dict create]
 set ::mpre_store_clocks {}
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} {
     error "top_clock_trunk: clk drives [[$iterm getInst] getName] through a cell of its own"
   }
   set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   if {[regexp {^u_pass(\d+)$} [$inst getName] -> pass]} {
-    set nearest [expr {$pass / 2}]
+    set region [expr {$pass / 2}]
   } else {
-    set nearest ""
-    dict for {column column_x} $tap_x {
-      if {$nearest eq "" || abs($x - $column_x) < abs($x - [dict get $tap_x $nearest])} {
-        set nearest $column
-      }
+    set region [region_of $inst $tap_x]
+  }
+  dict lappend region_sinks $region $iterm
+  $iterm disconnect
+}
+
+# Find the centre of each region's own sinks, where its root buffers go
+set centres [dict create]
+dict for {region iterms} $region_sinks {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count} {
+    dict set centres $region [list [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
+  }
+}
+
+# Hang each region's roots on the tap of the nearest column. The store
+# channel and the east block lie 90 to 120 um beyond the outer columns, and
+# their roots stand at the centre of their sinks, so that the tap drives that
+# distance at the trunk's strength rather than through the trees.
+set tap_regions [dict create]
+dict for {region centre} $centres {
+  set region_x [lindex $centre 0]
+  set nearest ""
+  foreach column {0 1 2 3} {
+    if {$nearest eq "" || abs($region_x - [dict get $tap_x $column]) < abs($region_x - [dict get $tap_x $nearest])} {
+      set nearest $column
     }
   }
-  dict lappend column_sinks $nearest $iterm
-  $iterm disconnect
+  if {$region ni {0 1 2 3}} {
+    dict lappend tap_regions $nearest $region
+  }
+}
+foreach column {0 1 2 3} {
+  dict lappend tap_regions $column $column
 }
 
 # Make a root buffer at a place, driven from a net, and return its new net
@@ -128,28 +196,37 @@ foreach point $points {
     continue
   }
 
-  # Hang the column's partitions on the tap, its registers on one root
-  # buffer and its clock gates on another, each padded once the trees are
-  # built. The tree builder does not balance a gate's branch against free
-  # ones, so the gates get a shallow tree of their own. The record stores
-  # stay off until the trees are built, because the tree builder clocks a
-  # macro well ahead of the registers around it.
-  set local [make_root clock_root_$kind $out $x $y]
-  set gates [make_root clock_gate_root_$kind $out $x $y]
-  foreach iterm [dict get $column_sinks $kind] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "mpre_pass"} {
-      $iterm connect $out
-    } elseif {[$master isBlock]} {
-      lappend ::mpre_store_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    } elseif {[string match ICG* [$master getName]]} {
-      $iterm connect $gates
+  # Hang the column's partitions on the tap, and each region's registers on
+  # one root buffer and its clock gates on another, both at the centre of
+  # the region's sinks and padded once the trees are built. The tree builder
+  # does not balance a gate's branch against free ones, so the gates get a
+  # shallow tree of their own. The record stores stay off until the trees
+  # are built, because the tree builder clocks a macro well ahead of the
+  # registers around it.
+  foreach region [dict get $tap_regions $kind] {
+    if {![dict exists $region_sinks $region]} continue
+    if {[dict exists $centres $region]} {
+      lassign [dict get $centres $region] root_x root_y
     } else {
-      $iterm connect $local
+      lassign [list $x $y] root_x root_y
+    }
+    set local [make_root clock_root_$region $out $root_x $root_y]
+    set gates [make_root clock_gate_root_$region $out $root_x $root_y]
+    foreach iterm [dict get $region_sinks $region] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "mpre_pass"} {
+        $iterm connect $out
+      } elseif {[$master isBlock]} {
+        lappend ::mpre_store_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } elseif {[string match ICG* [$master getName]]} {
+        $iterm connect $gates
+      } else {
+        $iterm connect $local
+      }
     }
   }
 }
-puts "top_clock_trunk: [expr {[llength $trunk_cells] - 4}] repeaters every $::env(TOP_TRUNK_STEP) um and 4 column taps"
+puts "top_clock_trunk: [expr {[llength $trunk_cells] - [dict size $taps]}] repeaters every $::env(TOP_TRUNK_STEP) um and taps [dict keys $taps]"
 
 # Route the trunk at double width and spacing on the grade's clock layers
 set layers $::env(MPRE_MIN_CLOCK_LAYER):$::env(MPRE_MAX_CLOCK_LAYER)
