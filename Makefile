@@ -338,7 +338,7 @@ $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 grt-top: $(TOP_DIR)/grt_slack.txt
 
 $(TOP_DIR)/route.key: FORCE $(TOP_DIR)/grt_slack.txt
-	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL)
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL) flow/scripts/top_test_nets.tcl
 
 TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
 
