@@ -1,14 +1,47 @@
 # Repair on the routed design
 
-# Repair setup, hold and the slew and load limits on extracted parasitics,
-# routing again what changes. Global routing takes no repair at the top, so
-# this is where the routed wires are first timed.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-#
-# Sign-off's extraction read about ten times as many slew misses as this
-# repair's own and port hold at the fast corner 15 ps worse, so the repair
-# keeps 30% of every slew limit and 15 ps more hold in hand.
+
+# Read the functional constraints again on extracted parasitics, so that the
+# port budgets follow the routed tree as at sign-off. With the budgets of the
+# tree stage, setup on port paths read 19 ps better than sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -selective -for_timing
+set ::clock_tree_built 1
+read_sdc $::env(MPRE_SDC_FUNC)
+if {[info exists ::env(MPRE_SDC_AFTER_SWAP)]} {
+  source $::env(MPRE_SDC_AFTER_SWAP)
+}
+set_propagated_clock [all_clocks]
+
+# Free the test ports, whose trees the timer leaves out under case analysis
+if {[info exists ::env(MPRE_TEST_NETS_TCL)]} {
+  source $::env(MPRE_TEST_NETS_TCL)
+  free_test_ports
+}
+
+# Hold the clock tree's cells in place, as after the tree, and repair with
+# margins against sign-off's extraction on run 008's routed top: slews read
+# up to 15% low on all pins near the limit but three on long spine nets (up
+# to 29%, which want repeaters rather than margin), net loads at most 8% low
+# on 99% of the nets over 10 fF, and hold at most 5 ps high at the fast corner.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 repair_routed_timing -rounds 8 -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 15}] -design_args {-slew_margin 30 -cap_margin 20} \
+  -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -design_args {-slew_margin 15 -cap_margin 10} \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
+if {[info exists ::env(MPRE_TEST_NETS_TCL)]} {
+  hold_test_ports
+}
