@@ -671,6 +671,7 @@ module inlet_mpre
     .failed(bs_transfer & bs_first & (bs_tdata[23:22] == 2'd2)),
     .record_error(ingress_error | (info_load & info_error)),
     .descriptor_sent(bs_transfer & bs_first),
+    .descriptor_offered(bs_tvalid & bs_first),
     .descriptor(bs_tdata[31:0]),
     .xfer_slices_in(xfer_slices_in),
     .xfer_slices_out(xfer_slices_out),

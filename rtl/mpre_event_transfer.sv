@@ -10,11 +10,14 @@ module mpre_event_transfer (
 
   // Core events
   input  logic        slice_in,
+  input  logic        record_error,
+
+  // Output events, as they transfer on bs_*, and the descriptor while it is offered
   input  logic        slice_out,
   input  logic        over_target,
   input  logic        failed,
-  input  logic        record_error,
   input  logic        descriptor_sent,
+  input  logic        descriptor_offered,
   input  logic [31:0] descriptor,
 
   // Held for two clk cycles from a clk_lite edge
@@ -24,6 +27,42 @@ module mpre_event_transfer (
   output logic        xfer_descriptor_valid,
   output logic [31:0] xfer_descriptor
 );
+
+  // Register the output events before any other use. They depend on bs_tready
+  // through the cycle, so the port reaches only these D pins, and the descriptor
+  // is copied while it is offered, with a gate that no port drives.
+  logic        sent_slice_out;
+  logic        sent_over_target;
+  logic        sent_failed;
+  logic        sent_descriptor;
+  logic [31:0] sent_descriptor_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_slice_out <= 1'b0;
+      sent_over_target <= 1'b0;
+      sent_failed <= 1'b0;
+      sent_descriptor <= 1'b0;
+    end else begin
+      sent_slice_out <= slice_out;
+      sent_over_target <= over_target;
+      sent_failed <= failed;
+      sent_descriptor <= descriptor_sent;
+    end
+  end
+
+  logic offered_clk;
+
+  mpre_clock_gate u_offered_gate (
+    .clk(clk),
+    .enable(descriptor_offered),
+    .test_enable(scan_en),
+    .gated_clk(offered_clk)
+  );
+
+  always_ff @(posedge offered_clk) begin
+    sent_descriptor_value <= descriptor;
+  end
 
   // Find the clk edges that are clk_lite edges
   logic toggle_sample;
@@ -53,9 +92,9 @@ module mpre_event_transfer (
       descriptor_early <= 1'b0;
     end else begin
       slice_in_early <= slice_in;
-      slice_out_early <= slice_out;
-      status_early <= {record_error, failed, over_target};
-      descriptor_early <= descriptor_sent;
+      slice_out_early <= sent_slice_out;
+      status_early <= {record_error, sent_failed, sent_over_target};
+      descriptor_early <= sent_descriptor;
     end
   end
 
@@ -63,13 +102,13 @@ module mpre_event_transfer (
 
   mpre_clock_gate u_early_gate (
     .clk(clk),
-    .enable(descriptor_sent),
+    .enable(sent_descriptor),
     .test_enable(scan_en),
     .gated_clk(early_clk)
   );
 
   always_ff @(posedge early_clk) begin
-    descriptor_early_value <= descriptor;
+    descriptor_early_value <= sent_descriptor_value;
   end
 
   // Hand over both cycles at the clk_lite edge. The reset waits for that edge
@@ -83,9 +122,9 @@ module mpre_event_transfer (
         xfer_descriptor_valid <= 1'b0;
       end else begin
         xfer_slices_in <= {1'b0, slice_in_early} + {1'b0, slice_in};
-        xfer_slices_out <= {1'b0, slice_out_early} + {1'b0, slice_out};
-        xfer_status <= status_early | {record_error, failed, over_target};
-        xfer_descriptor_valid <= descriptor_early | descriptor_sent;
+        xfer_slices_out <= {1'b0, slice_out_early} + {1'b0, sent_slice_out};
+        xfer_status <= status_early | {record_error, sent_failed, sent_over_target};
+        xfer_descriptor_valid <= descriptor_early | sent_descriptor;
       end
     end
   end
@@ -94,13 +133,13 @@ module mpre_event_transfer (
 
   mpre_clock_gate u_xfer_gate (
     .clk(clk),
-    .enable(lite_edge_next & (descriptor_sent | descriptor_early)),
+    .enable(lite_edge_next & (sent_descriptor | descriptor_early)),
     .test_enable(scan_en),
     .gated_clk(xfer_clk)
   );
 
   always_ff @(posedge xfer_clk) begin
-    xfer_descriptor <= descriptor_sent ? descriptor : descriptor_early_value;
+    xfer_descriptor <= sent_descriptor ? sent_descriptor_value : descriptor_early_value;
   end
 
 endmodule
