@@ -136,8 +136,12 @@ module mpre_ctx_store
     end
   end
 
-  // Forward the update of the step being coded, after the read
-  assign same_word = code_valid & code_regular & step_select[code_word];
+  // Forward the update of the step being coded, after the read. The select is
+  // widened with zeros, so that a word number past the last word reads 0.
+  logic [31:0] code_select;
+
+  assign code_select = 32'(step_select);
+  assign same_word = code_valid & code_regular & code_select[code_word];
   assign forward = same_word & step_place == code_place;
 
   for (genvar k = 0; k < CTX_PER_WORD; k++) begin : place
@@ -248,9 +252,14 @@ module mpre_ctx_store
     .word_context(init_context)
   );
 
-  // Walk the bank from word 0, skipping words that already hold the snapshot
+  // Walk the bank from word 0, skipping words that already hold the snapshot.
+  // The walk reads words 1 to 16 only, so the valid bits are rotated and read
+  // with the pointer's low four bits, word 16 at 0, and no read leaves them.
+  logic [15:0] walk_valid;
+
+  assign walk_valid = {valid_q[15:1], valid_q[16]};
   assign read_bank_word = restore_start ? 5'd0 : restore_pointer_q;
-  assign read_skip = restore_start ? restore_valid[0] : valid_q[restore_pointer_q];
+  assign read_skip = restore_start ? restore_valid[0] : walk_valid[restore_pointer_q[3:0]];
   assign read_go = (restore_start | (restore_active_q & ~init_start)) & ~read_skip;
 
   always_ff @(posedge clk) begin
@@ -341,6 +350,18 @@ module mpre_ctx_store
   // Save a pending word, as read for the step being coded, before the encoder changes it
   assign save_select = update_word & pending_q;
   assign save_go = |save_select;
+
+  // Check the two word numbers that select by a wider index than the array needs
+  property code_word_in_array;
+    @(posedge clk) disable iff (!rst_n) code_valid & code_regular |-> code_word < 5'(BANK_WORDS);
+  endproperty
+
+  property walk_in_words;
+    @(posedge clk) disable iff (!rst_n) restore_active_q |-> restore_pointer_q != 5'd0 && restore_pointer_q < 5'(BANK_WORDS);
+  endproperty
+
+  assert property (code_word_in_array);
+  assert property (walk_in_words);
 
   mpre_regfile_64x64 u_bank (
     .clk(clk),
