@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Cross the macros' M4 supply bars with M5 straps at a fifth of the core
 # pitch, since the 8-um register file otherwise meets one or two core straps
-# and its drop was the partition's worst
+# and its drop was the partition's worst. The core straps keep out of the
+# halo above and below a macro only: cut beside it as well, they left the
+# rows next to the register file fed from one side, 4 um away, and two clock
+# buffers there dropped 0.62% of the supply.
+set halo $::env(MPRE_MACRO_HALO)
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-  -halo [lrepeat 4 $::env(MPRE_MACRO_HALO)] -default
+  -halo [list 0 $halo 0 $halo] -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
