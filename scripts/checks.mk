@@ -19,25 +19,28 @@ clock-layers-top:
 	$(PYTHON) scripts/clock_layers.py --def $(TOP_DIR)/final.def --grade $(GRADE_DIR)/inlet_mpre.mk \
 	  --clock-ports clk clk_lite --lef $(TOP_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_top.json
 
-# Move the first M5 or M6 wire of the partition's clk net, port to root
-# buffer, down to M3. The unchanged layout may already fail on other nets, so
-# the copy must add outside wire on clk itself.
+# Move the M5 and M6 wires of the partition's first clock net above the
+# leaves, from the root buffer to the next level, down to M3. The net from
+# the clock port to the root buffer can be shorter than a pin landing. The
+# unchanged layout may already fail on other nets, so the copy must add
+# outside wire on the moved net itself.
 CLOCK_FAILS_DEF ?= $(PASS_DIR)/final.def
+CLOCK_FAILS_NET ?= clknet_0_clk
 
 clock-layers-fails:
 	mkdir -p $(CHECKS_DIR)
-	perl -pe '$$net = /^\s*- clk \(/ if /^\s*- /; $$moved = 1 if $$net && !$$moved && s/^(\s*NEW )M[56]( \( \d+ \d+ \) \()/$${1}M3$$2/' \
+	perl -pe '$$net = /^\s*- $(CLOCK_FAILS_NET) \(/ if /^\s*- /; s/^(\s*NEW )M[56]( \( \d+ \d+ \) \()/$${1}M3$$2/ if $$net' \
 	  $(CLOCK_FAILS_DEF) > $(CHECKS_DIR)/clock_bad.def
-	@if cmp -s $(CLOCK_FAILS_DEF) $(CHECKS_DIR)/clock_bad.def; then echo "clock-layers-fails: no wire of clk was moved"; exit 1; fi
+	@if cmp -s $(CLOCK_FAILS_DEF) $(CHECKS_DIR)/clock_bad.def; then echo "clock-layers-fails: no wire of $(CLOCK_FAILS_NET) was moved"; exit 1; fi
 	-$(PYTHON) scripts/clock_layers.py --def $(CLOCK_FAILS_DEF) --grade $(GRADE_DIR)/mpre_pass.mk \
 	  --lef $(PASS_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_good.json > $(CHECKS_DIR)/clock_layers_good.log
 	if $(PYTHON) scripts/clock_layers.py --def $(CHECKS_DIR)/clock_bad.def --grade $(GRADE_DIR)/mpre_pass.mk \
 	  --lef $(PASS_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_bad.json; then \
-	  echo "clock-layers-fails: the check passed clk wire on M3"; exit 1; fi
-	$(PYTHON) -c "import json, sys; outside = [json.load(open(f'$(CHECKS_DIR)/clock_layers_{case}.json'))['outside_nets'].get('clk', 0) \
-	  for case in ('good', 'bad')]; print(f'clock-layers-fails: clk has {outside[0]} um outside, {outside[1]} um in the copy'); \
-	  sys.exit(outside[1] <= outside[0])" || { echo "clock-layers-fails: the check missed the wire moved on clk"; exit 1; }
-	@echo "clock-layers-fails: the check refused clk wire on M3, as it must"
+	  echo "clock-layers-fails: the check passed $(CLOCK_FAILS_NET) wire on M3"; exit 1; fi
+	$(PYTHON) -c "import json, sys; outside = [json.load(open(f'$(CHECKS_DIR)/clock_layers_{case}.json'))['outside_nets'].get('$(CLOCK_FAILS_NET)', 0) \
+	  for case in ('good', 'bad')]; print(f'clock-layers-fails: $(CLOCK_FAILS_NET) has {outside[0]} um outside, {outside[1]} um in the copy'); \
+	  sys.exit(outside[1] <= outside[0])" || { echo "clock-layers-fails: the check missed the wire moved on $(CLOCK_FAILS_NET)"; exit 1; }
+	@echo "clock-layers-fails: the check refused $(CLOCK_FAILS_NET) wire on M3, as it must"
 
 # SLVT share
 slvt-share:
