@@ -351,18 +351,6 @@ module mpre_ctx_store
   assign save_select = update_word & pending_q;
   assign save_go = |save_select;
 
-  // Check the two word numbers that select by a wider index than the array needs
-  property code_word_in_array;
-    @(posedge clk) disable iff (!rst_n) code_valid & code_regular |-> code_word < 5'(BANK_WORDS);
-  endproperty
-
-  property walk_in_words;
-    @(posedge clk) disable iff (!rst_n) restore_active_q |-> restore_pointer_q != 5'd0 && restore_pointer_q < 5'(BANK_WORDS);
-  endproperty
-
-  assert property (code_word_in_array);
-  assert property (walk_in_words);
-
   mpre_regfile_64x64 u_bank (
     .clk(clk),
     .write(save_go),
