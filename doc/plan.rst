@@ -675,7 +675,7 @@ The north row is the south row's partition mirrored about its x axis, so every p
 
 The west column holds the record ingress, the two record stores, the replay unit and the AXI4-Lite registers.
 The east column holds the selector, the emulation prevention inserter and the output formatter.
-The spine holds the broadcast, result, drain and return stages, in one fenced group per column.
+The spine holds the broadcast, result, drain and return stages, one group per column, which a fence holds in place during global placement.
 ``rec_*``, ``lite_*``, ``rst_n``, ``rst_lite_n``, ``test_mode``, ``scan_en`` and ``scan_in`` are on the west edge, and ``bs_*`` and ``scan_out`` on the east edge.
 Both clock pins are at the southwest corner.
 
@@ -715,7 +715,7 @@ The top has about 250 pins on its 188-um west edge and 83 on its east edge.
 **Layers and grid.**
 Partitions route on M1 to M6.
 Their grid has M1 and M2 rails and M5 and M6 straps, with the supply pins on M6.
-The top routes signals up to M7 and adds M8 and M9 straps over the whole die, which reach the partitions' M6 pins through stacked vias.
+The top routes signals up to M7. Its grid adds M7 straps of 0.544 um, which cross the partitions' M6 pins, and M8 and M9 straps of 1.6 um over the whole die, joined one layer at a time, since a stack from M6 straight to M9 would land on M7 wider than its 0.64 um limit.
 
 Clocks and timing budgets
 -------------------------
@@ -745,11 +745,15 @@ It reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partit
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
 At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
-A tap buffer at each column drives the clock pins of the column's two partitions, a root buffer for the column's own registers and a root buffer for its clock gates, and ``clk_lite`` has the same two roots at its pin.
-The tree builder then builds the trees below the roots and behind the clock gates.
-It does not balance a gate's branch against free branches, so the gates hang on a shallow tree of their own.
-Once the trees are built, pad buffers ahead of each group (the registers below each root, and each column's two partitions) bring every group to the mean arrival of the latest one, and the record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
-The trunk reaches the farthest tap in about 280 ps, and the pads bring every group to a mean arrival of about 520 ps, so the first plan's split of 360 ps for the trunk and 240 ps for the partition stands as a budget, with the pads taking what the partition leaves.
+A tap buffer at each column drives the clock pins of the column's two partitions.
+The top's own registers and clock gates are split by region (each column's stretch of the spine, the store channel and the east block), and each region has a root buffer for its registers and one for its clock gates at the centre of its sinks, driven from the nearest column's tap.
+``clk_lite`` has the same two roots at its pin.
+The top's clock gates are ICGx4 SLVT cells, and the tree builder builds the trees below the roots and behind every clock gate.
+It does not balance a gate's branch against free branches, so the gates hang on a tree of their own.
+Once the trees are built, pad buffers bring every group to the mean arrival of the latest one: the registers below each clock gate, the free registers below each root, and each column's two partitions.
+The record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
+The trunk reaches the farthest tap in about 300 ps, and the latest groups, in the east block, set a mean arrival of about 510 ps at the tree stage.
+The routed trunk is slower than the tree stage's estimate by about 22 ps a column, so the flat insertion delay at column 0 comes close to the 600 ps limit (see the README for the closure run's figure).
 
 Power and IR drop
 -----------------

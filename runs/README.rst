@@ -118,3 +118,43 @@ A dash means the stage was not reached.
      - 
      - 0 router, 11,458 DRC markers in 2 rules
      - 11,458 own cells, 1,626 slew misses
+   * - `009 <009-slew-correlation.rst>`_
+     - 7cab0fd layout, 14bed6a fix
+     - inlet_mpre
+     - scratch repair on run 008's routed database
+     - +24.3 in sign-off's extraction
+     - 
+     - +12.7 at FF
+     - 
+     - 
+     - 1,629 slew misses, then 34 (SS)
+   * - `010 <010-top-grid-vias.rst>`_
+     - flow of fcf227f
+     - inlet_mpre
+     - GDS, scratch, sign-off drc and ir
+     - 
+     - 
+     - 
+     - 
+     - 11,458 DRC markers, then 0
+     - IR 0.41%, then 0.37%
+   * - `011 <011-top-clock-balance.rst>`_
+     - flow of fcf227f
+     - inlet_mpre
+     - GDS, scratch, sign-off timing and flat clock
+     - +45.6
+     - 0
+     - +17.5
+     - 
+     - 0 router
+     - flat skew 218.5, then 89.9 ps; insertion 635.0, then 599.8 ps
+   * - `012 <012-rtl-after-freeze.rst>`_
+     - 6481be7, 39a3729
+     - both
+     - RTL bench, coverage, mutants, equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 and 8 of 8 runs, 12,055.9 um2 partition die
