@@ -27,14 +27,18 @@ Reads past the end of an array
 The equivalence job let the reference's unknowns take any value, because the reference warned twice of a read past the end of an array, both in the context store.
 
 * ``step_select[code_word]``: a 5-bit index into 17 bits, never past the end in use.
-  It now reads a zero-widened copy, and the assertion ``code_word_in_array`` checks the index.
+  It now reads a zero-widened copy, so a word number past the end reads 0.
 * ``valid_q[restore_pointer_q]``: the restore walk's pointer rests at 17 after each walk, though the result is unused there.
-  The walk reads words 1 to 16 only, so it now reads a rotated copy with the pointer's low four bits, and ``walk_in_words`` checks the pointer while the walk is active.
+  The walk reads words 1 to 16 only, so it now reads a rotated copy with the pointer's low four bits.
+
+Two assertions were added with them, ``code_word_in_array`` on the index and ``walk_in_words`` on the pointer while the walk is active.
 
 Each assertion was seen to fail once on a mutated copy of the RTL.
+Both were taken out again in ef50846: in the top's gate-level runs from random starts (closure run 1, run 013), the partition's reset arrives through the top's reset tree some cycles late, and ``walk_in_words`` fired on the random state before it.
+The reads stay bounded in logic, which is what the equivalence proof needs.
 The top's own modules have no such read.
-The placed partition is then proved equal to the RTL with unknowns taken strictly (eqcheck exits 0), and the job no longer names ``golden_x``.
-The top has no equivalence job of the project's own; sign-off's rtl and equiv checks cover it.
+The placed partition is then proved equal to the RTL with unknowns taken strictly (the equivalence tool exits 0), and the job no longer names ``golden_x``.
+The top has no equivalence job of its own here; sign-off's rtl check compares its final netlist with the RTL.
 
 Results
 -------
