@@ -1285,13 +1285,39 @@ module inlet_mpre_tb;
                      mask));
   endtask
 
-  // Run basic: a few short slices
+  // Run basic: a few short slices, then a one-CTU slice behind a held output
   task automatic run_basic();
+    int basic = load_case("basic");
+    int pair = load_case("short_pair");
     int list[$];
-    case_slices(load_case("basic"), 0, 1000, list);
+    int hold;
+
+    case_slices(basic, 0, 1000, list);
     power_on_reset();
     send_and_drain(list, 1'b1, "basic slices");
     check_registers("after basic slices");
+
+    // Fill both buffers of pass 4 ahead of the one-CTU slice, with a first slice that pass 4 sends and
+    // that overfills the output FIFO. Its start chunk then waits for a buffer while its only other
+    // chunk, the final flush, has let the next slice's start step into the encoder, and the slice must
+    // still be judged against its own target of 1 byte.
+    list.delete();
+    case_slices(pair, 0, 1, list);
+    case_slices(basic, 1, 1, list);
+    case_slices(pair, 1, 2, list);
+    if (list.size() != 4)
+      fail("case short_pair: expected four slices with basic slice 1");
+    hold = traffic_cycles(list);
+    allow_cycles(3 * hold + 2000);
+    ready_mode = READY_LOW;
+    fork
+      send_slices(list, 1'b0);
+    join_none
+    $display("NOTE cycle %0d: output held for %0d cycles under %0d slices", cycle, hold, list.size());
+    wait_cycles(hold);
+    ready_mode = READY_HIGH;
+    drain(2 * hold);
+    check_registers("after the one-CTU slice behind a held output");
   endtask
 
   // Run workload: sustained traffic and the figures

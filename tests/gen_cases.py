@@ -207,6 +207,38 @@ def case_basic():
     return finish(out)
 
 
+def case_short_pair():
+    out = []
+    # A slice chosen at pass 4 that is longer than the output FIFO, so its buffer stays full while the output is held
+    config = SliceConfig(slice_type=P, qp=30, pic_width=192, pic_height=128, ctb_log2=5,
+                         min_cb_log2=3, max_tb_log2=5, ctu_count=6, skip_prob=0.4,
+                         split_prob=0.5, sao_luma=1, sao_chroma=1, wpp=0, sign_hiding=0)
+    records, result = fitted(config, 310,
+                             lambda r: 1 if sizes_of(r)[4] < 120 else distinct_at(r, 4, 2))
+    out.append((records, sizes_of(result)[4] + 2))
+    # One skipped CTU below its target at every pass, at QPs where no bin before the end renormalizes
+    config = SliceConfig(slice_type=P, qp=44, pic_width=16, pic_height=16, ctb_log2=4,
+                         min_cb_log2=4, max_tb_log2=4, ctu_count=1, skip_prob=1.0,
+                         split_prob=0.0, sao_luma=0, sao_chroma=0, max_merge_cand=1)
+    records, _ = build(config, 311)
+    assert len(records) == 2
+    result = SliceResult(records)
+    for single in result.passes:
+        assert [chunk["count"] for chunk in single.chunks[:-1]] == [0] * (len(single.chunks) - 1)
+    out.append((records, min(sizes_of(result)) - 1))
+    # A short slice whose target is far above the first slice's size
+    config = SliceConfig(slice_type=P, qp=32, pic_width=192, pic_height=128, ctb_log2=5,
+                         min_cb_log2=3, max_tb_log2=5, ctu_count=3, skip_prob=0.6,
+                         split_prob=0.35, sao_luma=1, sao_chroma=1, wpp=0, sign_hiding=0)
+    records, result = fitted(config, 312, lambda r: distinct_at(r, 2, 2))
+    out.append((records, sizes_of(result)[2] + 2))
+    results = finish(out)
+    assert results[0].output.pass_k == 4
+    assert results[1].output.status == 1 and results[1].output.pass_k == 7
+    assert results[2].output.target > results[1].passes[4].packed.escaped_size
+    return results
+
+
 def distinct_at(result, offset, margin=2):
     """Condition: a target `margin` bytes above pass `offset` selects that pass."""
     sizes = sizes_of(result)
@@ -475,6 +507,9 @@ CASES = {
     "sdh_wpp": ("sign data hiding, many-row WPP, chroma QP offsets, forced levels", case_sdh_wpp),
     "every_pass": ("I, P and B slices, each chosen at every pass in turn", case_every_pass),
     "long_codes": ("a slice over 1 KiB and groups closed by long remaining codes", case_long_codes),
+    "short_pair": ("a long slice at pass 4, a one-CTU slice over its target at every pass, "
+                   "then a slice with a larger target",
+                   case_short_pair),
 }
 
 
