@@ -63,22 +63,22 @@ Each row gives the failing case, its severity, the change made or the reason for
      - Two bitstream buffers stacked need 84 um in a 75-um partition, and the two record stores stacked leave 4 um in the die.
      - medium
      - Placed side by side without turning them (see S3), with halos in the derived heights.
-     - floorplan check of both placed levels in run 004: pass; both levels routed with no router violation in runs 006 and 007, so every pin of the macros and the partitions was reached
+     - floorplan check of both placed levels in run 004 and both routed levels in run 013: pass; both levels routed with no router violation in run 013, so every pin of the macros and the partitions was reached
    * - R11
      - The commit budget added to 19 cycles from the farthest column.
      - medium
      - The descriptor goes first, and each pass holds its first word ready, so both meet 16 cycles.
-     - assertions in the top RTL, active in every testbench run on the RTL and on the partition's netlists: descriptor after 10 cycles and first word after 16, pass in run 006 (bench and gatesim)
+     - assertions in the top RTL, active in every testbench run on the RTL and on the partition's netlists: descriptor after 10 cycles and first word after 16, pass in run 006 and in run 013 (bench and gatesim at both levels)
    * - R12
      - The 600 ps insertion delay did not close with a 400 plus 200 ps split.
      - medium
      - The trunk uses a double-width rule and clock gates are the leaf stage. The split is 360 ps for the trunk and 240 ps for the partition.
-     - run 008, flat at SS with derates: the partition tree takes 146 ps and the trunk with its pads brings every register group to a 519 ps mean, but the spread of the top's own trees leaves 635 ps insertion delay and 218.5 ps skew; open
+     - run 013, flat at SS with derates: the partition tree takes 153 ps and the pads are set by clock gate (run 011), but the routed trunk is 22 to 29 ps a column slower than the tree stage's estimate, which leaves 633.5 ps insertion delay and 112.2 ps skew (598.1 and 93.4 ps in closure run 1 of the same flow); open
    * - R13
      - The cell ceiling read as 54,000 at synthesis.
      - low
      - The limits set ``cells`` to 54,000 and 24,000, so synthesis may reach 81,000 and 36,000.
-     - synthesis in run 004: 27,740 and 11,377 cells; the sign-off size check is not yet run
+     - synthesis in run 013: 27,713 and 11,523 cells; the sign-off size check passes at both levels
    * - S1
      - Chroma levels scaled by the luma step: at QP 34 and offset +7 the decoded chroma keeps about 63% of its amplitude, because the chroma QP mapping is flat from 30 to 43.
      - medium
