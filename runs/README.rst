@@ -158,3 +158,23 @@ A dash means the stage was not reached.
      - 
      - 
      - 16 of 16 and 8 of 8 runs, 12,055.9 um2 partition die
+   * - `013 <013-closure.rst>`_
+     - ef50846 layouts, 5ea7d58 and 0fd5438 sign-off
+     - mpre_pass
+     - whole sign-off, SIGNOFF PASS
+     - +53.0
+     - 0
+     - +11.0
+     - 
+     - 0 router, DRC pass
+     - 38,901 placed cells, 60.8% routed
+   * - `013 <013-closure.rst>`_
+     - ef50846 layouts, 0fd5438 sign-off
+     - inlet_mpre
+     - whole sign-off, levels failed in the first run; second run not ended
+     - +32.4 (flat +39.8)
+     - 0
+     - +15.7 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - flat skew 112.2 ps, insertion 633.5 ps

@@ -6,55 +6,52 @@ It is built in ASAP7 at 800 MHz at the SS corner with a long-life grade, as two 
 
 ![Routed top level: the west column with the two record stores, two rows of four partitions facing the spine, the east output column](doc/images/inlet_mpre_routed.png)
 
-The picture shows the routed top of run 008, drawn by `make pictures`, which also draws the partition (`doc/images/mpre_pass_routed.png`).
+The picture shows the routed top of run 013, drawn by `make pictures`, which also draws the partition (`doc/images/mpre_pass_routed.png`).
 
-**Status: not signed off.**
-Both levels are routed to GDS from the committed scripts.
-The partition passes every sign-off check: `signoff run signoff/mpre_pass.toml` gives SIGNOFF PASS.
-The top fails the checks listed under "What is open", each with its figure in `signoff/pending`.
+**Status: the partition is signed off; the top's last sign-off run had not ended when this was written.**
+Both levels are routed to GDS from the committed scripts, and in the closure run (run 013) the partition gives SIGNOFF PASS. The top's first sign-off in that run passed every check but levels, which read the partition's verdict before the partition's second run; its second run on the same layout, at 0fd5438, had passed 28 checks and was still running drc when this was written, and drc passed on that layout in the first run.
+Three of the project's own checks still miss, each listed in `signoff/pending` with its figure: the flat clock insertion delay, the flat clock skew and 1.4 um of the top's clock wire off its layers.
 
-**RTL freeze** is declared at commit a1d58bf, the last RTL change, which a failure of the sign-off command's crossing check called for.
-The outline of each level at freeze, with its derivation, is in doc/plan.rst (Floorplan, Sizes): partition core 136.134 x 85.050 um in a die of 138.294 x 87.210 um, top die 712.746 x 188.460 um.
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit a1d58bf.
+Two RTL changes followed, each for a sign-off finding (run 012): the event transfer registers its output events before its clock gate (6481be7, a setup miss from `bs_tready`), and the context store reads no array past its end (39a3729, for the equivalence proof with unknowns taken strictly).
+The outline of each level at freeze, with its derivation, is in doc/plan.rst (Floorplan, Sizes); the routed dies are 138.24 x 87.21 um (12,055.9 um2 against a goal of 12,100) and 711.612 x 188.46 um (134,110 um2 against 134,500).
 
 ## Targets and results
 
-Figures come from run 008 at commit 7cab0fd, a clean checkout built and signed off by `make signoff SIGNOFF_RECORD=--record` (records in `runs/`).
+Figures come from run 013, the closure run: `make signoff SIGNOFF_RECORD=--record` from a clean checkout of ef50846, which built both layouts, and the sign-off of the partition at 5ea7d58 and of the top at 0fd5438 on those layouts (records in `runs/`).
 Timing is at SS with OCV, the grade's derates and the uncertainties, on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 008 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (equivalence, crossings, gate-level runs, clocks, power, IR, LVS, routing, mutants, coverage, levels); electrical, slack, drc and constrained fail (below) | 008 |
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C | partition +37.4 ps; top -6.8 ps on 2 of 8,530 endpoints; flat -7.2 ps on the same 2 | 008 |
-| Hold at FF | met | partition +11.1 ps, top +5.0 ps, flat +5.0 ps | 008 |
-| Scan shift | 100 MHz | partition +5.6 ns setup; flat +1.5 ns setup, +5.0 ps hold | 008 |
-| Uncertainty, derates | 30 ps setup, 8 ps hold, 5% OCV, 7% late grade derate | in every mode's SDC; sdc check passes at both levels | 008 |
-| Port budgets | records 450 ps, bitstream 650 ps, AXI4-Lite 1,250 ps in and 1,100 ps out | from the mean clock arrival; the port skew check passes at both levels | 008 |
-| Transitions | 90 ps data, 55 ps clock | partition met (clock 30.2 ps); top 1,626 pins over 90 ps at SS, clock pins met | 008 |
-| Insertion delay, flat | 600 ps core, 710 ps AXI4-Lite | clk 635.0 ps, clk_lite 518.4 ps; partition tree 146 ps | 008 |
-| Skew, flat | 100 ps over all registers of a clock | clk 218.5 ps, clk_lite 6.4 ps; partition alone 19.2 ps | 008 |
-| Clock layers | M5-M6 partition, M6-M7 top, above the leaf buffers | partition 0 um outside; top 20.8 um of 8,658 um outside | 008 |
-| SLVT share | at most 28% of cells | partition 5.2%, top 12.3%, all 5.7% | 008 |
-| Partition utilization | 54% | 53.8% at the floorplan, 61.2% routed with tree, hold and repair buffers | 008 |
-| Top channels | at most 12 um | 2.538 um, spine 11.88 um | 008 |
-| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | partition 0.26%, top 0.41%, added up 0.59% (VDD) and 0.68% (VSS) | 008 |
-| Throughput | no slice over R + ceil(Y / BYPASS_BINS) + 40 cycles | slice_overrun_cycles 0 | 008 |
-| Padding | every slice within two bytes of its target | target_gap_bytes 2 | 008 |
-| Cells | 27,000 partition, 12,000 top's own | 27,740 and 11,458 at synthesis; 233,296 in all | 008 |
-| Testbench | all runs pass; mutants 85% and 70%; coverage 90% lines and branches | top 16 of 16 runs, partition 8 of 8; partition mutants 29 of 30 and 18 of 20; partition coverage 98.8% lines, 97.7% branches; top mutants 28 of 30 and 17 of 20, coverage 99.7% lines, 99.0% branches | 008 |
-| Scan | full scan, chains stitched by location, shift simulation | 8 chains of 5,825 flip-flops through the top, 47,112 bits shifted without a mismatch; four-state run with no unknown control output after reset | 008 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 013 |
+| Sign-off, top | SIGNOFF PASS | first run: 28 checks pass, levels fails on the partition's earlier verdict; second run: 28 checks pass, drc, levels, goals and record not yet ended | 013 |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C | partition +53.0 ps, top +32.4 ps, flat +39.8 ps | 013 |
+| Hold at FF | met | partition +11.0 ps, top +15.7 ps, flat +11.6 ps | 013 |
+| Scan shift | 100 MHz | flat +1.1 ns setup, +11.6 ps hold | 013 |
+| Uncertainty, derates | 30 ps setup, 8 ps hold, 5% OCV, 7% late grade derate | in every mode's SDC; sdc check passes at both levels | 013 |
+| Port budgets | records 450 ps, bitstream 650 ps, AXI4-Lite 1,250 ps in and 1,100 ps out | from the mean clock arrival; the port skew check passes at both levels | 013 |
+| Transitions | 90 ps data, 55 ps clock | electrical passes at both levels; clock pins 32.1 ps (partition) and at most 30 ps at the top's register clock pins (run 011's layout) | 013 |
+| Insertion delay, flat | 600 ps core, 710 ps AXI4-Lite | **clk 633.5 ps (missed)**, clk_lite 512.0 ps; partition tree 153 ps | 013 |
+| Skew, flat | 100 ps over all registers of a clock | **clk 112.2 ps (missed)**, clk_lite 2.9 ps; partition alone 18.5 ps | 013 |
+| Clock layers | M5-M6 partition, M6-M7 top, above the leaf buffers | partition 0 um outside; **top 1.4 um of 7,160 um outside (missed)** | 013 |
+| SLVT share | at most 28% of cells | partition 5.9%, top 3.1%, all 5.7% | 013 |
+| Partition utilization | 54% | 53.7% at the floorplan, 60.8% routed with tree, hold and repair buffers | 013 |
+| Top channels | at most 12 um | 2.160 um, spine 11.88 um | 013 |
+| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | partition 0.40%, top 0.42%, added up 0.82% (VDD) and 0.69% (VSS) | 013 |
+| DRC | no marker beyond the stock blocks' rules | 0 at both levels | 013 |
+| Throughput | no slice over R + ceil(Y / BYPASS_BINS) + 40 cycles | slice_overrun_cycles 0 | 013 |
+| Padding | every slice within two bytes of its target | target_gap_bytes 2 | 013 |
+| Cells | 27,000 partition, 12,000 top's own | 27,713 and 11,523 at synthesis | 013 |
+| Testbench | all runs pass; mutants 85% and 70%; coverage 90% lines and branches | top 16 of 16 runs, partition 8 of 8; partition mutants 29 of 30 and 18 of 20, coverage 98.8% lines, 97.7% branches; top mutants 29 of 30 and 17 of 20, coverage 99.7% lines, 99.0% branches | 013 |
+| Scan | full scan, chains stitched by location, shift simulation | 8 chains through the top, 47,172 bits shifted without a mismatch; four-state run with no unknown control output after reset | 013 |
 
 ## What is open
 
-Each open item is in `signoff/pending` with its figure, and run 008 gives its cause.
+Each open item is in `signoff/pending` with its figure and what was tried, and runs 011 and 013 give the cause.
 
-- The top's slew misses: 1,626 pins over 90 ps at SS in the sign-off command's extraction, worst on the scan_en tree, where the routed repair, timing on its own quick extraction, saw 132. A scratch run that extracted every net in full and buffered the nets of ports under case analysis did not reduce them and was dropped.
-- Two setup endpoints at -6.8 ps from `bs_tready` into the event transfer.
-- The core clock's insertion delay (635 ps against 600 ps) and flat skew (218.5 ps against 100 ps): every register group is padded to a 519 ps mean, and the spread of the trees below the top's roots is what remains.
-- 20.8 um of the top's clock wire above the leaves lies off M6 and M7, on gated trees in the east block.
-- Run 008's top failed the constraint check on the reset pins in shift, which had hold cut without a bound; commit 94c4e1a bounds them by one shift period, and `signoff run --early` passes on it, but no layout has been signed off with it yet.
-- The top's DRC on 274 sampled windows of 1,368: 1,006 markers of M7.W.2 (M7 wider than 0.64 um) and 10,452 of V6.S.1-2-3 (V6 cuts closer than 45 nm), both in the grid's stacked vias from M6 to M9, whose M7 landings take the width of the 1.6-um M9 straps and whose V6 cuts keep pdngen's default pitch. The grid script needs its own M6-M7 connection with a wider cut pitch and landings within 0.64 um.
+- Flat insertion delay of `clk`, 633.5 ps against 600 ps, and flat skew, 112.2 ps against 100 ps (598.1 and 93.4 ps in the first closure run of the same flow). The pads are set from the tree stage's estimate, and the routed trunk is 22 to 29 ps a column slower than that estimate, which spreads the partitions' clock pins over 86 ps. Padding again on global-route parasitics, or a balanced trunk, has not been tried.
+- 1.4 um of the top's clock wire above the leaves lies off M6 and M7, on one net between a pad and a clock gate.
+- Three mutants survive at the top and three in the partition; run 005 and run 013 give the reasoning for each, and one of the partition's (`mpre_residual.sv` line 594) is not yet settled by a simulation of the mutant.
 
 ## Using the repository
 
