@@ -38,7 +38,7 @@ Sign-off verdicts
 .. code-block:: text
 
    mpre_pass   SIGNOFF PASS mpre_pass: 28 passed                      (5ea7d58, layout of ef50846)
-   inlet_mpre  28 passed, drc, levels, goals and record still running  (0fd5438, layout of ef50846)
+   inlet_mpre  SIGNOFF PASS inlet_mpre: 29 passed                    (0fd5438, layout of ef50846)
    inlet_mpre  SIGNOFF FAIL, 28 passed; failed: levels                 (ef50846, before the partition's second run)
 
 Own checks

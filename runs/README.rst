@@ -171,7 +171,7 @@ A dash means the stage was not reached.
    * - `013 <013-closure.rst>`_
      - ef50846 layouts, 0fd5438 sign-off
      - inlet_mpre
-     - whole sign-off, levels failed in the first run; second run not ended
+     - whole sign-off, SIGNOFF PASS (levels failed in the first run)
      - +32.4 (flat +39.8)
      - 0
      - +15.7 (flat +11.6)

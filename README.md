@@ -8,8 +8,8 @@ It is built in ASAP7 at 800 MHz at the SS corner with a long-life grade, as two 
 
 The picture shows the routed top of run 013, drawn by `make pictures`, which also draws the partition (`doc/images/mpre_pass_routed.png`).
 
-**Status: the partition is signed off; the top's last sign-off run had not ended when this was written.**
-Both levels are routed to GDS from the committed scripts, and in the closure run (run 013) the partition gives SIGNOFF PASS. The top's first sign-off in that run passed every check but levels, which read the partition's verdict before the partition's second run; its second run on the same layout, at 0fd5438, had passed 28 checks and was still running drc when this was written, and drc passed on that layout in the first run.
+**Status: both levels give SIGNOFF PASS; three of the project's own clock checks are open.**
+Both levels are routed to GDS from the committed scripts, and in the closure run (run 013) both give SIGNOFF PASS: the partition at 5ea7d58 and the top at 0fd5438, on the layouts built at ef50846. The top's first sign-off in that run had failed only levels, which read the partition's earlier verdict.
 Three of the project's own checks still miss, each listed in `signoff/pending` with its figure: the flat clock insertion delay, the flat clock skew and 1.4 um of the top's clock wire off its layers.
 
 **RTL freeze** is declared at commit a1d58bf.
@@ -24,7 +24,7 @@ Timing is at SS with OCV, the grade's derates and the uncertainties, on extracte
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 013 |
-| Sign-off, top | SIGNOFF PASS | first run: 28 checks pass, levels fails on the partition's earlier verdict; second run: 28 checks pass, drc, levels, goals and record not yet ended | 013 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels failed in the first run on the partition's earlier verdict) | 013 |
 | Core clock, setup at SS | 800 MHz, 0.63 V, 100 C | partition +53.0 ps, top +32.4 ps, flat +39.8 ps | 013 |
 | Hold at FF | met | partition +11.0 ps, top +15.7 ps, flat +11.6 ps | 013 |
 | Scan shift | 100 MHz | flat +1.1 ns setup, +11.6 ps hold | 013 |
