@@ -1285,12 +1285,27 @@ module inlet_mpre_tb;
                      mask));
   endtask
 
+  // Send slices with the output held for as long as their traffic takes, then drain and check
+  task automatic send_behind_held_output(int list[$], string label);
+    int hold = traffic_cycles(list);
+
+    allow_cycles(3 * hold + 2000);
+    ready_mode = READY_LOW;
+    fork
+      send_slices(list, 1'b0);
+    join_none
+    $display("NOTE cycle %0d: output held for %0d cycles under %0d slices", cycle, hold, list.size());
+    wait_cycles(hold);
+    ready_mode = READY_HIGH;
+    drain(2 * hold);
+    check_registers(label);
+  endtask
+
   // Run basic: a few short slices, then a one-CTU slice behind a held output
   task automatic run_basic();
     int basic = load_case("basic");
     int pair = load_case("short_pair");
     int list[$];
-    int hold;
 
     case_slices(basic, 0, 1000, list);
     power_on_reset();
@@ -1307,17 +1322,7 @@ module inlet_mpre_tb;
     case_slices(pair, 1, 2, list);
     if (list.size() != 4)
       fail("case short_pair: expected four slices with basic slice 1");
-    hold = traffic_cycles(list);
-    allow_cycles(3 * hold + 2000);
-    ready_mode = READY_LOW;
-    fork
-      send_slices(list, 1'b0);
-    join_none
-    $display("NOTE cycle %0d: output held for %0d cycles under %0d slices", cycle, hold, list.size());
-    wait_cycles(hold);
-    ready_mode = READY_HIGH;
-    drain(2 * hold);
-    check_registers("after the one-CTU slice behind a held output");
+    send_behind_held_output(list, "after the one-CTU slice behind a held output");
   endtask
 
   // Run workload: sustained traffic and the figures
@@ -1484,7 +1489,6 @@ module inlet_mpre_tb;
     int basic = load_case("basic");
     int shortest = shortest_slice(load_case("overflow"), 0, 1);
     int list[$];
-    int hold;
 
     // Put a one-CTU slice third. Its start chunk waits for a free buffer with its last bin held in the
     // encoder, so the next slice's first bins queue up right behind their slice start. Pass 0 sends that
@@ -1497,20 +1501,10 @@ module inlet_mpre_tb;
       list.push_back(shortest);
     case_slices(basic, 3, 1, list);
     case_slices(basic, 2, 1, list);
-    hold = traffic_cycles(list);
     power_on_reset();
-    allow_cycles(3 * hold + 2000);
 
     // Hold the output until every pass has finished two slices and waits on the third
-    ready_mode = READY_LOW;
-    fork
-      send_slices(list, 1'b0);
-    join_none
-    $display("NOTE cycle %0d: output held for %0d cycles under %0d slices", cycle, hold, list.size());
-    wait_cycles(hold);
-    ready_mode = READY_HIGH;
-    drain(2 * hold);
-    check_registers("after the held output");
+    send_behind_held_output(list, "after the held output");
   endtask
 
   // Run malformed: a wide group's tail replaced by a record of unknown type, between good slices
