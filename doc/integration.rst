@@ -2,8 +2,10 @@ INLET-MPRE integration notes
 ============================
 
 INLET-MPRE sits between the front end, which decides the coding of each slice at a base quantizer, and the slice header and NAL unit writer, which turns the block's output into NAL units.
-The chip holds two instances.
-This document gives what the chip around the block must provide and what it must do with the output.
+The chip holds two instances of the hardened top ``inlet_mpre``, each of which holds eight placed copies of the hardened partition ``mpre_pass``.
+This guide gives what you must provide around the block, how you place, supply and clock it, and which views you get.
+Ports and registers are specified in the interface document (INLET-MPRE interface), and the function and its budgets in the specification (INLET-MPRE specification).
+Figures in this guide come from run 013, the closure run, unless another run is named.
 
 Parameter sets
 --------------
@@ -41,38 +43,255 @@ The header writer builds each slice header from the descriptor beat that precede
 A descriptor with status 1 (over target) carries a valid slice that is larger than its target.
 A descriptor with status 2 (failed) carries no slice data: every pass overflowed its 2 KiB buffer, and the header writer must re-send that slice by other means, for example at a coarser base quantizer.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``clk_lite`` must be ``clk`` divided by two, with its rising edges on every other ``clk`` rising edge at the block's pins.
-Both resets are asynchronous at the pins and are synchronized inside.
-Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``rst_lite_n`` for at least 4 ``clk_lite`` cycles.
-A core reset cuts the slice being sent without ``bs_tlast``, so the NAL writer must drop a partial slice when it resets the block.
-The AXI4-Lite master must reset together with ``rst_lite_n``, or must not wait for a response to a request that was in progress when it fell.
-
-Physical
---------
-
-The partition ``mpre_pass`` is delivered as a hardened block (GDS, LEF and Liberty for each corner) and is placed eight times inside ``inlet_mpre``.
-The top takes its supply from bumps on M9.
-Its static drop share is 1.5% of the supply, and each partition's is 0.5%.
-
-Hand-off views
---------------
-
-``make handoff`` collects the views of both levels into ``build/handoff``.
+The top is a rectangle of 711.612 by 188.460 um (134,110 um2), to be placed at R0, R180, MX or MY, since the kit allows no gate turned by 90 degrees.
+Signal pins are on M4, on the west and east edges, and the two clock pins on M5, on the south edge at the southwest corner.
+Coordinates are from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Folder
-     - Contents
-   * - ``inlet_mpre/``
-     - GDS with the partitions merged, the routed netlist, SPEF and DEF
-   * - ``mpre_pass/``
-     - GDS, abstract LEF, Liberty for the slow, fast and typical corners, the routed netlist and SPEF
-   * - ``constraints/``
-     - the SDC of both levels by mode, the long-life grade's SDC and settings, and the grade script that writes them from the installed kit
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - AXI4-Lite (104 pins) and ``rst_lite_n``
+     - y 5.292 to 50.604
+   * - west
+     - M4
+     - records (131 pins)
+     - y 52.140 to 135.516
+   * - west
+     - M4
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - y 138.972 to 181.260
+   * - east
+     - M4
+     - bitstream (75 pins)
+     - y 34.956 to 141.948
+   * - east
+     - M4
+     - ``scan_out[7:0]``
+     - y 143.388 to 153.516
+   * - south
+     - M5
+     - ``clk`` at x 3.084, ``clk_lite`` at x 5.100
+     - 
 
-The SDC files read the grade from ``build/grade`` and take their port budgets from the mean clock arrival at the port registers through the sign-off command's ``sdc.tcl``, which must be on hand where they are read.
-The partition's Liberty views hold its own clock tree, so the clock pin's arrival plus the tree's insertion delay (``mpre_pass_clock.mk``) is the arrival at its registers.
+The block's abstract blocks M1 to M7 over the whole outline, so you must not route across the block below M8.
+M8 and M9 carry the block's own supply straps over the whole die, and the block has no signal wires there.
+The pins lie on the outline, and the block keeps 1.08 um between its outline and its rows.
+
+The partition ``mpre_pass`` is 138.24 by 87.21 um, with about 200 signal pins on M5 along its north edge and its supply pins on M6.
+You need its views only to time or check the top flat.
+
+Supply
+------
+
+The top takes VDD and VSS from bumps on M9.
+Its grid has M8 and M9 straps of 1.6 um every 10.8 um over the whole die, joined down to M7 straps of 0.544 um that cross the partitions' M6 pins.
+Drop was analysed with the chip's bumps at a 50 um pitch, VDD and VSS staggered, each bump feeding the straps of its net under a 16 um pad.
+If your bump pitch over the block is coarser, the top's drop will rise above the figure below.
+
+The static IR limit of 2% of the supply per rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (share 0.5%)
+     - Top (share 1.5%)
+     - Added up (limit 2%)
+   * - VDD
+     - 0.40%
+     - 0.42%
+     - 0.82%
+   * - VSS
+     - 0.31%
+     - 0.38%
+     - 0.69%
+
+These figures take each partition SRAM at 1.5 mW and each record store at 3 mW, so they are estimates.
+
+Clocks
+------
+
+``clk`` has a period of 1,250 ps.
+``clk_lite`` must be ``clk`` divided by two outside the block, with its rising edges on every other ``clk`` rising edge at the block's pins.
+The constraints declare ``clk_lite`` as generated from ``clk`` at its pin, so any skew between the two pins is not covered by the block's timing and must be within your own clock budget.
+In scan shift mode both clocks run at 10 ns and in phase.
+
+Both clock trees start at the pins and are built inside the block.
+At SS with the long-life grade's derates, measured flat across both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay
+     - Skew over all registers
+     - Registers
+   * - ``clk``
+     - 633.5 ps (specification 600 ps, open)
+     - 112.2 ps (specification 100 ps, open)
+     - 46,490
+   * - ``clk_lite``
+     - 512.0 ps (specification 710 ps)
+     - 2.9 ps
+     - 164
+
+The port budgets below are measured from the mean clock arrival at the port registers, so you time the block's ports from the clock at its pin plus that arrival, as the Liberty views of the top do.
+
+Resets
+------
+
+Both resets are asynchronous at their pins, active low, and synchronized inside by two flip-flops in their own domain, on assertion as well as on release.
+The core reset then passes through a registered tree of equal depth to every part of the die, so every port and all the logic enter and leave reset on one edge, six ``clk`` edges after the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Ports back after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``rec_tready`` 7 ``clk`` cycles after ``rst_n`` rises, never earlier than 3
+   * - ``rst_lite_n``
+     - 4 ``clk_lite`` cycles
+     - AXI4-Lite ready outputs no earlier than 3 ``clk_lite`` cycles after ``rst_lite_n`` rises
+
+A core reset alone clears every slice in flight.
+Within six ``clk`` edges of ``rst_n`` falling, ``rec_tready`` and ``bs_tvalid`` fall, and a record or beat transferred in those cycles is lost with the rest.
+The current output slice stops without ``bs_tlast``, so the NAL writer must drop a partial slice when it resets the block, and the next beat after the reset is the descriptor of the first slice that completes after it.
+The registers keep their values, and events of the last cycles before the reset may be missing from the counters.
+
+An AXI4-Lite reset alone returns the registers to their reset values and drops any transaction in progress, whose response never comes.
+The AXI4-Lite master must therefore reset together with ``rst_lite_n``, or must not wait for that response.
+The core keeps working, and core events during the AXI4-Lite reset are not counted.
+
+When ``test_mode`` is high, each reset pin drives its domain's logic in place of its synchronizer, so that the tester controls it.
+
+Port budgets
+------------
+
+Input and output delays are given from the mean clock arrival at the port registers, with a load of 10 fF on every output and a ``BUFx4_ASAP7_75t_R`` driving every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Scan shift mode
+   * - ``rec_tvalid``, ``rec_tdata``, ``rec_tlast`` in, ``rec_tready`` out
+     - ``clk``
+     - 450 ps in, 450 ps out
+     - 4,000 ps
+   * - ``bs_tready`` in, ``bs_*`` out
+     - ``clk``
+     - 650 ps in, 650 ps out
+     - 4,000 ps
+   * - AXI4-Lite
+     - ``clk_lite``
+     - 1,250 ps in, 1,100 ps out
+     - 4,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 500 ps, setup not checked from ``scan_in`` or to ``scan_out``
+     - 4,000 ps
+   * - ``rst_n``, ``rst_lite_n``
+     - asynchronous
+     - 500 ps and 1,000 ps from the clock's edge at its pin, within a maximum delay of one period without clock latency
+     - within 10 ns, no hold check
+
+Minimum delays are 0 for every port in both modes.
+
+Scan
+----
+
+The design is full scan with muxed scan flip-flops, in eight chains at the top.
+Chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7``, and then through the top's own flip-flops of chain c, ordered by location, to ``scan_out[c]``.
+Each partition contributes 671 flip-flops to each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flip-flops
+     - 5,830
+     - 5,829
+     - 5,830
+     - 5,829
+     - 5,830
+     - 5,829
+     - 5,830
+     - 5,813
+
+The 164 ``clk_lite`` flip-flops end chain 0, behind a lockup latch on ``clk`` that holds the last ``clk`` flip-flop's bit for half a cycle.
+The kit's scan flip-flop has only an inverted output, so each chain inverts its data at several thousand points along its length, which the test program must allow for.
+
+For shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at 10 ns in phase.
+``scan_en`` selects the scan inputs and opens every clock gate through its test enable.
+``test_mode`` hands each reset to its pin.
+In functional mode both are held low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the signed-off databases into ``build/handoff``, with a manifest that gives each file's size, checksum, commit and run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top ``inlet_mpre``
+     - Partition ``mpre_pass``
+   * - GDS
+     - with the partitions and the SRAM abstracts merged in
+     - with its SRAM abstracts
+   * - LEF
+     - abstract for chip integration, with pins and the M9 supply
+     - abstract that the top uses
+   * - Liberty
+     - SS, TT and FF with the grade applied
+     - SS, TT and FF with the grade applied
+   * - Netlist
+     - with and without supply pins
+     - with and without supply pins
+   * - SPEF
+     - one for each extraction corner of the kit
+     - one for each extraction corner of the kit
+   * - SDC
+     - functional and scan shift modes
+     - functional and scan shift modes
+
+The grade script and the SDC and settings that it writes come with the views, with the kit files that it reads named in the manifest.
+The SDC files take their port budgets from the mean clock arrival at the port registers through the sign-off command's ``sdc.tcl``, which must be on hand where they are read.
+The partition's Liberty views hold its own clock tree, so the arrival at its registers is the arrival at its clock pin plus the tree's insertion delay, which ``mpre_pass_clock.mk`` gives.
+
+The SRAM macros are abstracts with typical timing only.
+Timing that passes through an SRAM, the SRAMs' share of power and IR drop, and the GDS content of the SRAMs therefore rest on those abstracts and are estimates, in the views as in the figures of this guide.
+
+Open items
+----------
+
+The block is not fully signed off.
+Both levels give SIGNOFF PASS, and three of the project's own clock checks miss:
+
+* The flat insertion delay of ``clk`` is 633.5 ps against 600 ps, and its flat skew is 112.2 ps against 100 ps. Timing at both levels meets with these arrivals, so the miss affects only your budget for the clock at the block's pin.
+* 1.4 um of the top's clock wire above the leaf buffers lies off M6 and M7.
+
+The RTL reads no array past its end (run 012), and the partition's netlist is proved equal to its RTL with unknowns taken strictly.

@@ -212,6 +212,16 @@ Where requests meet
      - sent together; each pass acts on its own command
    * - a release of a buffer in the cycle in which its pass waits for a free buffer
      - the pass starts writing the freed buffer in the next cycle
+   * - a slice's result arrives while the output is stalled by ``bs_tready`` low
+     - the result waits in its pass, which keeps the slice in its buffer; slices leave in order once ``bs_tready`` rises, and a pass with both buffers full takes no new slice, which stops the broadcast through ``bc_room``
+   * - ``rst_n`` falls while a record or an output beat is in transfer
+     - within six ``clk`` edges ``rec_tready`` and ``bs_tvalid`` fall; a record or beat transferred in those cycles is lost with every slice in flight, the output slice ends without ``bs_tlast``, and the registers keep their values
+   * - ``rst_lite_n`` falls while an AXI4-Lite transaction is open
+     - the transaction is dropped and its response never comes; the registers return to their reset values and the core keeps working
+   * - either reset falls while a core event crosses to ``clk_lite``
+     - the event is counted once or not at all, never twice; core events during an AXI4-Lite reset are not counted
+   * - a record offered, or an AXI4-Lite request made, in the first cycle after a reset ends
+     - not accepted until the ready outputs rise, as the specification's reset lengths give (``rec_tready`` 7 ``clk`` cycles after ``rst_n`` rises, the AXI4-Lite ready outputs no earlier than 3 ``clk_lite`` cycles after ``rst_lite_n`` rises)
 
 Partition ports
 ---------------
