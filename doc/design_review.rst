@@ -1,9 +1,10 @@
 INLET-MPRE design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it.
+Before design work, concrete cases were worked through the plan against the requirements, and each row below is a case that failed.
 A second reading of the plan added the cases S1 to S6.
 Each row gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it.
+Testbench results at commit c322641 come from the sign-off command's bench in runs 002 and 005, and every testbench run named here passes again in the sign-off of closure run 013.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ Each row gives the failing case, its severity, the change made or the reason for
      - A two-entry slice table at the ingress holds ``rec_tready`` low after a 512-record slice followed by a short one, and the offset-0 pass idles about 365 cycles.
      - high
      - The header record travels with the slice, and each pass returns the target with its result, so the top keeps no slice table.
-     - testbench run ``workload`` (a short slice after a 512-record slice): slice_overrun_cycles 0 at commit c322641
+     - testbench run ``workload`` (a short slice after a 512-record slice): slice_overrun_cycles 0 in run 002 (commit c322641) and in closure run 013
    * - R2
      - Requantization breaks sign data hiding parity: -3 and +2 in one group scale at +6 to 1 and 1.
      - high
@@ -27,18 +28,18 @@ Each row gives the failing case, its severity, the change made or the reason for
    * - R3
      - WPP row starts stall at least 2 cycles on the bank read, 22 cycles over budget for a 12-row slice.
      - high
-     - The restore starts after the row's last context-coded bin and reads the first-used words first. The specification gives the row start cycle model.
-     - testbench run ``workload`` with slices of 12 or more rows: slice_overrun_cycles 0 at commit c322641
+     - The restore starts after the row's last context-coded bin and reads the first-used words first. The INLET-MPRE specification gives the row start cycle model (Arithmetic coding and substreams).
+     - testbench run ``workload`` with slices of 12 or more rows: slice_overrun_cycles 0 in run 002 (commit c322641) and in closure run 013
    * - R4
      - A 1,765-byte target on a row of skipped CTUs needs 222 output beats against a coding bound of 161 to 191 cycles.
      - medium
-     - None in the design, since the output is 64 bits wide. The specification states the output bound.
+     - None in the design, since the output is 64 bits wide. The INLET-MPRE specification states the output bound (Throughput).
      - testbench run ``padded``, which checks each slice against the output bound: pass at commit c322641
    * - R5
      - target_gap_bytes compared the target with the size before padding.
      - medium
      - The figure is the target minus the bytes sent, and a slice over its target fails the testbench.
-     - testbench run ``workload``: target_gap_bytes 2 at commit c322641
+     - testbench run ``workload``: target_gap_bytes 2 in closure run 013
    * - R6
      - After a long slice and a short one, pass 7 reports slice N+1 about 700 cycles before pass 0 reports slice N.
      - high
@@ -73,7 +74,7 @@ Each row gives the failing case, its severity, the change made or the reason for
      - The 600 ps insertion delay did not close with a 400 plus 200 ps split.
      - medium
      - The trunk uses a double-width rule and clock gates are the leaf stage. The split is 360 ps for the trunk and 240 ps for the partition.
-     - run 013, flat at SS with derates: the partition tree takes 153 ps and the pads are set by clock gate (run 011), but the routed trunk is 22 to 29 ps a column slower than the tree stage's estimate, which leaves 633.5 ps insertion delay and 112.2 ps skew (598.1 and 93.4 ps in closure run 1 of the same flow); open
+     - run 013, flat at SS with derates: the pads are set by clock gate (run 011), but the routed trunk is 22 to 29 ps a column slower than the tree stage's estimate, which leaves 633.5 ps insertion delay and 112.2 ps skew (598.1 and 93.4 ps in closure run 1 of the same flow); open
    * - R13
      - The cell ceiling read as 54,000 at synthesis.
      - low
@@ -93,7 +94,7 @@ Each row gives the failing case, its severity, the change made or the reason for
      - Turning SRAMs by 90 degrees puts their gates across the process's fixed gate direction, which an abstract view hides.
      - high
      - Macros are placed only at R0, R180, MX or MY. The bitstream buffers and the record stores lie side by side, unturned.
-     - floorplan check script, seen to fail on a macro at R90; run 004 places every macro at R0, MX or MY
+     - floorplan check script, which refuses any other orientation, and run 004, which places every macro at R0, MX or MY. The check's committed bad copy unmirrors a partition, and no run records it refusing a turned macro.
    * - S4
      - An asynchronous reset assertion reaches synchronous logic and the neighbours' samplers untimed.
      - high
@@ -103,7 +104,7 @@ Each row gives the failing case, its severity, the change made or the reason for
      - A pass that finishes slice N+1 before slice N is drained overwrites N's preloaded first word.
      - high
      - A pass preloads only its oldest undrained slice, and only into a free register, and reloads after each drain or release.
-     - testbench run ``every_pass_stalls`` (finished slices waiting behind long output bursts) at commit c322641, and the buffer unit's own tests
+     - testbench run ``every_pass_stalls`` (finished slices waiting behind long output bursts) at commit c322641. The buffer unit has no test of its own, and two mutants of ``preload_valid`` survive the top's draw in run 013.
    * - S6
      - A WPP snapshot that starts before the row's restore ends saves stale contexts into unrestored words.
      - high

@@ -11,7 +11,7 @@ It has two levels.
 The partition ``mpre_pass`` is hardened once and placed eight times.
 The top ``inlet_mpre`` holds the record path, the selection and output path, the AXI4-Lite registers and the partition instances ``u_pass0`` to ``u_pass7``.
 Instance ``u_passK`` codes at quantizer offset +K, which it reads from its tied input ``cfg_offset``.
-Ports and registers are given in the interface document (INLET-MPRE interface).
+Ports and registers are given in the INLET-MPRE interface, sections Top ports and Registers.
 
 Normal operation
 ----------------
@@ -153,7 +153,7 @@ Scan position n within a group follows ScanOrder[2][scanIdx][n] of ITU-T H.265, 
 HEVC subset
 -----------
 
-The block codes the slice data of one slice segment, as ITU-T H.265 (version 1 syntax, Main profile) defines it, under these conditions, which the integration notes repeat for the parameter sets:
+The block codes the slice data of one slice segment, as ITU-T H.265 (version 1 syntax, Main profile) defines it, under these conditions, which the INLET-MPRE integration notes repeat under Parameter sets:
 
 * 4:2:0, 8 bits, CTB size and minimum coding block size as the front end chooses.
 * cu_qp_delta_enabled_flag, transquant_bypass_enabled_flag, transform_skip_enabled_flag, pcm_enabled_flag and scaling_list_enabled_flag are 0. Tiles are off. Every slice is one independent slice segment.
@@ -458,7 +458,7 @@ Arithmetic coding and substreams
 The encoder follows the arithmetic encoding process of ITU-T H.265, clause 9.3.5, which is informative.
 Each cycle it takes one step: up to ``BYPASS_BINS`` bypass bins, then at most one regular or terminate bin.
 ``BYPASS_BINS`` is 2.
-The customer accepts 2 to 8, and the value was chosen at the first synthesis of the whole partition as the one that brings the partition nearest its estimate of 27,000 cells (the runs record gives the counts for 2 to 6).
+The requirements allow 2 to 8, and the value was chosen at the first synthesis of the whole partition as the one that brings the partition nearest its estimate of 27,000 cells (Run 001, cell count against BYPASS_BINS, gives the counts for 2 to 6).
 The value moves the size by only about 3% over that range, because the bypass path is small beside the residual coding logic, and every value leaves the partition above the estimate.
 Bypass bins leave the range unchanged, so they shift into low ahead of the regular bin in the same cycle.
 
@@ -606,7 +606,7 @@ In scan shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 1
 ``test_mode`` hands each reset to its pin in place of the synchronizer, so that the tester controls it.
 Each partition's chains are stitched at the top in series with the top's own flip-flops: chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7`` and then through the top's flip-flops of chain c to ``scan_out[c]``, so that every partition input keeps its connection from the RTL.
 Inside a partition, the flip-flops are cut into eight chains of 671 by location.
-At the top, the ``clk`` flip-flops are ordered by location in thin strips across the die and cut so that every chain has the same length, 5,368 partition flip-flops followed by about 457 top flip-flops.
+At the top, the ``clk`` flip-flops are ordered by location in thin strips across the die and cut so that every chain has the same length, 5,368 partition flip-flops followed by about 457 top flip-flops (run 008).
 The 164 ``clk_lite`` flip-flops end chain 0, behind a lockup latch (DLLx1) on ``clk`` that holds the last ``clk`` flip-flop's bit for half a cycle.
 No chain starts or ends at a synchronizer's first stage.
 The scan flip-flops have only an inverted output, so each flip-flop, and each inverter that timing repair puts on a chain, inverts the shifted bit. The scan shift simulation takes every chain's length and inversions from the netlist.
@@ -686,7 +686,7 @@ In a partition, the record FIFO sits near the broadcast pins, the context bank n
 **Sizes.**
 Utilization counts cells, taps and macros over the core.
 The first estimate was a partition of about 3,000 um2 of cells (27,000 cells) and 1,919 um2 of macros (one 128x64 and one 64x64 register file and two 256x64 SRAMs), so a core of about 9,100 um2 at 54%, or 121 by 75 um.
-The outline below is the one that the frozen RTL gives, and the flow derives it again from the netlist at every run.
+The outline below is the one that the frozen RTL gives in run 008, and the flow derives it again from the netlist at every run.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -705,7 +705,8 @@ The outline below is the one that the frozen RTL gives, and the flow derives it 
      - 712.746 x 188.460
 
 The 54% is the floorplan's utilization, from which the outline is sized.
-Clock tree, hold and repair buffers raise it to about 61% in the routed partition.
+Clock tree, hold and repair buffers raise it to about 61% in the routed partition (60.8% in closure run 013).
+After the two RTL changes of run 012, closure run 013 gives a partition die of 138.24 x 87.21 um and a top die of 711.612 x 188.46 um, with channels of 2.160 um.
 
 
 **Pins.**
@@ -741,7 +742,7 @@ The core clock reaches every register within 600 ps at SS with derates, and ``cl
 Skew is at most 100 ps over all registers of a clock, measured flat.
 
 Inside a partition, the tree is built of SLVT buffers, and every clock net above the leaf buffers runs on M5 and M6.
-It reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
+In run 008 it reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
 At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
@@ -752,8 +753,8 @@ The top's clock gates are ICGx4 SLVT cells, and the tree builder builds the tree
 It does not balance a gate's branch against free branches, so the gates hang on a tree of their own.
 Once the trees are built, pad buffers bring every group to the mean arrival of the latest one: the registers below each clock gate, the free registers below each root, and each column's two partitions.
 The record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
-The trunk reaches the farthest tap in about 300 ps, and the latest groups, in the east block, set a mean arrival of about 510 ps at the tree stage.
-The routed trunk is slower than the tree stage's estimate by about 22 ps a column, so the flat insertion delay at column 0 comes close to the 600 ps limit (see the README for the closure run's figure).
+By the tree stage's estimate the trunk reaches the farthest tap in about 300 ps, and in run 011 the latest groups, in the east block, set a mean arrival of about 510 ps at the tree stage.
+The routed trunk is slower than that estimate by 22 to 29 ps a column (runs 011 and 013), so the flat insertion delay at column 0 reaches the 600 ps limit: 599.8 ps in run 011 and 633.5 ps in closure run 013.
 
 Power and IR drop
 -----------------

@@ -1,12 +1,4 @@
-"""Conformance check with an external HEVC decoder
-
-Run: python3 -m model.conformance  (needs the PyAV package)
-
-Each check codes one slice twice, with WPP and cabac_init_flag toggled, which
-changes every coded byte but not the reconstruction. Both bitstreams carry
-parameter sets and an intra reference picture, and the external decoder must
-decode both to identical pictures without errors.
-"""
+"""Conformance check with an external HEVC decoder"""
 
 import importlib.util
 import sys
@@ -260,6 +252,10 @@ CHECKS = [
 ]
 
 
+# Code each slice twice, with WPP and cabac_init_flag toggled, which changes
+# every coded byte but not the reconstruction. Both bitstreams carry parameter
+# sets and an intra reference picture, and the external decoder must decode
+# both to identical pictures without errors.
 def run_checks(passes=(0, 4, 7), seeds=(1, 2), verbose=True):
     passed = failed = 0
     for number, (fields, slice_types) in enumerate(CHECKS):
@@ -287,8 +283,8 @@ def run_checks(passes=(0, 4, 7), seeds=(1, 2), verbose=True):
 
 def main():
     if importlib.util.find_spec("av") is None:
-        print("PyAV is not installed, conformance check skipped")
-        return 0
+        print("PyAV is not installed, so the conformance check cannot run")
+        return 1
     passed, failed = run_checks()
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

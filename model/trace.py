@@ -1,18 +1,4 @@
-"""Trace one pass of one slice of a case.
-
-Usage: python3 -m model.trace --case CASE --slice N --pass K --what WHAT
-
-Slices count from 0. WHAT selects the stream:
-
-tokens   one syn_token_t a line, kind name then its fields by package name;
-         group_level lists the 16 levels from scan position 0
-steps    one step_t a line; byp lists byp[0] first
-chunks   one chunk a line for each STEP_BINS step: count, bits (most
-         significant first, count digits), carry, flush, end_of_slice
-bytes    the coded bytes in hex, 16 a line, by substream, with raw and
-         escaped sizes
-results  the result of every pass and the selection
-"""
+"""Trace of one pass"""
 
 import argparse
 import os
@@ -23,6 +9,18 @@ from .binarizer import STEP_BINS, STEP_NAMES, STEP_SLICE_START
 from .casefile import read_slices
 from .parser import TOK_CTU_END, TOK_ELEM, TOK_GROUP, TOK_SLICE, TOK_TB, TOKEN_NAMES
 from .passes import PassResult, SliceResult
+
+STREAMS = """Slices count from 0. WHAT selects the stream:
+
+tokens   one syn_token_t a line, kind name then its fields by package name;
+         group_level lists the 16 levels from scan position 0
+steps    one step_t a line; byp lists byp[0] first
+chunks   one chunk a line for each STEP_BINS step: count, bits (most
+         significant first, count digits), carry, flush, end_of_slice
+bytes    the coded bytes in hex, 16 a line, by substream, with raw and
+         escaped sizes
+results  the result of every pass and the selection
+"""
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -94,7 +92,8 @@ def result_lines(result):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Trace one pass of one slice of a case.")
+    parser = argparse.ArgumentParser(description="Trace one pass of one slice of a case.", epilog=STREAMS,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--case", required=True)
     parser.add_argument("--slice", type=int, required=True)
     parser.add_argument("--pass", dest="pass_k", type=int, default=0)

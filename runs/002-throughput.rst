@@ -1,7 +1,7 @@
 Run 002: slice intervals of the first integrated design
 =======================================================
 
-The first build of the whole design (commit 4dec82d plus the binarizer as it then stood, ``BYPASS_BINS`` = 4) passed every output byte of the testbench but missed the specification's interval bound in the ``workload``, ``errors`` and ``wpp`` runs.
+The first build of the whole design (commit 4dec82d plus the binarizer as it then stood, ``BYPASS_BINS`` = 4) passed every output byte of the testbench but missed the interval bound of the INLET-MPRE specification (Throughput) in the ``workload``, ``errors`` and ``wpp`` runs.
 
 ::
 

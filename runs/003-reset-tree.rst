@@ -11,7 +11,7 @@ After a small netlist change, placed timing at SS read:
    u_core_reset_sync.second_stage -> rec_tready           slack -126.4 ps
    u_core_reset_sync.second_stage -> xfer_slices_in[0]    slack  -58.2 ps
 
-The fix keeps one two-flop synchronizer, as the specification requires, and distributes its output through a registered tree of four stages of equal depth to every logic group, each partition and a leaf at each port edge.
+The fix keeps one two-flop synchronizer, as the INLET-MPRE specification requires (Resets), and distributes its output through a registered tree of four stages of equal depth to every logic group, each partition and a leaf at each port edge.
 The ports, the logic and the partitions then enter and leave reset on the same edge, six clk edges after the pin, and the specification's reset figures were changed to say so.
 
 .. list-table::

@@ -36,7 +36,7 @@ Hold is not repaired before the clock tree, so the partition's -13.1 ps with ide
 SLVT cells are 4.7% of the partition and 1.8% of the top's own cells at synthesis.
 The top's channels are 2.538 um and its spine 11.88 um, and the floorplan check passed every item (columns, mirrored north row, pins facing the spine, stores side by side with their pins toward their channel, pin edges, layers).
 
-A trial trunk after the top's placement, repeated on M6 and M7 at double width from the southwest corner to the farthest partition's clock pin, reached it in 495.9 ps at SS with BUFx12f every 90 um, against the plan's 360 ps.
+A trial trunk after the top's placement, repeated on M6 and M7 at double width from the southwest corner to the farthest partition's clock pin, reached it in 495.9 ps at SS with BUFx12f every 90 um, against the trunk's 360 ps share (INLET-MPRE design review, R12).
 Other buffers and spacings were slower (514.7 to 634.9 ps).
 The die is about 713 um wide because the partition grew from the estimate's 121 by 75 um to 138 by 87 um, and the trunk crosses about 600 um of it.
 The insertion delay budget of 600 ps therefore does not close with the planned split, and is open for the clock tree stage.

@@ -23,7 +23,7 @@ The tree's buffers were then taken from the SLVT flavour, which is about a third
 The insertion delay fell to 199 to 217 ps including the port's driving cell, and to 160 to 184 ps (mean 173 ps) from an ideal edge at the clock pin, which the views record for the top.
 Hold buffers fell from 2,606 to 2,131, since the shorter tree has less derate spread between its branches.
 
-The first routed tree also had 14 um of clock wire on M3 and M4, on nets from buffers into clock gates: the router keeps its clock layer range only on nets that reach no clock pin, and a gate's clock pin counts as one.
+The first routed tree also had 14 um of clock wire on M3 and M4, on nets from buffers into clock gates: the router applies its clock layer range only to clock nets without a clock pin among their loads, and a gate's clock pin counts as one.
 A hook before global routing now gives every clock net above the leaves M5 and M6 by name, and the clock-layer script then found 0 um outside the layers (2,818 um on M5 and M6, 44 um within 1 um of pins).
 
 Static drop
@@ -76,5 +76,6 @@ The sign-off run's verdicts:
    SIGNOFF FAIL mpre_pass (not signed off): 26 passed; failed: mutants
 
 The partition's own draw of mutants leaves seven control mutants and two others uncaught, among them an SRAM address bit above 1 KiB and a context bank write address bit.
-They need better tests and are listed in ``signoff/pending``.
+They needed better tests and were listed in ``signoff/pending`` until the partition bench gained the ``long_codes`` and ``held_output`` runs.
+The partition's draws in run 008 caught 29 of 30 and 18 of 20 (run 012).
 The first whole run also failed gatesim, on the top's handover assertion, which judged registers from their random start values before reset; it now waits for both reset pins.

@@ -27,14 +27,9 @@ A store hung on a leaf net slowed that net's edges to 72 ps at two registers, so
 Congestion
 ----------
 
-Global routing first failed (GRT-0232) after the repair that follows it had added 6,860 buffers, nearly all on nets into or over the partitions, which the router's repair buffers for a crosstalk margin of its own (RSZ-9972).
-Before that repair, 0.3% of the die was over capacity, all at the spine's east mouth, where every net between the columns and the east block passes:
-
-.. code-block:: text
-
-   Tightest area (663.5, 96.9) (665.8, 99.2) um: 136% of what detailed routing can fill
-   639 nets must cross the edge of the area from (0.0, 0.0) to (631.6, 188.5) um,
-   but at these settings the router counts 543 tracks across it
+Global routing first failed (GRT-0232) after the repair that follows it had added 6,860 buffers, nearly all on nets into or over the partitions, which the router's repair buffers for a crosstalk margin of its own.
+Before that repair, 0.3% of the die was over capacity, all at the spine's east mouth, where every net between the columns and the east block passes.
+The tightest area, from (663.5, 96.9) to (665.8, 99.2) um, asked for 136% of the capacity that detailed routing can fill, and 639 nets had to leave the area from (0.0, 0.0) to (631.6, 188.5) um across 543 tracks at the router's settings.
 
 Three changes followed.
 The repair after global routing is left out at the top, and the routed design is repaired after detailed routing instead.

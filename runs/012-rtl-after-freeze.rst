@@ -16,7 +16,7 @@ Setup from ``bs_tready`` into a clock gate
 The event transfer built its output events and the enable of its early clock gate from ``bs_tvalid & bs_tready`` within the cycle, so the port reached a clock gate's enable, which is checked against the gate's early clock pin.
 Commit 6481be7 registers the four output events first and copies the descriptor word through a gate enabled by ``bs_tvalid & bs_first``, which depends on registers only.
 ``bs_tready`` now reaches four D pins, for 36 flip-flops and one clock gate more in the east block.
-The AXI4-Lite registers see an output event one ``clk`` cycle later, which can be one ``clk_lite`` cycle later; the interface specification states no latency there, and nothing changes at the ports.
+The AXI4-Lite registers see an output event one ``clk`` cycle later, which can be one ``clk_lite`` cycle later; the INLET-MPRE interface (Registers) states no latency there, and nothing changes at the ports.
 The assertions ``descriptor_in_budget``, ``drained_word_in_budget`` and ``handover_held`` passed in every top bench run.
 
 Other port paths that reach clock gates were listed and left as they are, since none failed: ``bs_tready`` into the output stage's head and skid gates, and ``rec_tvalid`` (450 ps input delay) into the ingress gates.
@@ -37,7 +37,7 @@ Each assertion was seen to fail once on a mutated copy of the RTL.
 Both were taken out again in ef50846: in the top's gate-level runs from random starts (closure run 1, run 013), the partition's reset arrives through the top's reset tree some cycles late, and ``walk_in_words`` fired on the random state before it.
 The reads stay bounded in logic, which is what the equivalence proof needs.
 The top's own modules have no such read.
-The placed partition is then proved equal to the RTL with unknowns taken strictly (the equivalence tool exits 0), and the job no longer names ``golden_x``.
+The placed partition is then proved equal to the RTL with unknowns taken strictly (the equivalence tool exits 0), and the job no longer lets the reference's unknowns take any value.
 The top has no equivalence job of its own here; sign-off's rtl check compares its final netlist with the RTL.
 
 Results

@@ -112,7 +112,7 @@ Surviving mutants
 -----------------
 
 The top's draw catches 29 of 30 and 17 of 20 with the new basic case, which kills the mutant of ``mpre_bac.sv`` line 288 (29 of 30 was read in a separate ``--only bench,coverage,mutants`` run at 0fd5438).
-The reasoning for the rest, from the specification, is:
+The reasoning for the rest, from the INLET-MPRE specification and interface, is:
 
 * ``mpre_output_beats.sv`` line 152, reset of ``bs_tkeep`` and ``bs_tlast`` lost: both only change while ``bs_tvalid`` is low, where the interface defines neither, and the first beat after a reset reloads them.
 * ``mpre_bs_buffers.sv`` lines 336 and 342, ``preload_valid``: the preload is issued more or less often, but each read fetches word 0 of the oldest finished buffer, which is not written while finished, so the drained words do not change.

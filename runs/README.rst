@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something.
-Timing is at SS with OCV, the grade's derates and uncertainty; placed figures use ideal clocks.
+Timing is at SS with OCV, the grade's derates and uncertainty, and placed figures use ideal clocks.
 A dash means the stage was not reached.
 
 .. list-table::
@@ -157,7 +157,7 @@ A dash means the stage was not reached.
      - 
      - 
      - 
-     - 16 of 16 and 8 of 8 runs, 12,055.9 um2 partition die
+     - bench 16 of 16 and 8 of 8, 12,055.9 um2 partition die
    * - `013 <013-closure.rst>`_
      - ef50846 layouts, 5ea7d58 and 0fd5438 sign-off
      - mpre_pass

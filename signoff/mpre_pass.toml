@@ -48,7 +48,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # Synthesis drops bit 7 of both chroma flag vectors, which no logic reads, and
 # the register check then read the vectors as differing in one of two runs of
 # the same RTL (closure runs 1 and 2). The project's equivalence proof shows
-# the placed partition equal to the RTL with unknowns taken strictly.
+# the placed partition equal to the RTL with unknowns taken strictly (run 012).
 [[retimed]]
 registers = ["u_parser.cb_flags*", "u_parser.cr_flags*"]
 reason = "synthesis drops bit 7 of cb_flags and cr_flags, which nothing reads; make equiv-pass proves the placed partition equal to the RTL"

@@ -17,7 +17,7 @@ source build/grade/inlet_mpre.sdc
 # test_mode is low in functional mode, which puts the reset synchronizers between the reset pins and the logic
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is low in functional mode; the scan flops' select inputs and the
+# scan_en is low in functional mode, so the scan flops' select inputs and the
 # clock gates' test enables carry no functional data
 set_case_analysis 0 [get_ports scan_en]
 

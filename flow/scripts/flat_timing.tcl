@@ -341,7 +341,7 @@ foreach {name target} $::env(FLAT_LATENCY_TARGETS) {
   }
   lappend figures partitions [json_object $split]
   lappend clock_figures $name [json_object $figures]
-  puts "flat_timing: $name insertion delay [ps $latest] ps (target $target), skew [ps $skew] ps (limit $skew_target), [llength $late] registers"
+  puts "flat_timing: $name insertion delay [ps $latest] ps (limit $target), skew [ps $skew] ps (limit $skew_target), [llength $late] registers"
 }
 
 # Write the figures before judging them
@@ -360,5 +360,5 @@ if {[llength $missed]} {
   puts "flat_timing: missed [join $missed {; }]"
   exit 1
 }
-puts "flat_timing: every clock target met"
+puts "flat_timing: every clock limit met"
 exit 0
