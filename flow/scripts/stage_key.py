@@ -16,13 +16,19 @@ def main():
     parser.add_argument("files", nargs="*", type=Path)
     args = parser.parse_intermixed_args()
 
+    # Name each input relative to the work tree, so that a build folder keeps
+    # its keys when it is moved to another checkout
+    root = Path.cwd().resolve()
     digest = hashlib.sha256()
     for value in args.value:
         digest.update(b"value\0" + value.encode() + b"\0")
     for path in sorted(set(args.files)):
         if not path.is_file():
             sys.exit(f"stage_key: {args.key}: missing input {path}")
-        digest.update(b"file\0" + str(path).encode() + b"\0")
+        name = path.resolve()
+        if name.is_relative_to(root):
+            name = name.relative_to(root)
+        digest.update(b"file\0" + str(name).encode() + b"\0")
         digest.update(hashlib.sha256(path.read_bytes()).digest())
     key = digest.hexdigest() + "\n"
 
