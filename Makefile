@@ -208,17 +208,18 @@ endif
 $(PASS_VIEW_DIR)/views.key: FORCE $(VIEW_INPUT)
 	@mkdir -p $(PASS_VIEW_DIR)
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(VIEW_SOURCE)" $(VIEW_INPUT_KEY) constraints/mpre_pass/views.sdc \
-	  $(GRADE_DIR)/mpre_pass.sdc flow/scripts/partition_views.tcl flow/scripts/wire_rc.tcl $(KIT_TYPICAL_LIBS)
+	  $(GRADE_DIR)/mpre_pass.sdc flow/scripts/timing_views.tcl flow/scripts/wire_rc.tcl $(KIT_TYPICAL_LIBS)
 
 # $(call write_view,CORNER): one corner's model, and the abstract with the slow one
 write_view = env VIEW_CORNER=$(1) VIEW_DIR=$(PASS_VIEW_DIR) VIEW_DESIGN=mpre_pass VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) \
+  VIEW_CLOCK_FILE=$(PASS_VIEW_DIR)/mpre_pass_clock.mk \
   VIEW_GRADE_SDC=$(GRADE_DIR)/mpre_pass.sdc \
   VIEW_SDC=constraints/mpre_pass/views.sdc VIEW_WIRE_RC=flow/scripts/wire_rc.tcl PLATFORM_DIR=$(KIT_DIR) \
   VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEFS='$(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))' \
   VIEW_LIBS='$(view_libs_$(1)) $(call macro_libs,$(PASS_MACROS))' \
   MPRE_MIN_CLOCK_LAYER=$(call grade_setting,mpre_pass,GRADE_MIN_CLOCK_LAYER) \
   MPRE_MAX_CLOCK_LAYER=$(call grade_setting,mpre_pass,GRADE_MAX_CLOCK_LAYER) \
-  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/partition_views.tcl \
+  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/timing_views.tcl \
   > $(PASS_VIEW_DIR)/views_$(1).log 2>&1 || { tail -20 $(PASS_VIEW_DIR)/views_$(1).log; exit 1; }
 
 $(PASS_VIEW_FILES) &: $(PASS_VIEW_DIR)/views.key

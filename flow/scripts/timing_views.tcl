@@ -1,4 +1,4 @@
-# Partition abstract and timing views
+# Timing views of a level
 
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
@@ -17,8 +17,13 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 puts "views: $design at the $corner corner from [file tail $::env(VIEW_DB)]"
 
+# Apply the long-life grade before the model is written. The timer puts the
+# derates into the setup and hold arcs alone and leaves the delay arcs to the
+# reader's own derates, so the grade is counted once at the next level.
+source $::env(VIEW_GRADE_SDC)
+
 # Read the routed parasitics with the tree propagated, so that every arc and
-# the clock pin's insertion delay hold the partition's own tree. A placed
+# the clock pin's insertion delay hold the level's own tree. A placed
 # database has no tree: its wires are estimated and its clock kept ideal,
 # with no source latency in the arcs.
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
@@ -39,11 +44,9 @@ if {$corner eq "slow"} {
   puts "views: wrote $out/$design.lef"
 }
 
-# Write the tree's insertion delay with the grade's derates at the slow
-# corner, from an ideal edge at the clock pin, for the top to pad its own
-# registers to
-if {$corner eq "slow" && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  source $::env(VIEW_GRADE_SDC)
+# Write the partition tree's insertion delay at the slow corner, from an
+# ideal edge at the clock pin, for the top to pad its own registers to
+if {$corner eq "slow" && [info exists ::env(VIEW_CLOCK_FILE)] && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   set total 0.0
   set count 0
   set latest 0.0
@@ -58,7 +61,7 @@ if {$corner eq "slow" && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne 
   if {!$count} {
     error "views: no register clock pin"
   }
-  set handle [open $out/${design}_clock.mk w]
+  set handle [open $::env(VIEW_CLOCK_FILE) w]
   puts $handle "# Insertion delay of the partition's tree at the slow corner with the grade's derates, in ps"
   puts $handle [format "PARTITION_CLOCK_MEAN := %.1f" [expr {$total / $count}]]
   puts $handle [format "PARTITION_CLOCK_LATEST := %.1f" $latest]
