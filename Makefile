@@ -460,22 +460,121 @@ check-floorplan-top-final: $(TOP_DIR)/final.def
 # Hand-off views
 # --------------
 
+# make handoff writes the views from the signed-off layouts and stops if one
+# is missing. It never builds a layout, so that the views are those that the
+# sign-off judged.
 HANDOFF_DIR := build/handoff
+HANDOFF_LOGS := build/handoff_logs
+HANDOFF_THREADS := 4
+RUN ?= unrecorded
+HANDOFF_PASS := $(HANDOFF_DIR)/mpre_pass
+HANDOFF_TOP := $(HANDOFF_DIR)/inlet_mpre
+SIGNED_PASS_VIEWS := $(PASS_DIR)/views-final
+HANDOFF_INPUTS := $(PASS_RESULTS)/6_final.odb $(PASS_DIR)/final.gds $(PASS_DIR)/final.spef $(SIGNED_PASS_VIEWS)/mpre_pass.lef \
+  $(SIGNED_PASS_VIEWS)/mpre_pass_clock.mk $(foreach corner,$(VIEW_CORNERS),$(SIGNED_PASS_VIEWS)/mpre_pass_$(corner).lib) \
+  $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef \
+  $(GRADE_DIR)/mpre_pass.sdc $(GRADE_DIR)/inlet_mpre.sdc $(GRADE_DIR)/mpre_pass.mk $(GRADE_DIR)/inlet_mpre.mk
 
-handoff: signoff-layouts
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/inlet_mpre $(HANDOFF_DIR)/mpre_pass $(HANDOFF_DIR)/constraints
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.spef
-	cp $(TOP_DIR)/final.def $(HANDOFF_DIR)/inlet_mpre/inlet_mpre.def
-	cp $(PASS_DIR)/final.gds $(HANDOFF_DIR)/mpre_pass/mpre_pass.gds
-	cp $(PASS_DIR)/final.v $(HANDOFF_DIR)/mpre_pass/mpre_pass.v
-	cp $(PASS_DIR)/final.spef $(HANDOFF_DIR)/mpre_pass/mpre_pass.spef
-	cp $(PASS_VIEW_DIR)/mpre_pass.lef $(PASS_VIEW_DIR)/mpre_pass_*.lib $(PASS_VIEW_DIR)/mpre_pass_clock.mk $(HANDOFF_DIR)/mpre_pass/
-	cp -r constraints/inlet_mpre constraints/mpre_pass $(HANDOFF_DIR)/constraints/
-	cp $(GRADE_DIR)/*.sdc $(GRADE_DIR)/*.mk $(HANDOFF_DIR)/constraints/
-	cp scripts/grade.py $(HANDOFF_DIR)/constraints/
-	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+HANDOFF_VIEWS := $(foreach level,mpre_pass inlet_mpre,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
+    $(level)/$(level)_pg.v $(level)/$(level).spef $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib)) \
+  inlet_mpre/inlet_mpre.def mpre_pass/mpre_pass_clock.mk \
+  $(wildcard constraints/mpre_pass/*.sdc constraints/inlet_mpre/*.sdc) \
+  grade/grade.py $(foreach level,mpre_pass inlet_mpre,grade/$(level).sdc grade/$(level).mk)
 
-.PHONY: signoff signoff-layouts check-floorplan-pass-final check-floorplan-top-final handoff
+# $(call handoff_layout,LEVEL,DATABASE,LEFS): one level's netlists
+handoff_layout = env HANDOFF_DESIGN=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(2) HANDOFF_TECH_LEF=$(KIT_TECH_LEF) \
+  HANDOFF_LEFS='$(3)' \
+  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_layout.tcl \
+  > $(HANDOFF_LOGS)/layout_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/layout_$(1).log; exit 1; }
+
+# $(call top_model,CORNER): the top's graded model of one corner, with the
+# partition's signed-off model of the same corner, and its abstract with the
+# slow one
+top_model = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP) VIEW_DESIGN=inlet_mpre VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(TOP_DIR)/final.spef VIEW_SDC=constraints/inlet_mpre/views.sdc VIEW_GRADE_SDC=$(GRADE_DIR)/inlet_mpre.sdc \
+  VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEFS='$(TOP_HANDOFF_LEFS)' \
+  VIEW_LIBS='$(view_libs_$(1)) $(call macro_libs,$(TOP_MACROS)) $(SIGNED_PASS_VIEWS)/mpre_pass_$(1).lib' \
+  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/timing_views.tcl \
+  > $(HANDOFF_LOGS)/model_inlet_mpre_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/model_inlet_mpre_$(1).log; exit 1; }
+
+PASS_HANDOFF_LEFS = $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
+TOP_HANDOFF_LEFS = $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(SIGNED_PASS_VIEWS)/mpre_pass.lef
+
+handoff:
+	@start=$$(date +%s); \
+	for input in $(HANDOFF_INPUTS); do \
+	  test -s $$input || { echo "handoff: missing $$input; build and sign off the layouts first"; exit 1; }; \
+	done; \
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS); \
+	mkdir -p $(HANDOFF_PASS) $(HANDOFF_TOP) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/grade $(HANDOFF_LOGS); \
+	echo "handoff: netlists of both levels"; \
+	$(call handoff_layout,mpre_pass,$(PASS_RESULTS)/6_final.odb,$(PASS_HANDOFF_LEFS)) && \
+	$(call handoff_layout,inlet_mpre,$(TOP_RESULTS)/6_final.odb,$(TOP_HANDOFF_LEFS)) && \
+	echo "handoff: graded models and abstract of the top, one session a corner" && \
+	$(foreach corner,$(VIEW_CORNERS),$(call top_model,$(corner)) &&) \
+	grep -h "^handoff:" $(HANDOFF_LOGS)/layout_*.log && \
+	grep -h "^views: wrote" $(HANDOFF_LOGS)/model_*.log && \
+	grep -H "^Found [0-9]* unannotated drivers" $(HANDOFF_LOGS)/model_*_slow.log && \
+	echo "handoff: layouts, parasitics, the partition's signed-off views, and the constraints" && \
+	cp $(PASS_DIR)/final.gds $(HANDOFF_PASS)/mpre_pass.gds && \
+	cp $(TOP_DIR)/final.gds $(HANDOFF_TOP)/inlet_mpre.gds && \
+	cp $(PASS_DIR)/final.spef $(HANDOFF_PASS)/mpre_pass.spef && \
+	cp $(TOP_DIR)/final.spef $(HANDOFF_TOP)/inlet_mpre.spef && \
+	cp $(TOP_DIR)/final.def $(HANDOFF_TOP)/inlet_mpre.def && \
+	cp $(SIGNED_PASS_VIEWS)/mpre_pass.lef $(SIGNED_PASS_VIEWS)/mpre_pass_clock.mk \
+	  $(foreach corner,$(VIEW_CORNERS),$(SIGNED_PASS_VIEWS)/mpre_pass_$(corner).lib) $(HANDOFF_PASS)/ && \
+	cp -r constraints/mpre_pass constraints/inlet_mpre $(HANDOFF_DIR)/constraints/ && \
+	cp scripts/grade.py $(GRADE_DIR)/mpre_pass.sdc $(GRADE_DIR)/mpre_pass.mk $(GRADE_DIR)/inlet_mpre.sdc \
+	  $(GRADE_DIR)/inlet_mpre.mk $(HANDOFF_DIR)/grade/ && \
+	$(handoff_checks) && \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) --run '$(RUN)' \
+	  --kit $(KIT_TECH_LEF) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(call macro_libs,$(PASS_MACROS) $(TOP_MACROS)) \
+	  --notes flow/handoff_notes.txt && \
+	echo "handoff: done in $$(( $$(date +%s) - start )) s"
+
+# Check the views in build/handoff: the partition merged into the top's GDS,
+# the top's pins and supply in its abstract, and each level's models
+handoff_checks = $(PYTHON_EXE) scripts/handoff_check.py gds $(HANDOFF_TOP)/inlet_mpre.gds --top inlet_mpre \
+    --block mpre_pass --block-gds $(HANDOFF_PASS)/mpre_pass.gds --copies 8 --allow-empty 'fake.*' && \
+  $(PYTHON) scripts/handoff_check.py lef $(HANDOFF_TOP)/inlet_mpre.lef --def $(TOP_DIR)/final.def \
+    --edges west east --clocks clk clk_lite --clock-edge south --supply-layers M8 M9 --strap-layer M9 && \
+  $(PYTHON) scripts/handoff_check.py liberty $(foreach corner,$(VIEW_CORNERS),--$(corner) $(HANDOFF_PASS)/mpre_pass_$(corner).lib) \
+    --sdc constraints/mpre_pass/views.sdc $(GRADE_DIR)/mpre_pass.sdc --pin bc_room && \
+  $(PYTHON) scripts/handoff_check.py liberty $(foreach corner,$(VIEW_CORNERS),--$(corner) $(HANDOFF_TOP)/inlet_mpre_$(corner).lib) \
+    --sdc constraints/inlet_mpre/views.sdc $(GRADE_DIR)/inlet_mpre.sdc --pin bs_tlast
+
+handoff-checks:
+	$(handoff_checks)
+
+# Run each hand-off check on a bad copy, which must fail: the manifest on the
+# views without the top's fast model and with an empty partition abstract,
+# the top's models with the slow one given as the fast one, the models with
+# the functional constraints, whose inputs have a driving cell, the top's
+# abstract without its clk pin, and the top's GDS with the partition's cell
+# emptied
+HANDOFF_FAILS := build/handoff_fails
+
+# $(call must_fail,NAME,COMMAND): run a check on a bad input
+must_fail = if $(2); then echo "handoff-checks-fails: $(1) passed a bad input"; exit 1; \
+  else echo "handoff-checks-fails: $(1) refused the bad input, as it must"; fi
+
+handoff-checks-fails:
+	rm -rf $(HANDOFF_FAILS)
+	mkdir -p $(HANDOFF_FAILS)
+	cp -rs $(abspath $(HANDOFF_DIR)) $(HANDOFF_FAILS)/views
+	rm -f $(HANDOFF_FAILS)/views/MANIFEST.txt $(HANDOFF_FAILS)/views/inlet_mpre/inlet_mpre_fast.lib
+	rm $(HANDOFF_FAILS)/views/mpre_pass/mpre_pass.lef && touch $(HANDOFF_FAILS)/views/mpre_pass/mpre_pass.lef
+	@$(call must_fail,manifest,$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_FAILS)/views --views $(HANDOFF_VIEWS))
+	@$(call must_fail,models across corners,$(PYTHON) scripts/handoff_check.py liberty --slow $(HANDOFF_TOP)/inlet_mpre_slow.lib \
+	  --typical $(HANDOFF_TOP)/inlet_mpre_typical.lib --fast $(HANDOFF_TOP)/inlet_mpre_slow.lib --sdc constraints/inlet_mpre/views.sdc)
+	@$(call must_fail,models' drivers,$(PYTHON) scripts/handoff_check.py liberty $(foreach corner,$(VIEW_CORNERS),--$(corner) \
+	  $(HANDOFF_TOP)/inlet_mpre_$(corner).lib) --sdc constraints/inlet_mpre/func.sdc)
+	awk '/^  PIN clk$$/ {skip = 1} !skip {print} /^  END clk$$/ {skip = 0}' $(HANDOFF_TOP)/inlet_mpre.lef > $(HANDOFF_FAILS)/inlet_mpre.lef
+	@$(call must_fail,abstract,$(PYTHON) scripts/handoff_check.py lef $(HANDOFF_FAILS)/inlet_mpre.lef --def $(TOP_DIR)/final.def \
+	  --edges west east --clocks clk clk_lite --clock-edge south --supply-layers M8 M9 --strap-layer M9)
+	$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF_TOP)/inlet_mpre.gds'); \
+	  layout.cell('mpre_pass').clear(); layout.write('$(HANDOFF_FAILS)/inlet_mpre.gds')"
+	@$(call must_fail,merged GDS,$(PYTHON_EXE) scripts/handoff_check.py gds $(HANDOFF_FAILS)/inlet_mpre.gds --top inlet_mpre \
+	  --block mpre_pass --block-gds $(HANDOFF_PASS)/mpre_pass.gds --copies 8)
+
+.PHONY: signoff signoff-layouts check-floorplan-pass-final check-floorplan-top-final handoff handoff-checks handoff-checks-fails

@@ -82,7 +82,7 @@ Coordinates are from the block's lower left corner.
      - ``clk`` at x 3.084, ``clk_lite`` at x 5.100
      - 
 
-The block's abstract blocks M1 to M7 over the whole outline, so you must not route across the block below M8.
+The block's abstract blocks M1 to M9 over the whole outline, so you must not route across the block.
 M8 and M9 carry the block's own supply straps over the whole die, and the block has no signal wires there.
 The pins lie on the outline, and the block keeps 1.08 um between its outline and its rows.
 
@@ -260,10 +260,10 @@ Hand-off views
      - Top ``inlet_mpre``
      - Partition ``mpre_pass``
    * - GDS
-     - with the partitions and the SRAM abstracts merged in
-     - with its SRAM abstracts
+     - with the eight partitions merged in, and each SRAM as an empty cell placed by name
+     - with each SRAM as an empty cell placed by name
    * - LEF
-     - abstract for chip integration, with pins and the M9 supply
+     - abstract for chip integration, with the signal pins, the clock pins and the supply pins on the M9 straps, and M1 to M9 blocked over the die
      - abstract that the top uses
    * - Liberty
      - SS, TT and FF with the grade applied
@@ -272,18 +272,25 @@ Hand-off views
      - with and without supply pins
      - with and without supply pins
    * - SPEF
-     - one for each extraction corner of the kit
-     - one for each extraction corner of the kit
+     - one, from the kit's single set of extraction rules
+     - one, from the kit's single set of extraction rules
    * - SDC
      - functional and scan shift modes
      - functional and scan shift modes
+
+Each Liberty model is written in a session with only its corner loaded, from an SDC that sets no driving cell, with the routed parasitics, the level's own tree and its grade.
+The partition's models are the ones that the top's layout and sign-off read.
+The timer puts the grade's derates into the setup and hold arcs only, so you must apply the cell and net derates of the level's grade SDC to the clock-to-output and clock tree arcs when you time the block.
+The kit has one set of extraction rules, so each level has one SPEF, which serves all three corners.
+``make handoff-checks-fails`` shows each hand-off check refusing a bad copy of the views.
 
 The grade script and the SDC and settings that it writes come with the views, with the kit files that it reads named in the manifest.
 The SDC files take their port budgets from the mean clock arrival at the port registers through the sign-off command's ``sdc.tcl``, which must be on hand where they are read.
 The partition's Liberty views hold its own clock tree, so the arrival at its registers is the arrival at its clock pin plus the tree's insertion delay, which ``mpre_pass_clock.mk`` gives.
 
-The SRAM macros are abstracts with typical timing only.
-Timing that passes through an SRAM, the SRAMs' share of power and IR drop, and the GDS content of the SRAMs therefore rest on those abstracts and are estimates, in the views as in the figures of this guide.
+The SRAM macros are abstracts with typical timing only and no layout.
+Timing that passes through an SRAM at SS and FF, the SRAMs' share of power and IR drop, and the SRAMs in the GDS therefore rest on those abstracts and are estimates, in the views as in the figures of this guide.
+You must merge the SRAMs' own layout into the GDS by cell name.
 
 Open items
 ----------

@@ -63,7 +63,7 @@ OpenROAD-flow-scripts is expected in `$FLOW_HOME` with its ASAP7 platform.
 | `make test` | the CI checks: model self-test, testbench, coverage and mutants through `signoff`, the partition's flow through global placement with its checks, the top through placement, equivalence of the placed partition, and `signoff run --early` on both levels |
 | `make route-pass`, `make route-top` | each level from synthesis to GDS, stage by stage, each stage keyed on the content of its inputs |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the project's own checks; fails if any of them fails |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts, which it never builds. `RUN=NAME` names the run in the manifest |
 | `make pictures` | the layout pictures of both levels |
 | `python3 -m model.trace --case basic --slice 0 --pass 0 --what steps` | the reference model's intermediate streams for one slice and pass |
 
@@ -78,6 +78,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `scan-shift-pass`, `scan-shift-top` | a pattern through every chain of the routed netlist |
 | `four-state-pass`, `four-state-top` | control outputs known after reset, from an unknown start |
 | `check-floorplan-pass-final`, `check-floorplan-top-final` | utilization, channels, spine, pin sides, macro orientation, chains and layers of the routed layouts |
+| `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 Build output goes to `build/`, which can be a link to a larger disk.
@@ -91,7 +92,7 @@ Build output goes to `build/`, which can be a link to a larger disk.
 | `tests/` | case generator and generated cases (`tests/cases/`), test make targets |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | floorplan, grid, placement, clock, routing and check scripts, flat timing, and the flow guide |
-| `scripts/` | long-life grade, floorplan, clock layer, SLVT and IR checks, design descriptions |
+| `scripts/` | long-life grade, floorplan, clock layer, SLVT and IR checks, hand-off checks and manifest, design descriptions |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table and run records |
