@@ -745,7 +745,7 @@ Inside a partition, the tree is built of SLVT buffers, and every clock net above
 In run 008 it reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
-At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a double-width, double-spacing rule, rises from the southwest corner to the west end of the spine and runs east along it.
+At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a rule of 0.16 um width and 0.072 um spacing, rises from the southwest corner to the west end of the spine and runs east along it.
 A tap buffer at each column drives the clock pins of the column's two partitions.
 The top's own registers and clock gates are split by region (each column's stretch of the spine, the store channel and the east block), and each region has a root buffer for its registers and one for its clock gates at the centre of its sinks, driven from the nearest column's tap.
 ``clk_lite`` has the same two roots at its pin.
@@ -753,8 +753,9 @@ The top's clock gates are ICGx4 SLVT cells, and the tree builder builds the tree
 It does not balance a gate's branch against free branches, so the gates hang on a tree of their own.
 Once the trees are built, pad buffers bring every group to the mean arrival of the latest one: the registers below each clock gate, the free registers below each root, and each column's two partitions.
 The record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
-By the tree stage's estimate the trunk reaches the farthest tap in about 300 ps, and in run 011 the latest groups, in the east block, set a mean arrival of about 510 ps at the tree stage.
-The routed trunk is slower than that estimate by 22 to 29 ps a column (runs 011 and 013), so the flat insertion delay at column 0 reaches the 600 ps limit: 599.8 ps in run 011 and 633.5 ps in closure run 013.
+Sign-off's extraction gives the trunk the resistance of a least-width wire with its vias, whatever the rule's width, so the tree stage prices M6 and M7 clock wire that way (14.2 and 15.0 ohm/um) before it sizes the pads.
+By the tree stage's estimate the trunk then reaches the farthest tap in about 350 ps, and the latest groups, the gated registers of the east block, set a mean arrival of about 570 ps (run 014).
+A pad is added only while a group is more than one pad's delay early, so that no group ends later than the latest one.
 
 Power and IR drop
 -----------------

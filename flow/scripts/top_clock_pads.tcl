@@ -42,16 +42,17 @@ proc group_arrival {group} {
   return $mean
 }
 
-# Delay a group until its mean arrival reaches the target: a strong pad
-# first, which drives the group's load pins, then small pads one at a time
-# ahead of it
+# Delay a group towards the target: a strong pad first, which drives the
+# group's load pins, then small pads one at a time ahead of it. A pad is
+# added only while the group is more than a pad's delay early, so that no
+# group passes the latest one, which sets the insertion delay.
 proc pad_group {name group load_pins target} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   set pins $load_pins
   set cell $::env(TOP_PAD_DRIVER)
-  while {[set mean [group_arrival $group]] < $target - $::env(TOP_TRUNK_PAD_STEP) / 2.0} {
+  while {[set mean [group_arrival $group]] < $target - $::env(TOP_TRUNK_PAD_STEP)} {
     if {[incr count] > $::env(TOP_ROOT_MAX_PADS)} {
       error "top_clock_pads: $name still early after $count pads"
     }

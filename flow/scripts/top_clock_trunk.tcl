@@ -228,12 +228,15 @@ foreach point $points {
 }
 puts "top_clock_trunk: [expr {[llength $trunk_cells] - [dict size $taps]}] repeaters every $::env(TOP_TRUNK_STEP) um and taps [dict keys $taps]"
 
-# Route the trunk at double width and spacing on the grade's clock layers
-set layers $::env(MPRE_MIN_CLOCK_LAYER):$::env(MPRE_MAX_CLOCK_LAYER)
-create_ndr -name clock_trunk -width "$layers *2" -spacing "$layers *2"
-foreach trunk_net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
-}
+# Price the clock wires as sign-off extracts them, for the trees, the pads
+# and the repairs of this stage: a least-width wire on M6 or M7 with its vias
+# reads 14.2 and 15.0 ohm/um there, 1.2 times the platform's figures. The
+# trunk's wide rule is given only after the pads (top_post_cts.tcl), since
+# sign-off takes no account of its width, and the estimate would divide the
+# resistance by it.
+set_layer_rc -layer M6 -resistance 0.0142
+set_layer_rc -layer M7 -resistance 0.0150
+set ::mpre_trunk_nets [lmap trunk_net $trunk_nets { $trunk_net getName }]
 
 # Keep the trunk as laid
 foreach inst $trunk_cells {
