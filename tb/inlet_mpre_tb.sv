@@ -1421,6 +1421,7 @@ module inlet_mpre_tb;
       check_registers("after the cut slice");
       expect_register(REG_STATUS, 32'h4, 32'h4, "RECORD_ERROR after a slice over 512 records");
     end
+    send_drain_overlap();
   endtask
 
   // Send every slice of one case from reset and check the registers after
@@ -2151,6 +2152,24 @@ module inlet_mpre_tb;
       check_registers($sformatf("after traffic, phase %0d", phase));
     end
   endtask
+
+  // Send a slice that pass 7 drains, then one that every pass codes alike during that drain
+  task automatic send_drain_overlap();
+    int list[$];
+    case_slices(load_case("drain_overlap"), 0, 2, list);
+    if (list.size() != 2) begin
+      not_checked("slice coded during pass 7's drain: no drain_overlap case");
+      return;
+    end
+    send_and_drain(list, 1'b1, "QP 51 slice behind a slice that pass 7 drains");
+    check_registers("after the drain_overlap slices");
+  endtask
+
+  // Check that keep and last sit at their reset value while the core reset holds the ports
+  always @(negedge clk) begin : reset_beat_fields
+    if (gate_history[6] === 1'b0 && (bs_tkeep !== 8'd0 || bs_tlast !== 1'b0))
+      fail($sformatf("bs_tkeep %02h bs_tlast %b while the core reset holds the ports", bs_tkeep, bs_tlast));
+  end
 
 
   initial begin : main

@@ -498,6 +498,20 @@ def case_long_codes():
     return finish(out)
 
 
+def case_drain_overlap():
+    common = dict(pic_width=256, pic_height=128, ctb_log2=5, min_cb_log2=3, max_tb_log2=5, split_prob=0.5)
+    out = []
+    # Miss the target at every pass, so that pass 7 sends about 60 beats
+    config = SliceConfig(slice_type=I, qp=27, ctu_count=12, activity=1.5, **common)
+    records, _ = build(config, 412)
+    out.append((records, sizes_of(SliceResult(records))[7] - 6))
+    # Code a QP 51 slice within its target, alike at every pass, while the first drains
+    config = SliceConfig(slice_type=P, qp=51, ctu_count=8, activity=4.0, skip_prob=0.55, **common)
+    records, _ = build(config, 202)
+    out.append((records, sizes_of(SliceResult(records))[0] + 20))
+    return finish(out)
+
+
 CASES = {
     "basic": ("short I and P slices, no WPP, sign hiding off", case_basic),
     "workload": ("sustained workload with rate-controlled targets", case_workload),
@@ -510,6 +524,8 @@ CASES = {
     "short_pair": ("a long slice at pass 4, a one-CTU slice over its target at every pass, "
                    "then a slice with a larger target",
                    case_short_pair),
+    "drain_overlap": ("a slice that pass 7 sends over its target, then a QP 51 slice coded during its drain",
+                      case_drain_overlap),
 }
 
 
