@@ -76,8 +76,8 @@
       "+test=every_pass",
       "+test=every_pass_stalls +seed=6",
       "+test=lite",
-      "+test=reset_core +seed=3",
-      "+test=reset_lite +seed=4",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2",
+      "+test=reset_lite +seed=4 +verilator+rand+reset+2",
       "+test=reset_both +seed=5"
     ]
   },

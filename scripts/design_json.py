@@ -17,6 +17,8 @@ MACROS = {
     "inlet_mpre": ["mpre_pass", "fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
 }
 BENCH_FILES = ["tb/mpre_tb_pkg.sv", "tb/inlet_mpre_tb.sv"]
+# The sign-off bench allows twelve runs, so new reset checks are phases of the reset runs. Two of them start
+# from the simulator's random fill, which the sign-off bench does not ask for on RTL.
 BENCH_RUNS = [
     "+test=basic",
     "+test=workload",
@@ -27,8 +29,8 @@ BENCH_RUNS = [
     "+test=every_pass",
     "+test=every_pass_stalls +seed=6",
     "+test=lite",
-    "+test=reset_core +seed=3",
-    "+test=reset_lite +seed=4",
+    "+test=reset_core +seed=3 +verilator+rand+reset+2",
+    "+test=reset_lite +seed=4 +verilator+rand+reset+2",
     "+test=reset_both +seed=5",
 ]
 # The partition's checks drive it through the top, so its runs are those that reach deep into a pass

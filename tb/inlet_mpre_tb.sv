@@ -1163,6 +1163,7 @@ module inlet_mpre_tb;
     end
     $display("NOTE run %s: %0d cycles, %0d slices out, %0d timed intervals, %0d core and %0d AXI4-Lite resets",
              test_name, cycle, slices_out_total, timed_intervals, core_resets, lite_resets);
+    note_meetings();
     foreach (unchecked[i])
       $display("NOTE not checked: %s", unchecked[i]);
     if (errors == 0)
@@ -2172,6 +2173,610 @@ module inlet_mpre_tb;
   end
 
 
+  // Report the start state
+
+  // Left uninitialised on purpose, so that it shows the simulator's start fill
+  logic [63:0] start_probe;
+
+  initial begin : start_state
+    int unsigned simulator_seed;
+    string       fill;
+    if (!$value$plusargs("verilator+seed+%d", simulator_seed))
+      simulator_seed = 0;
+    if (start_probe === '0)
+      fill = "zeros";
+    else if (start_probe === '1)
+      fill = "ones";
+    else if ($isunknown(start_probe))
+      fill = "unknown";
+    else
+      fill = "random";
+    $display("NOTE start state %s (probe %016h), simulator seed %0d", fill, start_probe, simulator_seed);
+  end
+
+  // Count the edges since each reset release
+
+  int core_low_edges = 0;
+  int lite_low_edges = 0;
+  int core_release_edges = -1;
+  int lite_release_edges = -1;
+  bit core_ready_seen = 0;
+  int core_release_checks = 0;
+  int lite_release_checks = 0;
+
+  // Judge only releases of resets that were held for their minimum
+  always @(rst_n) begin : core_release_watch
+    core_release_edges = rst_n === 1'b1 && core_low_edges >= CORE_RESET_CYCLES ? 0 : -1;
+    core_ready_seen = 1'b0;
+    core_low_edges = 0;
+  end
+
+  always @(rst_lite_n) begin : lite_release_watch
+    lite_release_edges = rst_lite_n === 1'b1 && lite_low_edges >= LITE_RESET_CYCLES ? 0 : -1;
+    lite_low_edges = 0;
+  end
+
+  // Sample the outputs that each edge set, a quarter period after it
+  /* verilator lint_off ZERODLY */
+  always @(posedge clk) begin : core_release_check
+    if (rst_n !== 1'b1)
+      core_low_edges++;
+    if (core_release_edges >= 0 && core_release_edges < CORE_READY_CYCLES && rst_n === 1'b1) begin
+      core_release_edges++;
+      #(quarter_period);
+      if (core_release_edges < 3 && (rec_tready !== 1'b0 || bs_tvalid !== 1'b0))
+        fail($sformatf("rec_tready %b bs_tvalid %b at clk edge %0d after rst_n rose, earlier than 3", rec_tready,
+                       bs_tvalid, core_release_edges));
+      if (rec_tready === 1'b1 && !core_ready_seen) begin
+        core_ready_seen = 1'b1;
+        core_release_checks++;
+      end
+      if (core_release_edges >= CORE_READY_CYCLES && !core_ready_seen && lite_reset_done && ctrl_enable) begin
+        fail($sformatf("rec_tready still low at clk edge %0d after rst_n rose", core_release_edges));
+        core_ready_seen = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk_lite) begin : lite_release_check
+    if (rst_lite_n !== 1'b1)
+      lite_low_edges++;
+    if (lite_release_edges >= 0 && lite_release_edges < 3 && rst_lite_n === 1'b1) begin
+      lite_release_edges++;
+      #(quarter_period);
+      if (lite_release_edges < 3) begin
+        lite_release_checks++;
+        if (lite_awready !== 1'b0 || lite_wready !== 1'b0 || lite_arready !== 1'b0)
+          fail($sformatf("AXI4-Lite ready outputs %b%b%b at clk_lite edge %0d after rst_lite_n rose, earlier than 3",
+                         lite_awready, lite_wready, lite_arready, lite_release_edges));
+      end
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // Count the meeting cases on the AXI4-Lite port
+
+  bit         meet_write_address = 0;
+  bit         meet_write_data = 0;
+  bit         meet_read = 0;
+  logic [7:0] meet_address;
+  int         meet_joint_same = 0;
+  int         meet_address_first = 0;
+  int         meet_data_first = 0;
+  int         meet_together = 0;
+  int         meet_second_write = 0;
+  int         meet_second_read = 0;
+
+  always @(posedge clk_lite) begin : meeting_count
+    bit         aw_fire;
+    bit         w_fire;
+    bit         ar_fire;
+    logic [7:0] address;
+
+    aw_fire = lite_live && lite_awvalid === 1'b1 && lite_awready === 1'b1;
+    w_fire = lite_live && lite_wvalid === 1'b1 && lite_wready === 1'b1;
+    ar_fire = lite_live && lite_arvalid === 1'b1 && lite_arready === 1'b1;
+    address = aw_fire ? lite_awaddr : meet_address;
+    if (!lite_live) begin
+      meet_write_address = 1'b0;
+      meet_write_data = 1'b0;
+      meet_read = 1'b0;
+    end else begin
+      // Count requests offered while an earlier one waits
+      if (meet_write_address && meet_write_data && (lite_awvalid === 1'b1 || lite_wvalid === 1'b1))
+        meet_second_write++;
+      if (meet_read && lite_arvalid === 1'b1)
+        meet_second_read++;
+
+      // Count how each write completes
+      if ((aw_fire || meet_write_address) && (w_fire || meet_write_data) && (aw_fire || w_fire)) begin
+        if (aw_fire && w_fire)
+          meet_together++;
+        else if (w_fire)
+          meet_address_first++;
+        else
+          meet_data_first++;
+        if (ar_fire && lite_araddr == address)
+          meet_joint_same++;
+      end
+
+      if (lite_bvalid === 1'b1 && lite_bready === 1'b1) begin
+        meet_write_address = 1'b0;
+        meet_write_data = 1'b0;
+      end
+      if (aw_fire) begin
+        meet_write_address = 1'b1;
+        meet_address = lite_awaddr;
+      end
+      if (w_fire)
+        meet_write_data = 1'b1;
+      if (lite_rvalid === 1'b1 && lite_rready === 1'b1)
+        meet_read = 1'b0;
+      if (ar_fire)
+        meet_read = 1'b1;
+    end
+  end
+
+  function automatic void note_meetings();
+    $display("NOTE meeting cases: writes completed %0d with both channels together, %0d address first, %0d data first; %0d reads accepted with a write of the same register",
+             meet_together, meet_address_first, meet_data_first, meet_joint_same);
+    $display("NOTE meeting cases: %0d clk_lite cycles with a second write and %0d with a second read offered before the first's response",
+             meet_second_write, meet_second_read);
+    $display("NOTE reset releases: rec_tready timed after %0d core releases, AXI4-Lite readies checked at %0d clk_lite edges after releases",
+             core_release_checks, lite_release_checks);
+  endfunction
+
+  // Mark the event edges at the ports
+  int window_edge = 0;
+  int record_last_edge = -1;
+  int beat_first_edge = -1;
+  int beat_last_edge = -1;
+
+  always @(posedge clk) begin : event_edges
+    window_edge++;
+    if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && rec_tlast === 1'b1)
+      record_last_edge = window_edge;
+    if (bs_tvalid === 1'b1 && bs_tready === 1'b1) begin
+      if (beat_first_edge < 0)
+        beat_first_edge = window_edge;
+      if (bs_tlast === 1'b1)
+        beat_last_edge = window_edge;
+    end
+  end
+
+  // Offer a read and a write at once, from inside a reset
+  task automatic hold_read_write(logic [7:0] read_address, logic [7:0] write_address, logic [31:0] data);
+    lite_araddr = read_address;
+    lite_awaddr = write_address;
+    lite_wdata = data;
+    lite_wstrb = 4'h1;
+    lite_arvalid = 1'b1;
+    lite_awvalid = 1'b1;
+    lite_wvalid = 1'b1;
+  endtask
+
+  // Release the core reset with a record, a read and a write offered at once
+  task automatic core_release_access(int list[$], logic [31:0] kept, string where);
+    int          released;
+    logic [31:0] value;
+    bit          together;
+    int          accepted;
+
+    rst_n = 1'b1;
+    released = cycle;
+    core_abort = 1'b0;
+    fork
+      send_slices(list, 1'b0);
+    join_none
+    lite_read_write(REG_STATUS, REG_STATUS, 32'h7, 4'h1, value, together, accepted);
+    register_written(REG_STATUS, 32'h7, 4'h1, accepted);
+    if (!together)
+      fail($sformatf("%s: read and write of STATUS offered together were not accepted together", where));
+    if (accepted - released > 4)
+      fail($sformatf("%s: STATUS read and write issued at the release accepted %0d clk cycles later", where,
+                     accepted - released));
+    if ((value & kept) !== kept)
+      fail($sformatf("%s: STATUS read %08h at the release, the core reset cleared flags %03b", where, value,
+                     kept[2:0]));
+    expect_register(REG_STATUS, 32'h0, 32'h7, {where, ": STATUS after its write of 1s"});
+    $display("NOTE cycle %0d: %s, STATUS read %03b and written %0d cycles after the release", cycle, where,
+             value[2:0], accepted - released);
+  endtask
+
+  // Reset the core alone in mid-traffic for exactly its minimum
+  task automatic core_reset_at_minimum();
+    int          short = load_case("short_pair");
+    int          basic = load_case("basic");
+    int          flag[$];
+    int          during[$];
+    int          after[$];
+    int          fall;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+
+    case_slices(short, 1, 1, flag);
+    case_slices(basic, 0, 4, during);
+    case_slices(basic, 3, 1, after);
+    case_slices(basic, 0, 1, after);
+    allow_cycles(traffic_cycles(flag) + traffic_cycles(during) + 3 * traffic_cycles(after) + 3000);
+
+    // Set OVER_TARGET, which the core reset must keep
+    send_and_drain(flag, 1'b0, "over-target slice ahead of the core reset");
+    expect_register(REG_STATUS, 32'h1, 32'h1, "OVER_TARGET before the core reset");
+
+    fork
+      send_slices(during, 1'b0);
+    join_none
+    wait_mid_traffic(traffic_cycles(during), 1'b1);
+    $display("NOTE cycle %0d: core reset for exactly %0d cycles in mid-traffic, slice %s record %0d in",
+             cycle, CORE_RESET_CYCLES, slice_name(record_slice), record_index);
+    rst_n = 1'b0;
+    fall = cycle;
+
+    // Read VERSION through the reset, and hold the next header on the port
+    fork
+      begin
+        while (sender_busy)
+          @(negedge clk);
+        rec_tvalid = 1'b1;
+        rec_tdata = records[slices[after[0]].first_record].data;
+        rec_tlast = 1'b0;
+      end
+      begin
+        lite_read(REG_VERSION, 0, value, response, done);
+        if (!done || value !== VERSION_VALUE)
+          fail($sformatf("read of VERSION during the core reset: done %b data %08h", done, value));
+      end
+    join
+    wait_cycles(CORE_RESET_CYCLES - (cycle - fall));
+
+    core_release_access(after, 32'h1, "core reset release in mid-traffic");
+    drain(traffic_cycles(after) * 2);
+    check_registers("after the core reset at its minimum");
+  endtask
+
+  // Hold both resets from time zero for exactly their minimum, from the simulator's start fill
+  task automatic resets_together_from_random();
+    int list[$];
+
+    case_slices(load_case("basic"), 0, 2, list);
+    rst_n = 1'b0;
+    rst_lite_n = 1'b0;
+    idle_core_inputs();
+    idle_lite_inputs();
+    idle_test_inputs();
+    wait (clocks_running);
+    allow_cycles(3 * traffic_cycles(list) + 2000);
+    wait_cycles(2 * LITE_RESET_CYCLES);
+    rst_lite_n = 1'b1;
+    lite_reset_model(cycle);
+    lite_abort = 1'b0;
+    wait_cycles(CORE_RESET_CYCLES - 2 * LITE_RESET_CYCLES);
+    $display("NOTE cycle %0d: both resets released after exactly %0d clk_lite and %0d clk cycles from the start state",
+             cycle, LITE_RESET_CYCLES, CORE_RESET_CYCLES);
+    core_release_access(list, 32'h0, "core reset release after the start state");
+    expect_register(REG_VERSION, VERSION_VALUE, 32'hffff_ffff, "VERSION after both resets from the start state");
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after both resets from the start state");
+    drain(traffic_cycles(list) * 2);
+    check_registers("after both resets from the start state");
+  endtask
+
+  // Release each reset alone from the simulator's start fill. The core reset comes first, because the
+  // design's own assertions judge the core in every cycle in which its reset pin is high.
+  task automatic resets_alone_from_random();
+    int          list[$];
+    logic [31:0] value;
+    bit          together;
+    int          accepted;
+    int          released;
+
+    case_slices(load_case("basic"), 0, 2, list);
+    rst_n = 1'b0;
+    rst_lite_n = 1'b1;
+    idle_core_inputs();
+    idle_lite_inputs();
+    idle_test_inputs();
+    wait (clocks_running);
+    allow_cycles(3 * traffic_cycles(list) + 2000);
+
+    // Reset the core alone, with the AXI4-Lite domain left as it started
+    wait_cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    core_abort = 1'b0;
+    $display("NOTE cycle %0d: core reset alone from the start state, %0d clk cycles", cycle, CORE_RESET_CYCLES);
+    wait_cycles(2 * CORE_READY_CYCLES);
+
+    // Reset the AXI4-Lite domain alone, with a read and a write offered from inside it
+    rst_lite_n = 1'b0;
+    wait_cycles(LITE_RESET_CYCLES);
+    hold_read_write(REG_CTRL, REG_CTRL, 32'h0);
+    wait_cycles(LITE_RESET_CYCLES);
+    rst_lite_n = 1'b1;
+    released = cycle;
+    lite_reset_model(cycle);
+    lite_abort = 1'b0;
+    $display("NOTE cycle %0d: AXI4-Lite reset alone from the start state, %0d clk_lite cycles", cycle,
+             LITE_RESET_CYCLES);
+    lite_read_write(REG_CTRL, REG_CTRL, 32'h0, 4'h1, value, together, accepted);
+    ctrl_enable = 1'b0;
+    if (!together || value !== 32'h1)
+      fail($sformatf("CTRL read with its write at the AXI4-Lite release: together %b, read %08h, not the reset value",
+                     together, value));
+    $display("NOTE cycle %0d: CTRL read and write accepted %0d clk cycles after the AXI4-Lite release", cycle,
+             accepted - released);
+    expect_register(REG_CTRL, 32'h0, 32'h1, "CTRL after the write at the AXI4-Lite release");
+    expect_register(REG_VERSION, VERSION_VALUE, 32'hffff_ffff, "VERSION after the AXI4-Lite reset");
+    write_register(REG_CTRL, 32'h1, 4'h1);
+
+    send_and_drain(list, 1'b0, "slices after each reset alone from the start state");
+    check_registers("after each reset alone from the start state");
+  endtask
+
+  // Reset the AXI4-Lite domain alone in mid-traffic for exactly its minimum
+  task automatic lite_reset_at_minimum();
+    int          basic = load_case("basic");
+    int          during[$];
+    int          after[$];
+    int          released;
+    logic [31:0] value;
+    bit          together;
+    int          accepted;
+
+    case_slices(basic, 0, 2, during);
+    case_slices(basic, 3, 1, after);
+    allow_cycles(traffic_cycles(during) + 3 * traffic_cycles(after) + 2000);
+    fork
+      send_slices(during, 1'b0);
+    join_none
+    wait (sender_busy);
+    while (sender_busy)
+      @(negedge clk);
+
+    // Reset while the output runs, with a read and a write offered from inside the reset
+    $display("NOTE cycle %0d: AXI4-Lite reset for exactly %0d clk_lite cycles, %0d slices due out", cycle,
+             LITE_RESET_CYCLES, expected.size() + (out_active ? 1 : 0));
+    rst_lite_n = 1'b0;
+    wait_cycles(LITE_RESET_CYCLES);
+    hold_read_write(REG_CTRL, REG_STATUS, 32'h7);
+    wait_cycles(LITE_RESET_CYCLES);
+
+    // Release with a header, the read and the write offered at once
+    rst_lite_n = 1'b1;
+    released = cycle;
+    lite_reset_model(cycle);
+    lite_abort = 1'b0;
+    fork
+      send_slices(after, 1'b0);
+    join_none
+    lite_read_write(REG_CTRL, REG_STATUS, 32'h7, 4'h1, value, together, accepted);
+    register_written(REG_STATUS, 32'h7, 4'h1, accepted);
+    if (value !== 32'h1)
+      fail($sformatf("CTRL read at the AXI4-Lite release returned %08h, not its reset value", value));
+    $display("NOTE cycle %0d: read and write accepted %0d clk cycles after the AXI4-Lite release", cycle,
+             accepted - released);
+    drain(2 * (traffic_cycles(during) + traffic_cycles(after)));
+    check_registers("after the AXI4-Lite reset at its minimum");
+  endtask
+
+  // Offer a slice's records until they transfer or the core reset closes the port. Unlike send_slice,
+  // this keeps offering after the core reset pin falls, because the port may still take records then.
+  task automatic offer_records(int slice);
+    int low = 0;
+    burst_count++;
+    sender_busy = 1'b1;
+    for (int r = 0; r < slices[slice].records && low <= CORE_READY_CYCLES; r++) begin
+      rec_tvalid = 1'b1;
+      rec_tdata = records[slices[slice].first_record + r].data;
+      rec_tlast = r == slices[slice].records - 1;
+      record_slice = slice;
+      record_index = r;
+      record_burst = burst_count;
+      record_timed = 1'b0;
+      do begin
+        @(negedge clk);
+        low = rst_n === 1'b1 ? 0 : low + 1;
+      end while (!record_fire && low <= CORE_READY_CYCLES);
+    end
+    idle_core_inputs();
+    sender_busy = 1'b0;
+  endtask
+
+  // Sweep one reset across the transfer of one core event
+
+  localparam int SWEEP_SLICE_IN = 0;
+  localparam int SWEEP_SLICE_OUT = 1;
+  localparam int SWEEP_LEAD = 40;
+
+  function automatic string pick(bit first, string yes, string no);
+    return first ? yes : no;
+  endfunction
+
+  // Returns a character for the trial: - no event at the port, 0 not counted, 1 counted
+  task automatic window_trial(bit core, int kind, int slice, int offset, output byte outcome);
+    int          list[$] = {slice};
+    int          flag = slices[slice].status == 2 ? 1 : 0;
+    logic [31:0] descriptor = beats[slices[slice].first_beat].data[31:0];
+    logic [7:0]  counter = kind == SWEEP_SLICE_OUT ? REG_SLICES_OUT : REG_SLICES_IN;
+    int          low_cycles = core ? CORE_RESET_CYCLES : 2 * LITE_RESET_CYCLES;
+    int          certain = core ? CORE_RESET_CYCLES : EVENT_MARGIN;
+    logic [31:0] count_before;
+    logic [31:0] descriptor_before;
+    logic [31:0] count_after;
+    logic [31:0] status_after;
+    logic [31:0] descriptor_after;
+    int          fall_edge;
+    int          event_edge;
+    int          flag_edge;
+    int          waited = 0;
+    int          delta;
+    string       where;
+
+    // Clear the registers
+    write_register(REG_COUNTER_CLEAR, 32'h3, 4'h1);
+    write_register(REG_STATUS, 32'h7, 4'h1);
+    wait_cycles(EVENT_MARGIN);
+    read_register(counter, count_before);
+    read_register(REG_LAST_DESCRIPTOR, descriptor_before);
+
+    // Queue the slice's beats behind a low ready
+    if (kind == SWEEP_SLICE_OUT) begin
+      ready_mode = READY_LOW;
+      send_slices(list, 1'b0);
+      while (bs_tvalid !== 1'b1 && waited < 4000) begin
+        waited++;
+        @(negedge clk);
+      end
+      wait_cycles(8);
+    end
+
+    // Plan the event for a fixed edge after a clk_lite edge, and drop the reset pin offset edges later
+    lite_tick();
+    record_last_edge = -1;
+    beat_first_edge = -1;
+    beat_last_edge = -1;
+    fork
+      begin
+        if (kind == SWEEP_SLICE_OUT) begin
+          wait_cycles(SWEEP_LEAD - 3);
+          @(posedge clk);
+          ready_mode = READY_HIGH;
+        end else begin
+          wait_cycles(SWEEP_LEAD - 2);
+          offer_records(slice);
+        end
+      end
+      begin
+        wait_cycles(SWEEP_LEAD + offset);
+        fall_edge = window_edge;
+        if (core)
+          rst_n = 1'b0;
+        else
+          rst_lite_n = 1'b0;
+        wait_cycles(low_cycles);
+        if (core) begin
+          while (sender_busy)
+            @(negedge clk);
+          idle_core_inputs();
+          rst_n = 1'b1;
+          core_abort = 1'b0;
+        end else begin
+          rst_lite_n = 1'b1;
+          lite_reset_model(cycle);
+          lite_abort = 1'b0;
+        end
+      end
+    join
+    ready_mode = READY_HIGH;
+
+    // Wait for the event, which only a core reset can stop
+    waited = 0;
+    while (!core && (kind == SWEEP_SLICE_OUT ? beat_last_edge : record_last_edge) < 0 && waited < 400) begin
+      waited++;
+      @(negedge clk);
+    end
+    wait_cycles(EVENT_MARGIN);
+
+    // Read back what was counted
+    read_register(counter, count_after);
+    read_register(REG_STATUS, status_after);
+    read_register(REG_LAST_DESCRIPTOR, descriptor_after);
+    event_edge = kind == SWEEP_SLICE_OUT ? beat_last_edge : record_last_edge;
+    flag_edge = kind == SWEEP_SLICE_OUT ? beat_first_edge : -1;
+    delta = core ? int'(count_after - count_before) : int'(count_after);
+    where = $sformatf("%s at offset %0d from %s", pick(core, "rst_n", "rst_lite_n"), offset,
+                      pick(kind == SWEEP_SLICE_OUT, "a slice's last beat", "a slice's last record"));
+    if (event_edge < 0)
+      outcome = "-";
+    else
+      outcome = delta == 1 ? "1" : "0";
+
+    // Check the count
+    if (delta != 0 && delta != 1)
+      fail($sformatf("%s: %s reads %0d after %0d, one event counted %0d times", where,
+                     pick(kind == SWEEP_SLICE_OUT, "SLICES_OUT", "SLICES_IN"), count_after, count_before, delta));
+    if (event_edge < 0 && (core ? delta != 0 : 1'b1))
+      fail($sformatf("%s: %s, yet the counter moved by %0d", where,
+                     pick(core, "the event never reached the port", "the core stopped during an AXI4-Lite reset"),
+                     delta));
+    if (core && event_edge >= 0 && fall_edge - event_edge >= certain && delta != 1)
+      fail($sformatf("%s: event %0d cycles before the reset, counter moved by %0d", where, fall_edge - event_edge,
+                     delta));
+    if (!core && event_edge > fall_edge + low_cycles + certain && delta != 1)
+      fail($sformatf("%s: event %0d cycles after the release, counted %0d times", where,
+                     event_edge - fall_edge - low_cycles, delta));
+    if (!core && event_edge >= 0 && fall_edge - event_edge > certain && delta != 0)
+      fail($sformatf("%s: event %0d cycles before the AXI4-Lite reset, still counted after it", where,
+                     fall_edge - event_edge));
+
+    // Check the flag and descriptor of a sent slice
+    if (kind == SWEEP_SLICE_OUT) begin
+      logic [31:0] reset_descriptor = core ? descriptor_before : 32'h0;
+      if ((status_after[2:0] & ~3'(1 << flag)) != 0)
+        fail($sformatf("%s: STATUS reads %03b, only bit %0d can be set", where, status_after[2:0], flag));
+      if (descriptor_after !== descriptor && descriptor_after !== reset_descriptor)
+        fail($sformatf("%s: LAST_DESCRIPTOR reads %08h, neither %08h nor %08h", where, descriptor_after, descriptor,
+                       reset_descriptor));
+      if (flag_edge < 0 && (status_after[flag] || descriptor_after !== reset_descriptor))
+        fail($sformatf("%s: no beat sent, yet STATUS reads %03b and LAST_DESCRIPTOR %08h", where,
+                       status_after[2:0], descriptor_after));
+      if ((core ? flag_edge >= 0 && fall_edge - flag_edge >= certain : flag_edge > fall_edge + low_cycles + certain)
+          && (!status_after[flag] || descriptor_after !== descriptor))
+        fail($sformatf("%s: descriptor settled, yet STATUS reads %03b and LAST_DESCRIPTOR %08h", where,
+                       status_after[2:0], descriptor_after));
+      if (!core && flag_edge >= 0 && fall_edge - flag_edge > certain
+          && (status_after[flag] || descriptor_after !== 32'h0))
+        fail($sformatf("%s: descriptor sent before the AXI4-Lite reset, yet STATUS reads %03b and LAST_DESCRIPTOR %08h",
+                       where, status_after[2:0], descriptor_after));
+    end
+    drain(traffic_cycles(list) * 2);
+  endtask
+
+  task automatic reset_window_sweep(bit core);
+    int    picked[$];
+    int    offsets[$];
+    string name = pick(core, "rst_n", "rst_lite_n");
+
+    case_slices(load_case("short_pair"), 1, 1, picked);
+    if (picked.size() == 0) begin
+      not_checked({name, " across event transfers: no short_pair slice 1"});
+      return;
+    end
+
+    // Sweep every cycle of the window, and one offset past each edge where the outcome is settled
+    if (core) begin
+      for (int offset = -10; offset <= 10; offset++)
+        offsets.push_back(offset);
+      offsets.push_back(CORE_RESET_CYCLES + 1);
+    end else begin
+      offsets.push_back(-2 * LITE_RESET_CYCLES - EVENT_MARGIN - 2);
+      for (int offset = -24; offset <= 8; offset++)
+        offsets.push_back(offset);
+      offsets.push_back(EVENT_MARGIN + 2);
+    end
+
+    for (int kind = SWEEP_SLICE_IN; kind <= SWEEP_SLICE_OUT; kind++) begin
+      string outcomes = "";
+      allow_cycles(offsets.size() * (4 * traffic_cycles(picked) + 600));
+      foreach (offsets[i]) begin
+        byte outcome;
+        window_trial(core, kind, picked[0], offsets[i], outcome);
+        outcomes = $sformatf("%s%c", outcomes, outcome);
+      end
+      $display("NOTE cycle %0d: %s swept across %s, offsets %0d to %0d: %s", cycle, name,
+               pick(kind == SWEEP_SLICE_OUT, "SLICES_OUT and STATUS", "SLICES_IN"), offsets[0],
+               offsets[offsets.size() - 1], outcomes);
+    end
+
+    // Check traffic after the sweep
+    begin
+      int list[$];
+      case_slices(load_case("basic"), 0, 2, list);
+      send_and_drain(list, 1'b1, {"slices after the ", name, " sweep"});
+      check_registers({"after the ", name, " sweep"});
+    end
+  endtask
+
   initial begin : main
     string       name;
     int unsigned seed;
@@ -2199,8 +2804,18 @@ module inlet_mpre_tb;
       "held_output": run_held_output();
       "malformed": run_malformed();
       "lite": run_lite();
-      "reset_core": run_reset_core();
-      "reset_lite": run_reset_lite();
+      "reset_core": begin
+        resets_together_from_random();
+        run_reset_core();
+        core_reset_at_minimum();
+        reset_window_sweep(1'b1);
+      end
+      "reset_lite": begin
+        resets_alone_from_random();
+        run_reset_lite();
+        lite_reset_at_minimum();
+        reset_window_sweep(1'b0);
+      end
       "reset_both": run_reset_both();
       default: fail($sformatf("unknown test %s", name));
     endcase
