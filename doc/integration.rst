@@ -168,11 +168,11 @@ The core reset then passes through a registered tree of equal depth to every par
 A core reset alone clears every slice in flight.
 Within six ``clk`` edges of ``rst_n`` falling, ``rec_tready`` and ``bs_tvalid`` fall, and a record or beat transferred in those cycles is lost with the rest.
 The current output slice stops without ``bs_tlast``, so the NAL writer must drop a partial slice when it resets the block, and the next beat after the reset is the descriptor of the first slice that completes after it.
-The registers keep their values, and events of the last cycles before the reset may be missing from the counters.
+The registers keep their values, and events of the last 12 ``clk_lite`` cycles before the reset may be missing from the counters.
 
 An AXI4-Lite reset alone returns the registers to their reset values and drops any transaction in progress, whose response never comes.
 The AXI4-Lite master must therefore reset together with ``rst_lite_n``, or must not wait for that response.
-The core keeps working, and core events during the AXI4-Lite reset are not counted.
+The core keeps working, and core events during the AXI4-Lite reset and in the first 12 ``clk_lite`` cycles after it ends may not be counted.
 
 When ``test_mode`` is high, each reset pin drives its domain's logic in place of its synchronizer, so that the tester controls it.
 

@@ -219,7 +219,7 @@ Where requests meet
    * - ``rst_lite_n`` falls while an AXI4-Lite transaction is open
      - the transaction is dropped and its response never comes; the registers return to their reset values and the core keeps working
    * - either reset falls while a core event crosses to ``clk_lite``
-     - the event is counted once or not at all, never twice; core events during an AXI4-Lite reset are not counted
+     - the event is counted once or not at all, never twice; events within 12 ``clk_lite`` cycles of either reset may be missed
    * - a record offered, or an AXI4-Lite request made, in the first cycle after a reset ends
      - not accepted until the ready outputs rise, as the specification's reset lengths give (``rec_tready`` 7 ``clk`` cycles after ``rst_n`` rises, the AXI4-Lite ready outputs no earlier than 3 ``clk_lite`` cycles after ``rst_lite_n`` rises)
 

@@ -590,10 +590,10 @@ A core reset alone clears every slice in flight.
 Within six ``clk`` edges of ``rst_n`` falling, ``rec_tready`` and ``bs_tvalid`` fall, and a record or beat transferred in those six cycles is lost with the rest.
 The downstream sees the current slice stop without ``bs_tlast``, and the next beat after the reset is the descriptor of the first slice that completes after it.
 The AXI4-Lite registers keep their values.
-Events of the last cycles before the core reset may be missing from the counters.
+Events of the last 12 ``clk_lite`` cycles before the core reset may be missing from the counters.
 
 An AXI4-Lite reset alone returns the registers to their reset values and drops any transaction in progress, whose response never comes.
-The core keeps working, and core events during the AXI4-Lite reset are not counted.
+The core keeps working, and core events during the AXI4-Lite reset and in the first 12 ``clk_lite`` cycles after it ends, while the event transfer starts again, may not be counted.
 
 The core and AXI4-Lite domains have a fixed 2:1 phase.
 A toggle register in the ``clk_lite`` domain tells the core which ``clk`` edge is a ``clk_lite`` edge, and every signal from the core to the AXI4-Lite domain is held for two ``clk`` cycles starting at that edge, so that it is sampled exactly once.
