@@ -39,5 +39,9 @@ PNR_CLOCK_LAYERS_TCL := $(abspath $(TOOLS_DIR)clock_net_layers.tcl)
 # Repair on the routed design
 PNR_ROUTED_REPAIR_TCL := $(abspath $(TOOLS_DIR)post_route_repair.tcl)
 
+# Clock nets above the leaves that the router left off their layers, routed
+# again ahead of their neighbours on the routed design
+PNR_CLOCK_REROUTE_TCL := $(abspath $(TOOLS_DIR)clock_layer_reroute.tcl)
+
 SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
