@@ -339,14 +339,19 @@ $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 grt-top: $(TOP_DIR)/grt_slack.txt
 
 $(TOP_DIR)/route.key: FORCE $(TOP_DIR)/grt_slack.txt
-	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL) flow/scripts/top_test_nets.tcl
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL) flow/scripts/top_test_nets.tcl \
+	  $(PNR_CLOCK_REROUTE_TCL)
 
 TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
 
 $(TOP_FINAL) &: $(TOP_DIR)/route.key $(PASS_DIR)/final.gds
 	@echo "route-top: detailed routing, fill cells, extraction and GDS"
-	@$(call top_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@$(call top_step,do-5_2_route,route)
 	@grep -h "DRT-0199\|Number of violations" $(TOP_DIR)/route.log | tail -2
+	@echo "route-top: clock nets above the leaves that missed their layers, routed again"
+	@$(call top_step,run RUN_SCRIPT=$(PNR_CLOCK_REROUTE_TCL) RUN_LOG_NAME_STEM=5_2_clock_reroute,clock_reroute)
+	@grep -h "^clock_layer_reroute:\|DRT-0199\|nets miss" $(TOP_DIR)/clock_reroute.log | tail -4
+	@$(call top_step,do-5_3_fillcell do-5_route do-5_route.sdc,fill)
 	@$(call top_step,do-finish,final)
 	@$(call top_step,do-gds,gds)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
