@@ -431,6 +431,8 @@ include tests/tests.mk
 SIGNOFF_THREADS ?= 8
 # --record writes each level's figures to runs/signoff.csv for the next runs to match
 SIGNOFF_RECORD ?=
+# --release applies the release bars, under which no item may stay open
+SIGNOFF_RELEASE ?=
 OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
   clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
   scan-shift-fails four-state-pass four-state-top four-state-fails flat-timing flat-timing-fails \
@@ -442,7 +444,7 @@ signoff: signoff-layouts
 	@failed=""; \
 	for level in mpre_pass inlet_mpre; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff_$$level.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed="$$failed $$level"; \
 	  grep -E "^(FAIL|ERROR|OPEN) " build/signoff_$$level.log; \
