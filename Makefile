@@ -431,7 +431,8 @@ include tests/tests.mk
 SIGNOFF_THREADS ?= 8
 # --record writes each level's figures to runs/signoff.csv for the next runs to match
 SIGNOFF_RECORD ?=
-# --release applies the release bars, under which no item may stay open
+# --release applies the release bars, under which no item may stay open and
+# the figures must match runs/signoff.csv, so it cannot be given with --record
 SIGNOFF_RELEASE ?=
 OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
   clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
