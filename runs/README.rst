@@ -178,3 +178,23 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - flat skew 112.2 ps, insertion 633.5 ps
+   * - `014 <014-release-candidate.rst>`_
+     - 9b9d491
+     - both
+     - whole sign-off, SIGNOFF PASS at both levels, clock layers of the top missed
+     - +53.0 and +15.1 (flat +13.5)
+     - 0
+     - +11.0 and +15.2 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - 0.176 um of top clock wire off M6-M7; 0 um in a trial with the reroute
+   * - `015 <015-release.rst>`_
+     - b58a925
+     - both
+     - release run, SIGNOFF PASS at both levels under the release bars, every own check passed
+     - +53.0 and +15.3 (flat +17.5)
+     - 0
+     - +11.0 and +15.2 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - flat clk 592.1 ps, skew 47.9 ps; 233,145 cells in all
