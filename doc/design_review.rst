@@ -74,7 +74,7 @@ Testbench results at commit c322641 come from the sign-off command's bench in ru
      - The 600 ps insertion delay did not close with a 400 plus 200 ps split.
      - medium
      - The trunk uses a double-width rule and clock gates are the leaf stage. The split is 360 ps for the trunk and 240 ps for the partition.
-     - run 013, flat at SS with derates: the pads are set by clock gate (run 011), but the routed trunk is 22 to 29 ps a column slower than the tree stage's estimate, which leaves 633.5 ps insertion delay and 112.2 ps skew (598.1 and 93.4 ps in closure run 1 of the same flow); open
+     - run 015, flat at SS with derates: 592.1 ps insertion delay and 47.9 ps skew over 46,490 registers, after the trunk was priced at sign-off's extracted wire resistance and given a rule from the width table (633.5 and 112.2 ps in run 013); met
    * - R13
      - The cell ceiling read as 54,000 at synthesis.
      - low

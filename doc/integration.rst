@@ -5,7 +5,7 @@ INLET-MPRE sits between the front end, which decides the coding of each slice at
 The chip holds two instances of the hardened top ``inlet_mpre``, each of which holds eight placed copies of the hardened partition ``mpre_pass``.
 This guide gives what you must provide around the block, how you place, supply and clock it, and which views you get.
 Ports and registers are specified in the interface document (INLET-MPRE interface), and the function and its budgets in the specification (INLET-MPRE specification).
-Figures in this guide come from run 013, the closure run, unless another run is named.
+Figures in this guide come from run 015, the release run, unless another run is named.
 
 Parameter sets
 --------------
@@ -108,12 +108,12 @@ The static IR limit of 2% of the supply per rail is shared between the levels, b
      - Added up (limit 2%)
    * - VDD
      - 0.40%
-     - 0.42%
-     - 0.82%
+     - 0.35%
+     - 0.75%
    * - VSS
      - 0.31%
-     - 0.38%
-     - 0.69%
+     - 0.37%
+     - 0.68%
 
 These figures take each partition SRAM at 1.5 mW and each record store at 3 mW, so they are estimates.
 
@@ -136,12 +136,12 @@ At SS with the long-life grade's derates, measured flat across both levels:
      - Skew over all registers
      - Registers
    * - ``clk``
-     - 633.5 ps (specification 600 ps, open)
-     - 112.2 ps (specification 100 ps, open)
+     - 592.1 ps (limit 600 ps)
+     - 47.9 ps (limit 100 ps)
      - 46,490
    * - ``clk_lite``
-     - 512.0 ps (specification 710 ps)
-     - 2.9 ps
+     - 571.6 ps (limit 710 ps)
+     - 2.6 ps
      - 164
 
 The port budgets below are measured from the mean clock arrival at the port registers, so you time the block's ports from the clock at its pin plus that arrival, as the Liberty views of the top do.
@@ -210,6 +210,10 @@ Input and output delays are given from the mean clock arrival at the port regist
      - within 10 ns, no hold check
 
 Minimum delays are 0 for every port in both modes.
+
+In functional mode no setup check is made from ``scan_in`` or to ``scan_out``, because ``scan_en`` low leaves every scan input unselected and ``scan_out`` carries only the last flip-flop of a chain.
+The equivalence proof of the placed partition and the register check of the sign-off command at both levels hold ``scan_en`` at 0 and find every register's next state equal to that of the RTL, which reads no ``scan_in``.
+You must not use ``scan_out`` in functional mode, since its timing there is not checked.
 
 Scan
 ----
@@ -295,10 +299,10 @@ You must merge the SRAMs' own layout into the GDS by cell name.
 Open items
 ----------
 
-The block is not fully signed off.
-Both levels give SIGNOFF PASS, and three of the project's own clock checks miss:
+Both levels give SIGNOFF PASS in the release run under the release bars, and every project check passes.
+The SRAM figures remain estimates, as given under Hand-off views.
 
-* The flat insertion delay of ``clk`` is 633.5 ps against 600 ps, and its flat skew is 112.2 ps against 100 ps. Timing at both levels meets with these arrivals, so the miss affects only your budget for the clock at the block's pin.
-* 1.4 um of the top's clock wire above the leaf buffers lies off M6 and M7.
+The clock root and trunk inputs see transitions up to 78.3 ps at SS (``clock_root_west/A``, measured in a session of the flow's timer on the release layout), and the sign-off command judges them against the 90 ps data limit.
+The register clock pins are within the grade's 55 ps clock limit (at most 32.1 ps in the partition and 31.4 ps at the top in the sign-off command's figures), so these few pins need attention only if your flow applies the clock limit to every pin of the clock path.
 
 The RTL reads no array past its end (run 012), and the partition's netlist is proved equal to its RTL with unknowns taken strictly.
