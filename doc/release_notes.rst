@@ -1,0 +1,55 @@
+INLET-MPRE release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 of INLET-MPRE is commit b58a925.
+Its release run, run 015, built both levels from a clean checkout with ``make signoff SIGNOFF_RELEASE=--release`` and wrote the hand-off views with ``make handoff``.
+Both levels give SIGNOFF PASS under the release bars, the partition with 29 checks and the top with 30, and every one of the project's own checks passes.
+The README gives the run's figures against the targets, and the integration notes (INLET-MPRE integration notes) give the views and how to use them.
+
+Changes since the closure run
+-----------------------------
+
+The closure run (run 013) was made at ef50846.
+These changes to the layout and its views followed, each with its reason in its commit:
+
+* The top's tree stage prices M6 and M7 clock wire at the resistance that sign-off's extraction gives the routed trunk, and the trunk gets a 0.16-um rule from the layers' width table once the pads are placed. The earlier double-width rule was drawn at the least width, and the pads were sized for a trunk of half its real resistance. The flat insertion delay of ``clk`` went from 633.5 ps to 592.1 ps and its skew from 112.2 ps to 47.9 ps.
+* A pad is added only while its group is more than one pad's delay early, so that no group ends later than the latest one.
+* The top's route stage routes again the clock nets above the leaves that the router left off M6 and M7, ahead of their M6 and M7 neighbours (run 014). The release candidate had 0.176 um of such wire on one net, and the release has none.
+* The partition's timing views are written with the long-life grade applied, so that their setup and hold arcs carry the derated paths inside the partition. Before, only flat timing covered those paths at the grade.
+* Each flow stage is keyed on its inputs' paths relative to the work tree, so that a build folder keeps its keys in another checkout.
+* ``make handoff`` writes every hand-off view with checks and a manifest.
+* The testbench gained reset phases for every clause of the requirements on resets, counts that show where AXI4-Lite requests meet, a case in which a pass drains during another slice's coding, and a check of the output fields while the core reset holds the ports.
+
+The RTL is unchanged since the closure run.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run 015
+     - Reason
+   * - Surviving mutants
+     - partition 29 of 30 and 18 of 20 control mutants, top 30 of 30 and 18 of 20 (bars 85% and 70%)
+     - ``mpre_bs_buffers.sv`` lines 336 and 342 (``preload_valid``): the preload is issued more or less often, but each read fetches word 0 of the oldest finished buffer, which is not written while it is finished, so the drained words do not change. ``mpre_residual.sv`` lines 594 and 601 (``block_start`` and ``enter_subblock`` of the residual sequencer): no test kills them and no proof in the repository settles them. ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
+   * - Clock root and trunk inputs
+     - up to 78.3 ps at ``clock_root_west/A`` at SS in the flow's timer, worst pin of the whole top 87.8 ps (a data pin) in the sign-off command's electrical check
+     - The sign-off command judges these pins against the 90 ps limit. They lie on the clock path ahead of the tree's buffers, so the grade's 55 ps clock limit may be read to apply to them. Register clock pins are at most 32.1 ps in the partition and 31.4 ps at the top in the sign-off command's figures.
+   * - Scan setup exceptions in functional mode
+     - setup not checked from ``scan_in`` or to ``scan_out``
+     - ``scan_en`` low leaves every scan input unselected. The equivalence proof of the placed partition and the sign-off command's register check at both levels hold ``scan_en`` at 0 and find every register equal to the RTL, which reads no ``scan_in``. Nothing proves the exception to ``scan_out``, which the interface gives no functional use.
+   * - Clock-layer reroute
+     - 4 nets routed again ahead of 100 neighbours, 0 router violations
+     - The router leaves a few clock nets off their layers in each layout, and which ones depends on the layout. The step reroutes whatever the router lists, and the clock-layer check judges the result, so a later layout can need another round.
+
+Estimates
+---------
+
+Every SRAM is a typical-only abstract without layout.
+Timing through an SRAM at SS and FF, the SRAMs' share of power and IR drop, and the SRAMs in the GDS are therefore estimates.
+The kit has one set of extraction rules, so one SPEF of each level serves all three corners.
