@@ -45,3 +45,13 @@ PNR_CLOCK_REROUTE_TCL := $(abspath $(TOOLS_DIR)clock_layer_reroute.tcl)
 
 SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
+
+# Lines of the tools' logs that the Makefile shows after each stage: the
+# placer's overflow, the global router's overflow, the detailed router's
+# violation count, the layer check of the clock nets, and the timer's count
+# of drivers without parasitics
+PNR_PLACE_SUMMARY := GPL-1014
+PNR_GLOBAL_ROUTE_SUMMARY := GRT-0096
+PNR_DETAIL_ROUTE_SUMMARY := DRT-0199\|Number of violations
+PNR_CLOCK_LAYER_SUMMARY := nets miss
+PNR_UNANNOTATED_SUMMARY := ^Found [0-9]* unannotated drivers
