@@ -115,7 +115,7 @@ $(PASS_DIR)/place.key: FORCE $(PASS_DIR)/floorplan.def
 $(PASS_DIR)/placed.def: $(PASS_DIR)/place.key
 	@echo "place-pass: global placement and placed timing"
 	@$(call flow_step,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,place)
-	@grep -h "^scan_stitch:\|^check_\|^post_global_place:\|GPL-1014" $(PASS_DIR)/place.log
+	@grep -h "^scan_stitch:\|^check_\|^post_global_place:\|$(PNR_PLACE_SUMMARY)" $(PASS_DIR)/place.log
 	@cat $(PASS_DIR)/placed_slack.txt
 
 place-pass: $(PASS_DIR)/placed.def
@@ -152,7 +152,7 @@ $(PASS_DIR)/grt.key: FORCE $(PASS_DIR)/cts.def
 $(PASS_DIR)/grt_slack.txt: $(PASS_DIR)/grt.key
 	@echo "grt-pass: global routing and timing repair on its parasitics"
 	@$(call flow_step,do-5_1_grt,grt)
-	@grep -h "overflow\|GRT-0096" $(PASS_DIR)/grt.log | tail -3
+	@grep -h "overflow\|$(PNR_GLOBAL_ROUTE_SUMMARY)" $(PASS_DIR)/grt.log | tail -3
 	@cat $(PASS_DIR)/grt_clock.txt $(PASS_DIR)/grt_slack.txt
 
 grt-pass: $(PASS_DIR)/grt_slack.txt
@@ -165,7 +165,7 @@ PASS_FINAL := $(PASS_DIR)/final.def $(PASS_DIR)/final.gds $(PASS_DIR)/final.v $(
 $(PASS_FINAL) &: $(PASS_DIR)/route.key
 	@echo "route-pass: detailed routing, fill cells, extraction and GDS"
 	@$(call flow_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
-	@grep -h "DRT-0199\|Number of violations" $(PASS_DIR)/route.log | tail -2
+	@grep -h "$(PNR_DETAIL_ROUTE_SUMMARY)" $(PASS_DIR)/route.log | tail -2
 	@$(call flow_step,do-finish,final)
 	@$(call flow_step,do-gds,gds)
 	cp $(PASS_RESULTS)/6_final.def $(PASS_DIR)/final.def
@@ -303,7 +303,7 @@ $(TOP_DIR)/place.key: FORCE $(TOP_DIR)/floorplan.def
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.key
 	@echo "place-top: global placement and placed timing"
 	@$(call top_step,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,place)
-	@grep -h "^check_\|^top_scan_stitch:\|^top_post_global_place:\|GPL-1014" $(TOP_DIR)/place.log
+	@grep -h "^check_\|^top_scan_stitch:\|^top_post_global_place:\|$(PNR_PLACE_SUMMARY)" $(TOP_DIR)/place.log
 	@cat $(TOP_DIR)/placed_slack.txt
 
 place-top: $(TOP_DIR)/placed.def
@@ -333,7 +333,7 @@ $(TOP_DIR)/grt.key: FORCE $(TOP_DIR)/cts.def
 $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 	@echo "grt-top: global routing and timing repair on its parasitics"
 	@$(call top_step,do-5_1_grt,grt)
-	@grep -h "^clock_net_layers:\|GRT-0096" $(TOP_DIR)/grt.log | tail -3
+	@grep -h "^clock_net_layers:\|$(PNR_GLOBAL_ROUTE_SUMMARY)" $(TOP_DIR)/grt.log | tail -3
 	@cat $(TOP_DIR)/grt_clock.txt $(TOP_DIR)/grt_slack.txt
 
 grt-top: $(TOP_DIR)/grt_slack.txt
@@ -347,10 +347,10 @@ TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_
 $(TOP_FINAL) &: $(TOP_DIR)/route.key $(PASS_DIR)/final.gds
 	@echo "route-top: detailed routing, fill cells, extraction and GDS"
 	@$(call top_step,do-5_2_route,route)
-	@grep -h "DRT-0199\|Number of violations" $(TOP_DIR)/route.log | tail -2
+	@grep -h "$(PNR_DETAIL_ROUTE_SUMMARY)" $(TOP_DIR)/route.log | tail -2
 	@echo "route-top: clock nets above the leaves that missed their layers, routed again"
 	@$(call top_step,run RUN_SCRIPT=$(PNR_CLOCK_REROUTE_TCL) RUN_LOG_NAME_STEM=5_2_clock_reroute,clock_reroute)
-	@grep -h "^clock_layer_reroute:\|DRT-0199\|nets miss" $(TOP_DIR)/clock_reroute.log | tail -4
+	@grep -h "^clock_layer_reroute:\|$(PNR_DETAIL_ROUTE_SUMMARY)\|$(PNR_CLOCK_LAYER_SUMMARY)" $(TOP_DIR)/clock_reroute.log | tail -4
 	@$(call top_step,do-5_3_fillcell do-5_route do-5_route.sdc,fill)
 	@$(call top_step,do-finish,final)
 	@$(call top_step,do-gds,gds)
@@ -522,7 +522,7 @@ handoff:
 	$(foreach corner,$(VIEW_CORNERS),$(call top_model,$(corner)) &&) \
 	grep -h "^handoff:" $(HANDOFF_LOGS)/layout_*.log && \
 	grep -h "^views: wrote" $(HANDOFF_LOGS)/model_*.log && \
-	grep -H "^Found [0-9]* unannotated drivers" $(HANDOFF_LOGS)/model_*_slow.log && \
+	grep -H "$(PNR_UNANNOTATED_SUMMARY)" $(HANDOFF_LOGS)/model_*_slow.log && \
 	echo "handoff: layouts, parasitics, the partition's signed-off views, and the constraints" && \
 	cp $(PASS_DIR)/final.gds $(HANDOFF_PASS)/mpre_pass.gds && \
 	cp $(TOP_DIR)/final.gds $(HANDOFF_TOP)/inlet_mpre.gds && \
