@@ -130,7 +130,7 @@ check-floorplan-pass: $(PASS_DIR)/placed.def
 # Partition clock tree, routing and GDS
 # -------------------------------------
 
-PASS_CTS_SCRIPTS := post_cts clock_report check_constraints
+PASS_CTS_SCRIPTS := post_cts clock_cells clock_report check_constraints
 PASS_ROUTE_SCRIPTS := post_global_route clock_report
 
 $(PASS_DIR)/cts.key: FORCE $(PASS_DIR)/placed.def
@@ -311,7 +311,7 @@ place-top: $(TOP_DIR)/placed.def
 # Top clock tree, routing and GDS
 # -------------------------------
 
-TOP_CTS_SCRIPTS := drop_fences top_clock_trunk top_post_cts top_clock_pads post_cts clock_report check_constraints
+TOP_CTS_SCRIPTS := drop_fences top_clock_trunk top_post_cts top_clock_pads post_cts clock_cells clock_report check_constraints
 TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
 
 $(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def
@@ -339,7 +339,7 @@ $(TOP_DIR)/grt_slack.txt: $(TOP_DIR)/grt.key
 grt-top: $(TOP_DIR)/grt_slack.txt
 
 $(TOP_DIR)/route.key: FORCE $(TOP_DIR)/grt_slack.txt
-	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL) flow/scripts/top_test_nets.tcl \
+	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(FLOW_THREADS)" $(TOP_DIR)/grt.key $(PNR_ROUTED_REPAIR_TCL) flow/scripts/top_test_nets.tcl flow/scripts/clock_cells.tcl \
 	  $(PNR_CLOCK_REROUTE_TCL)
 
 TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef

@@ -106,6 +106,7 @@ export POST_GLOBAL_ROUTE_TCL = $(MPRE_ROOT)/flow/scripts/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR_TCL)
 export MPRE_TEST_NETS_TCL = $(MPRE_ROOT)/flow/scripts/top_test_nets.tcl
+export MPRE_CLOCK_CELLS_TCL = $(MPRE_ROOT)/flow/scripts/clock_cells.tcl
 
 # Final report: M8 and M9 need their resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(MPRE_ROOT)/flow/scripts/top_wire_rc.tcl

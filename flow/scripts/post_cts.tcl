@@ -19,20 +19,10 @@ repair_timing_helper
 # Hold the tree's cells where they are while the repair's buffers are
 # legalized. Hold buffers crowding round a clock gate otherwise pushed its
 # pads and tree buffers away, which made its registers 110 ps late.
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
+source $hook_dir/clock_cells.tcl
+set clock_cells [hold_clock_cells]
 detailed_placement
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
+release_clock_cells $clock_cells
 puts "post_cts: [llength $clock_cells] clock cells held in place while legalizing"
 check_placement -verbose
 
