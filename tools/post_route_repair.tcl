@@ -25,22 +25,12 @@ if {[info exists ::env(MPRE_TEST_NETS_TCL)]} {
 # up to 15% low on all pins near the limit but three on long spine nets (up
 # to 29%, which want repeaters rather than margin), net loads at most 8% low
 # on 99% of the nets over 10 fF, and hold at most 5 ps high at the fast corner.
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
+source $::env(MPRE_CLOCK_CELLS_TCL)
+set clock_cells [hold_clock_cells]
 repair_routed_timing -rounds 8 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -design_args {-slew_margin 15 -cap_margin 10} \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
+release_clock_cells $clock_cells
 
 if {[info exists ::env(MPRE_TEST_NETS_TCL)]} {
   hold_test_ports
