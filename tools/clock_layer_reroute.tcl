@@ -1,10 +1,11 @@
 # Clock nets off their layers after routing
 
 # The router can leave a clock net above the leaves off its layer range where
-# a neighbour routed before it holds the way on M6 or M7 with its non-default
-# spacing: the net then jogs through M5. Route each such net again ahead of
-# the nets whose M6 and M7 wires lie within a micron of it, with those nets'
-# wires taken up too, so that the neighbours give way.
+# a neighbour routed before it holds the way on a clock layer with its
+# non-default spacing: the net then jogs through the layer below. Route each
+# such net again ahead of the nets whose wires on the grade's clock layers lie
+# within a micron of it, with those nets' wires taken up too, so that the
+# neighbours give way.
 set results $::env(RESULTS_DIR)
 read_db $results/5_2_route.odb
 set block [ord::get_db_block]
@@ -39,10 +40,19 @@ if {![llength $violators]} {
   exit
 }
 
-# Collect the neighbours on M6 and M7
+# Collect the neighbours on the grade's clock layers
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer $::env(MPRE_MIN_CLOCK_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MPRE_MAX_CLOCK_LAYER)] getRoutingLevel]
 set upper {}
-foreach name {M6 M7} {
-  lappend upper [[[ord::get_db_tech] findLayer $name] getName]
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= $lowest && $level <= $highest} {
+    lappend upper [$layer getName]
+  }
+}
+if {![llength $upper]} {
+  error "clock_layer_reroute: no routing layer from $::env(MPRE_MIN_CLOCK_LAYER) to $::env(MPRE_MAX_CLOCK_LAYER)"
 }
 set margin $dbu
 set boxes {}
@@ -81,7 +91,7 @@ foreach net [$block getNets] {
     lappend neighbours [$net getName]
   }
 }
-puts "clock_layer_reroute: [llength $neighbours] neighbours on M6 and M7 routed again behind them: $neighbours"
+puts "clock_layer_reroute: [llength $neighbours] neighbours on $upper routed again behind them: $neighbours"
 
 # Route them again, the clock nets first
 file copy -force $results/5_2_route.odb $results/5_2_route_before_reroute.odb
