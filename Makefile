@@ -453,7 +453,7 @@ signoff: signoff-layouts
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  tail -2 build/$$check.log; \
+	  grep -v "^make.*: \*\*\* " build/$$check.log | tail -2; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every own check passed"

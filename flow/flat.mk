@@ -8,6 +8,10 @@ FLAT_TOP_NETLIST ?= build/signoff/inlet_mpre/layout/final.v
 FLAT_TOP_SPEF_slow ?= build/signoff/inlet_mpre/parasitics/SS.spef
 FLAT_TOP_SPEF_fast ?= build/signoff/inlet_mpre/parasitics/FF.spef
 
+# Constraints of each mode
+FLAT_SDC_func ?= constraints/inlet_mpre/func.sdc
+FLAT_SDC_shift ?= constraints/inlet_mpre/shift.sdc
+
 FLAT_DIR := build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -26,27 +30,29 @@ flat_session = env FLAT_TASK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) 
   FLAT_TECH_LEF='$(KIT_TECH_LEF)' FLAT_LEFS='$(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS) $(TOP_MACROS))' \
   FLAT_LIBS='$(flat_libs_$(3))' FLAT_TOP_NETLIST='$(5)' FLAT_PASS_NETLIST='$(FLAT_PASS_NETLIST)' \
   FLAT_TOP_SPEF='$(FLAT_TOP_SPEF_$(3))' FLAT_PASS_SPEF='$(FLAT_PASS_SPEF_$(3))' \
-  FLAT_SDC=constraints/inlet_mpre/$(2).sdc FLAT_PASS_GRADE=$(GRADE_DIR)/mpre_pass.sdc \
+  FLAT_SDC='$(FLAT_SDC_$(2))' FLAT_PASS_GRADE=$(GRADE_DIR)/mpre_pass.sdc \
   FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_LATENCY_TARGETS='$(or $(6),$(FLAT_LATENCY_TARGETS))' FLAT_SKEW_TARGET='$(FLAT_SKEW_TARGET)' \
   $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scripts/flat_timing.tcl > $(4).log 2>&1
 
-# Gather the figures of several sessions into one JSON, keyed by session
-flat_merge = $(PYTHON) -c "import json, os, sys; \
-  json.dump({os.path.basename(name)[:-5]: json.load(open(name)) for name in sys.argv[2:]}, open(sys.argv[1], 'w'), indent=1)"
+# A session that fails on its figures says so in its log after writing them;
+# any other failure stops the target at once
+flat_violation = grep -q "^flat_timing: $(1)" $(2).log
 
 .PHONY: flat-timing flat-timing-fails flat-clock flat-clock-fails
 
+# Time every mode and corner, and fail after the last one if any has negative slack
 flat-timing: | $(GRADE_FILES)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/flat_timing.json $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).json))
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  echo "flat-timing: $(mode) at $(corner)" && \
 	  { $(call flat_session,timing,$(mode),$(corner),$(FLAT_DIR)/$(mode)_$(corner),$(FLAT_TOP_NETLIST)) || \
+	    $(call flat_violation,failed,$(FLAT_DIR)/$(mode)_$(corner)) || \
 	    { tail -20 $(FLAT_DIR)/$(mode)_$(corner).log; exit 1; }; } && \
 	  grep -h "^flat_timing:" $(FLAT_DIR)/$(mode)_$(corner).log &&)) true
-	@$(flat_merge) $(FLAT_DIR)/flat_timing.json \
-	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).json))
 	@echo "flat-timing: reports in $(FLAT_DIR)/MODE_CORNER.txt, figures in $(FLAT_DIR)/flat_timing.json"
+	@$(PYTHON) flow/scripts/flat_summary.py timing $(FLAT_DIR)/flat_timing.json \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).json))
 
 flat-clock: | $(GRADE_FILES)
 	@mkdir -p $(FLAT_DIR)
@@ -59,7 +65,11 @@ flat-clock: | $(GRADE_FILES)
 	  exit $$status
 
 # Time a copy of the top netlist without u_pass3, which must stop at the
-# partition check with its own message
+# partition check with its own message. Then time the layout in functional
+# mode at the slow corner against a shorter clk period, which it misses, and
+# which flat-timing must refuse after writing its figures.
+FLAT_SHORT_PERIOD_PS := 100
+
 flat-timing-fails: | $(GRADE_FILES)
 	@mkdir -p $(FLAT_DIR)/bad
 	perl -0pe 's/\n\s*mpre_pass\s+u_pass3\s*\(.*?\);//s' $(FLAT_TOP_NETLIST) > $(FLAT_DIR)/bad/inlet_mpre.v
@@ -68,6 +78,19 @@ flat-timing-fails: | $(GRADE_FILES)
 	  echo "flat-timing-fails: the run passed a top without u_pass3"; exit 1; fi
 	@grep "^flat_timing: u_pass3 is not a partition instance" $(FLAT_DIR)/bad/func_slow.log
 	@echo "flat-timing-fails: the run refused the top without u_pass3, as it must"
+	perl -pe 's/^(create_clock -name clk -period )(\d+(?:\.\d+)?)/$${1} . ($${2} - $(FLAT_SHORT_PERIOD_PS))/e' \
+	  $(FLAT_SDC_func) > $(FLAT_DIR)/bad/func_short.sdc
+	@if cmp -s $(FLAT_SDC_func) $(FLAT_DIR)/bad/func_short.sdc; then echo "flat-timing-fails: the clk period was not shortened"; exit 1; fi
+	@grep "^create_clock -name clk " $(FLAT_DIR)/bad/func_short.sdc
+	@echo "flat-timing-fails: timing func at slow with the shorter clk period"
+	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/bad/short FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SDC_func=$(FLAT_DIR)/bad/func_short.sdc > $(FLAT_DIR)/bad/short.log 2>&1; then \
+	  tail -3 $(FLAT_DIR)/bad/short.log; echo "flat-timing-fails: flat-timing passed a clk period that it misses"; exit 1; fi
+	@grep "^flat_timing: failed, [1-9][0-9]* setup" $(FLAT_DIR)/bad/short/func_slow.log
+	@grep "^flat-timing: failed, negative slack in func at slow" $(FLAT_DIR)/bad/short.log
+	@grep "^flat-timing: worst setup -" $(FLAT_DIR)/bad/short.log
+	@test -s $(FLAT_DIR)/bad/short/flat_timing.json
+	@echo "flat-timing-fails: flat-timing refused the shorter clk period after writing its figures, as it must"
 
 # Judge the clock against a 1 ps insertion target, which must fail after
 # writing its figures

@@ -53,6 +53,9 @@ proc level_of {name} {
 }
 
 set task $::env(FLAT_TASK)
+if {$task ni {timing clock}} {
+  stop "unknown task $task"
+}
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -265,6 +268,12 @@ if {$task eq "timing"} {
   close $handle
   puts [format "flat_timing: setup worst %s ps, total %s ps, %d failing; hold worst %s ps, %d failing" \
     [ps $setup_worst] [ps $setup_total] $setup_failing [ps $hold_worst] $hold_failing]
+
+  # Fail on a violation only now that the figures are written
+  if {$setup_failing || $hold_failing} {
+    puts "flat_timing: failed, $setup_failing setup and $hold_failing hold endpoints with negative slack in $mode at $corner"
+    exit 1
+  }
   exit 0
 }
 
