@@ -437,7 +437,7 @@ SIGNOFF_RELEASE ?=
 OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
   clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
   scan-shift-fails four-state-pass four-state-top four-state-fails flat-timing flat-timing-fails \
-  flat-clock flat-clock-fails
+  flat-clock flat-clock-fails clock-transition clock-transition-fails
 
 signoff-layouts: route-pass views-pass route-top
 

@@ -72,6 +72,71 @@ def timing(args):
     return 1 if failed else 0
 
 
+STAGES = ["pin", "trunk", "tap", "repeater", "root", "gate root", "pad", "store", "gate", "tree",
+          "partition", "unclassified"]
+
+
+def transition(args):
+    keys = ["corner", "limit_top_ps", "limit_partition_ps", "pins", "stages", "over", "unclassified"]
+    sessions = load_sessions(args.sessions, keys)
+    corners = [figures["corner"] for figures in sessions.values()]
+    merged = {figures["corner"]: figures for figures in sessions.values()}
+    Path(f"{args.out}.json").write_text(json.dumps(merged, indent=1) + "\n")
+
+    # Worst pin of each stage at each corner
+    first = next(iter(sessions.values()))
+    lines = ["Flat clock transition of inlet_mpre", ""]
+    lines.append(f"Limits from the grade: top {first['limit_top_ps']} ps, partition {first['limit_partition_ps']} ps")
+    lines.append("")
+    header = f"{'clock':8}  {'stage':12}" + "".join(f"  {corner:>8}" for corner in corners) + "  worst pin"
+    lines += [header, "-" * len(header)]
+    table = {}
+    for figures in sessions.values():
+        for stage in figures["stages"]:
+            table.setdefault((stage["clock"], stage["stage"]), {})[figures["corner"]] = stage["worst"]
+    ordered = sorted(table, key=lambda key: (key[0], STAGES.index(key[1]) if key[1] in STAGES else len(STAGES)))
+    for key in ordered:
+        cells = table[key]
+        values = [cells[corner]["transition_ps"] if corner in cells else None for corner in corners]
+        worst = max(cells.values(), key=lambda row: row["transition_ps"])
+        line = f"{key[0]:8}  {key[1]:12}" + "".join(
+            f"  {'' if value is None else format(value, '.1f'):>8}" for value in values)
+        lines.append(f"{line}  {worst['pin']} (net {worst['net']}, driven by {worst['driver']})")
+
+    # Every pin over its limit, corner by corner
+    for figures in sessions.values():
+        lines += ["", f"Over the limit at {figures['corner']}: {len(figures['over'])} pins", ""]
+        for row in figures["over"]:
+            lines.append(f"{row['transition_ps']:8.1f}  {row['limit_ps']:>4}  {row['clock']:8}  {row['stage']:12}  "
+                         f"{row['pin']}  net {row['net']}  driven by {row['driver']}")
+        if figures["unclassified"]:
+            lines += ["", f"Unclassified at {figures['corner']}: {len(figures['unclassified'])} pins", ""]
+            lines += [f"{row['transition_ps']:8.1f}  {row['pin']}  net {row['net']}  driven by {row['driver']}"
+                      for row in figures["unclassified"]]
+    Path(f"{args.out}.txt").write_text("\n".join(lines) + "\n")
+
+    # Close with the worst pin over all corners and the count over the limit at each
+    worst = None
+    for figures in sessions.values():
+        for stage in figures["stages"]:
+            row = stage["worst"]
+            if worst is None or row["transition_ps"] > worst[1]["transition_ps"]:
+                worst = (figures["corner"], row)
+    if worst is None:
+        raise SummaryError("no clock pin in any session")
+    counts = ", ".join(f"{figures['corner']} {len(figures['over'])}" for figures in sessions.values())
+    corner, row = worst
+    failed = any(figures["over"] for figures in sessions.values())
+    if failed:
+        print(f"clock-transition: failed, pins over the clock transition limit ({counts})")
+    print(f"clock-transition: worst {row['transition_ps']:.1f} ps at {corner} at {row['pin']} ({row['clock']} "
+          f"{row['stage']}, limit {row['limit_ps']} ps); over the limit {counts}")
+    return 1 if failed else 0
+
+
+CHECKS = {"timing": "flat-timing", "transition": "clock-transition"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -79,11 +144,15 @@ def main():
     command.add_argument("out", help="merged JSON")
     command.add_argument("sessions", nargs="*", help="session JSON files")
     command.set_defaults(run=timing)
+    command = commands.add_parser("transition", help="merge clock transition sessions and judge them")
+    command.add_argument("out", help="merged report and JSON, without suffix")
+    command.add_argument("sessions", nargs="*", help="session JSON files")
+    command.set_defaults(run=transition)
     args = parser.parse_args()
     try:
         return args.run(args)
     except SummaryError as error:
-        print(f"flat-timing: {error}")
+        print(f"{CHECKS[args.command]}: {error}")
         return 1
 
 

@@ -53,7 +53,7 @@ proc level_of {name} {
 }
 
 set task $::env(FLAT_TASK)
-if {$task ni {timing clock}} {
+if {$task ni {timing clock transition}} {
   stop "unknown task $task"
 }
 set mode $::env(FLAT_MODE)
@@ -272,6 +272,279 @@ if {$task eq "timing"} {
   # Fail on a violation only now that the figures are written
   if {$setup_failing || $hold_failing} {
     puts "flat_timing: failed, $setup_failing setup and $hold_failing hold endpoints with negative slack in $mode at $corner"
+    exit 1
+  }
+  exit 0
+}
+
+if {$task eq "transition"} {
+  set corner_names {slow SS typical TT fast FF}
+  if {![dict exists $corner_names $corner]} {
+    stop "unknown corner $corner"
+  }
+  set corner_name [dict get $corner_names $corner]
+
+  # Read a level's clock transition limit from its grade settings
+  proc grade_clock_limit {file} {
+    need "grade settings" $file
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set limit ""
+    foreach line $lines {
+      if {[regexp {^\s*(#.*)?$} $line]} continue
+      if {![regexp {^(\w+) := (\S+)$} $line -> name value]} {
+        stop "unparsed line in $file: $line"
+      }
+      if {$name eq "GRADE_CLOCK_TRANSITION_PS"} {
+        set limit $value
+      }
+    }
+    if {![string is double -strict $limit] || $limit <= 0} {
+      stop "$file gives no clock transition limit"
+    }
+    return $limit
+  }
+  set limits [dict create top [grade_clock_limit $::env(FLAT_TOP_GRADE_LIMITS)] \
+    partition [grade_clock_limit $::env(FLAT_PASS_GRADE_LIMITS)]]
+
+  # Name the stage of a clock pin: by the cell's name, then by the net's,
+  # then by the cell that drives the net. The clock scripts name a root's net
+  # clock_local_* and a gate root's clock_gate_local_*.
+  set cell_classes {
+    clock_root_repeater_* repeater
+    clock_gate_root_* {gate root}
+    clock_root_* root
+    clock_trunk_* trunk
+    clock_tap_* tap
+    clock_pad_* pad
+    clock_store_* store
+    clkbuf_* tree
+  }
+  set net_classes {
+    clock_root_feed_* repeater
+    clock_trunk_net_* trunk
+    clock_column_* tap
+    clock_gate_local_* {gate root}
+    clock_local_* root
+    clock_pad_net_* pad
+    clock_store_net_* store
+    clknet_* tree
+  }
+  proc cell_class {cell} {
+    if {$cell eq ""} {
+      return ""
+    }
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return gate
+    }
+    set name [get_full_name $cell]
+    foreach {pattern class} $::cell_classes {
+      if {[string match $pattern $name]} {
+        return $class
+      }
+    }
+    return ""
+  }
+  proc pin_class {pin net driver} {
+    if {[level_of [get_full_name $pin]] ne "top"} {
+      return partition
+    }
+    if {[get_property $pin is_port]} {
+      return pin
+    }
+    set class [cell_class [get_cells -quiet -of_objects $pin]]
+    if {$class ne ""} {
+      return $class
+    }
+    foreach {pattern class} $::net_classes {
+      if {[string match $pattern $net]} {
+        return $class
+      }
+    }
+    if {$net in $::clock_ports} {
+      return pin
+    }
+    if {![get_property $driver is_port]} {
+      set class [cell_class [get_cells -quiet -of_objects $driver]]
+      if {$class ne ""} {
+        return $class
+      }
+    }
+    return unclassified
+  }
+
+  # Find the pin that drives a pin's net, or the pin itself for a driver.
+  # The timer's fan-in stops at a register clock pin, so the net's own
+  # driver is looked up first.
+  proc driver_of {pin} {
+    if {[get_property $pin is_port] || (![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output")} {
+      return $pin
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net -filter direction==output] {
+        if {![get_property $other is_hierarchical]} {
+          return $other
+        }
+      }
+    }
+    foreach other [get_fanin -to $pin -flat -pin_levels 1] {
+      if {$other ne $pin && ([get_property $other is_port] || [get_property $other direction] eq "output")} {
+        return $other
+      }
+    }
+    stop "no driver found for [get_full_name $pin]"
+  }
+
+  # Walk each clock network from its port, through buffers and clock gates,
+  # to the register and macro clock pins
+  set clock_ports {}
+  set rows {}
+  set counts {}
+  foreach clock {clk clk_lite} {
+    if {[get_clocks -quiet $clock] eq "" || [get_ports -quiet $clock] eq ""} {
+      stop "no clock $clock at a port of $top_netlist"
+    }
+    lappend clock_ports $clock
+  }
+  foreach clock $clock_ports {
+    set pins [get_fanout -from [get_ports $clock] -flat]
+    if {![llength $pins]} {
+      stop "no pin found on the network of $clock"
+    }
+
+    # Check that the walk reached every register clock pin of the clock
+    set walked [dict create]
+    foreach pin $pins {
+      dict set walked [get_full_name $pin] 1
+    }
+    set missed {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {![dict exists $walked [get_full_name $pin]]} {
+        lappend missed [get_full_name $pin]
+      }
+    }
+    if {[llength $missed]} {
+      stop "[llength $missed] register clock pins of $clock lie off its network, such as [join [lrange $missed 0 4] {, }]"
+    }
+
+    # Add the partitions' clock pins, which the timer gives the transition
+    # of the first load inside
+    set top_nets [dict create]
+    foreach pin $pins {
+      if {[level_of [get_full_name $pin]] eq "top"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set top_nets [get_full_name $net] 1
+        }
+      }
+    }
+    foreach instance $instances {
+      foreach pin [get_pins -quiet $instance/*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [dict exists $top_nets [get_full_name $net]]} {
+          lappend pins $pin
+        }
+      }
+    }
+
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set transition [get_property $pin slew_max]
+      if {![string is double -strict $transition] || abs($transition) >= 1e29} {
+        stop "no transition at $name on the network of $clock"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set net_name [expr {$net eq "" ? "" : [get_full_name $net]}]
+      set driver [driver_of $pin]
+      set driver_name [get_full_name $driver]
+      set class [pin_class $pin $net_name $driver]
+      set limit [dict get $limits [expr {$class eq "partition" ? "partition" : "top"}]]
+      lappend rows [list $transition $clock $class $name $net_name $driver_name $limit]
+    }
+    dict set counts $clock [llength $pins]
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+
+  # Keep the worst pin of each stage of each clock, and every pin over its limit
+  set stages {pin trunk tap repeater root {gate root} pad store gate tree partition unclassified}
+  set worst [dict create]
+  set stage_counts [dict create]
+  set over {}
+  set unclassified {}
+  foreach row $rows {
+    lassign $row transition clock class name net driver limit
+    if {![dict exists $worst "$clock $class"]} {
+      dict set worst "$clock $class" $row
+    }
+    dict incr stage_counts "$clock $class"
+    if {$transition > $limit} {
+      lappend over $row
+    }
+    if {$class eq "unclassified"} {
+      lappend unclassified $row
+    }
+  }
+
+  proc row_json {row} {
+    lassign $row transition clock class name net driver limit
+    return [json_object [list pin [json_string $name] clock [json_string $clock] stage [json_string $class] \
+      transition_ps [ps $transition] limit_ps $limit net [json_string $net] driver [json_string $driver]]]
+  }
+
+  # Write the report and the figures
+  set handle [open $out.txt w]
+  puts $handle "Clock transition of inlet_mpre flat, corner $corner_name, mode $mode\n"
+  puts $handle "Top: $top_netlist, $top_spef"
+  puts $handle "Partitions [join $instances { }]: $pass_netlist, $pass_spef"
+  puts $handle "Limits: top [dict get $limits top] ps, partition [dict get $limits partition] ps (grade)\n"
+  puts $handle [format "%-8s  %-12s  %6s  %8s  %6s  %-44s  %-36s  %s" clock stage pins "worst ps" limit pin net "driven by"]
+  set stage_figures {}
+  foreach clock $clock_ports {
+    foreach class $stages {
+      if {![dict exists $worst "$clock $class"]} continue
+      set row [dict get $worst "$clock $class"]
+      set count [dict get $stage_counts "$clock $class"]
+      lassign $row transition - - name net driver limit
+      puts $handle [format "%-8s  %-12s  %6d  %8s  %6s  %-44s  %-36s  %s" $clock $class $count [ps $transition] $limit $name $net $driver]
+      lappend stage_figures [json_object [list clock [json_string $clock] stage [json_string $class] pins $count \
+        worst [row_json $row]]]
+    }
+  }
+  puts $handle "\nPartition clock pins, which the timer gives the transition of the first load inside\n"
+  foreach row $rows {
+    lassign $row transition clock class name net driver limit
+    if {[regexp {^[^/]+/[^/]+$} $name] && [level_of $name] ne "top"} {
+      puts $handle [format "%-8s  %-16s  %8s  net %s  driven by %s" $clock $name [ps $transition] $net $driver]
+    }
+  }
+  puts $handle "\nPins over their limit: [llength $over]\n"
+  foreach row $over {
+    lassign $row transition clock class name net driver limit
+    puts $handle [format "over %8s  %6s  %-8s  %-12s  %s  net %s  driven by %s" [ps $transition] $limit $clock $class $name $net $driver]
+  }
+  puts $handle "\nUnclassified pins: [llength $unclassified]\n"
+  foreach row $unclassified {
+    lassign $row transition clock class name net driver limit
+    puts $handle [format "unclassified %8s  %-8s  %s  net %s  driven by %s" [ps $transition] $clock $name $net $driver]
+  }
+  close $handle
+
+  set handle [open $out.json w]
+  puts $handle [json_object [list corner [json_string $corner_name] mode [json_string $mode] \
+    limit_top_ps [dict get $limits top] limit_partition_ps [dict get $limits partition] \
+    pins [json_object [concat {*}[lmap clock $clock_ports { list $clock [dict get $counts $clock] }]]] \
+    stages [json_list $stage_figures] over [json_list [lmap row $over { row_json $row }]] \
+    unclassified [json_list [lmap row $unclassified { row_json $row }]]]]
+  close $handle
+
+  lassign [lindex $rows 0] transition clock class name
+  puts [format "flat_timing: transition at %s over %s clock pins, worst %s ps at %s (%s %s), %d over the limit, %d unclassified" \
+    $corner_name [join [lmap each $clock_ports { format "%d %s" [dict get $counts $each] $each }] " and "] \
+    [ps $transition] $name $clock $class [llength $over] [llength $unclassified]]
+  if {[llength $over]} {
+    puts "flat_timing: clock transition over the limit on [llength $over] pins at $corner_name"
     exit 1
   }
   exit 0
