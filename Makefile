@@ -311,7 +311,7 @@ place-top: $(TOP_DIR)/placed.def
 # Top clock tree, routing and GDS
 # -------------------------------
 
-TOP_CTS_SCRIPTS := drop_fences top_clock_trunk top_post_cts top_clock_pads post_cts clock_cells clock_report check_constraints
+TOP_CTS_SCRIPTS := drop_fences top_clock_trunk top_post_cts top_clock_repeaters top_clock_pads post_cts clock_cells clock_report check_constraints
 TOP_ROUTE_SCRIPTS := post_global_route clock_report top_wire_rc
 
 $(TOP_DIR)/cts.key: FORCE $(TOP_DIR)/placed.def

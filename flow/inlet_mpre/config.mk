@@ -88,7 +88,7 @@ export POST_RESIZE_TCL = $(MPRE_ROOT)/flow/scripts/drop_fences.tcl
 # Clock tree: the trunk and taps by script, trees below the taps, the clock
 # gates and clk_lite by the tree builder, then the functional constraints
 # read again and timing repaired in the hook
-export TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_ROOT_BUFFER TOP_TRUNK_PAD_BUFFER TOP_TRUNK_PAD_STEP TOP_ROOT_MAX_PADS TOP_PAD_DRIVER TOP_GATE_CELL
+export TOP_CLOCK_WIRE_REACH TOP_TREE_WIRE_REACH TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_ROOT_BUFFER TOP_TRUNK_PAD_BUFFER TOP_TRUNK_PAD_STEP TOP_ROOT_MAX_PADS TOP_PAD_DRIVER TOP_GATE_CELL
 export PRE_CTS_TCL = $(MPRE_ROOT)/flow/scripts/top_clock_trunk.tcl
 export CTS_ARGS = $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -76,19 +76,34 @@ TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*
 
 # Clock trunk: SLVT repeaters on the grade's layers from the clock pin up to
-# the spine and east along it, and a tap buffer at each column. Each tap
-# drives its two partitions, and the root buffers of its regions, one for
-# the registers and one for the clock gates of the column's spine stages, and
-# of the store channel or the east block where this column is the nearest.
-# Roots stand at the centre of their region's sinks. Once the trees are
-# built, pad buffers bring every group (each clock gate's registers, each
-# root's free registers, each column's partitions and the AXI4-Lite
-# registers) to the latest group's mean arrival. Small LVT pads take fewer
-# cells and less spine than fast ones, and the last pad of a group, which
-# drives it, is a strong SLVT buffer. The top's clock gates are swapped for
-# a strong SLVT gate before the trees are built.
+# the spine and east along it to the east block, and a tap buffer at each
+# column. Each tap drives its two partitions and the root buffers of the
+# column's spine stages, one for the registers and one for the clock gates.
+# The east block's roots hang on the trunk's last net, and the store
+# channel's on column 3's tap through a repeater. Roots stand at the centre
+# of their region's sinks. Once the trees are built, pad buffers bring every
+# group (each clock gate's registers, each root's free registers, each
+# column's partitions and the AXI4-Lite registers) to the latest group's
+# mean arrival. Small LVT pads take fewer cells and less spine than fast
+# ones, and the last pad of a group, which drives it, is a strong SLVT
+# buffer. The top's clock gates are swapped for a strong SLVT gate before
+# the trees are built.
+
+# The longest clock wire between two repeaters, derived from the grade's
+# 55 ps clock transition at SS with sign-off's extracted M6 and M7 wire in
+# the specification (Clocks and timing budgets): about 42 ps at 90 um. The
+# trunk's repeaters stand at most this far apart, and so do the store
+# channel root feed's.
+TOP_CLOCK_WIRE_REACH := 90
 TOP_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
-TOP_TRUNK_STEP := 120
+TOP_TRUNK_STEP := $(TOP_CLOCK_WIRE_REACH)
+
+# The longest wire from a tree buffer or gate above the leaves to its load.
+# A tree buffer drives a wire about as a trunk repeater does, since the wire
+# sets the edge (51.9 ps at 89 um behind a BUFx10), so 75 um keeps about
+# 40 ps.
+TOP_TREE_WIRE_REACH := 75
+
 TOP_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 TOP_TRUNK_PAD_BUFFER := BUFx2_ASAP7_75t_L
 TOP_TRUNK_PAD_STEP := 20

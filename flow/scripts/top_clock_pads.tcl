@@ -59,7 +59,7 @@ proc pad_group {name group load_pins target} {
     lassign [split [lindex $pins 0] /] inst_name pin_name
     set load [$block findInst $inst_name]
     set driver [[[$load findITerm $pin_name] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match clock_trunk_* [[$driver getInst] getName]]} {
       set first [$load getLocation]
     } else {
       set first [[$driver getInst] getLocation]
@@ -123,18 +123,20 @@ foreach store $::mpre_store_clocks {
     error "top_clock_pads: no leaf clock net for $inst_name"
   }
 
-  # Drive the store from a twin of the leaf's buffer, fed as the leaf buffer
-  # is, so that the store's load leaves the registers' edges alone
+  # Drive the store from a buffer beside the leaf's buffer, fed as the leaf
+  # buffer is, so that the store's load leaves the registers' edges alone.
+  # It is a root buffer, since the store's clock pin and wire load it more
+  # than registers load a leaf: a twin of the leaf drove it with a 53 ps edge.
   set leaf_buffer [[$nearest getFirstOutput] getInst]
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clock_store_[string map {. _} $inst_name]]
-  $twin setLocation {*}[$leaf_buffer getLocation]
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set store_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)] clock_store_[string map {. _} $inst_name]]
+  $store_buffer setLocation {*}[$leaf_buffer getLocation]
+  $store_buffer setPlacementStatus PLACED
+  [$store_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   set store_net [odb::dbNet_create $block clock_store_net_[string map {. _} $inst_name]]
   $store_net setSigType CLOCK
-  [$twin findITerm Y] connect $store_net
+  [$store_buffer findITerm Y] connect $store_net
   $iterm connect $store_net
-  puts "top_clock_pads: $inst_name/$pin_name on a twin of [$leaf_buffer getName]"
+  puts "top_clock_pads: $inst_name/$pin_name on a buffer beside [$leaf_buffer getName]"
 }
 
 # Collect the clock gates below a net, through buffers
@@ -155,6 +157,15 @@ proc gates_below {net} {
     }
   }
   return $found
+}
+
+# Name the pin that a root's pads go ahead of: its feed's first repeater,
+# beside the tap, where the root has a feed
+proc pad_pin {root} {
+  if {[dict exists $::mpre_feed_heads $root]} {
+    return [dict get $::mpre_feed_heads $root]/A
+  }
+  return $root/A
 }
 
 # Measure every group: the registers below each free root buffer, the
@@ -185,7 +196,7 @@ foreach root $::mpre_roots {
     error "top_clock_pads: no register below $root"
   }
   set name [string map {clock_ {}} $root]
-  dict set groups $name [list [list own $pins] [list $root/A]]
+  dict set groups $name [list [list own $pins] [list [pad_pin $root]]]
   dict lappend below_root $root $name
 }
 foreach column {0 1 2 3} {
@@ -203,7 +214,7 @@ dict for {name entry} $groups {
   puts [format "top_clock_pads: %s before padding at a mean of %.1f ps" $name $mean]
   set target [expr {max($target, $mean)}]
 }
-foreach root $::mpre_roots {
+foreach root [concat $::mpre_roots $::mpre_feed_cells] {
   unset_dont_touch [get_cells $root]
 }
 
@@ -216,19 +227,21 @@ dict for {root names} $below_root {
       set latest $name
     }
   }
-  pad_group [string map {clock_ {}} $root]_shared [lindex [dict get $groups $latest] 0] [list $root/A] $target
+  pad_group [string map {clock_ {}} $root]_shared [lindex [dict get $groups $latest] 0] [list [pad_pin $root]] $target
 }
 
 # Then pad each group that is still early, once on the pads' first places
 # and again after legalizing them. Pads stand by the net's driver, on the
 # spine for a root, where the rows have room; by the loads, in the full
-# store channel, legalizing moved them up to 60 um.
+# store channel, legalizing moved them up to 60 um. The east block's roots
+# hang on the trunk up to a step from its last repeater, so their pads stand
+# by the roots instead, and the trunk's wire, not a pad's, covers the step.
 foreach pass {placed legal} {
   dict for {name entry} $groups {
     pad_group $name {*}$entry $target
   }
   detailed_placement
 }
-foreach root $::mpre_roots {
+foreach root [concat $::mpre_roots $::mpre_feed_cells] {
   set_dont_touch [get_cells $root]
 }

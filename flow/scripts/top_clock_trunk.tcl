@@ -112,22 +112,30 @@ dict for {region iterms} $region_sinks {
   }
 }
 
-# Hang each region's roots on the tap of the nearest column. The store
-# channel and the east block lie 90 to 120 um beyond the outer columns, and
-# their roots stand at the centre of their sinks, so that the tap drives that
-# distance at the trunk's strength rather than through the trees.
+# Hang each region's roots on the trunk. The east block lies about 90 um
+# beyond the last column, so the trunk goes on to it, and its roots hang on
+# the trunk's last net with no tap buffer: its gated registers are the
+# latest of the top, and a tap would add its delay to every register's
+# insertion delay. The store channel lies short of the first column, and
+# its roots hang on that column's tap through repeaters (feed_root below),
+# since a tap there would need long chains of pads in the crowded channel.
+set last_column_x [tcl::mathfunc::max {*}[dict values $tap_x]]
 set tap_regions [dict create]
 dict for {region centre} $centres {
+  if {$region in {0 1 2 3}} continue
   set region_x [lindex $centre 0]
+  if {$region_x > $last_column_x} {
+    dict set tap_x $region $region_x
+    dict lappend tap_regions $region $region
+    continue
+  }
   set nearest ""
   foreach column {0 1 2 3} {
     if {$nearest eq "" || abs($region_x - [dict get $tap_x $column]) < abs($region_x - [dict get $tap_x $nearest])} {
       set nearest $column
     }
   }
-  if {$region ni {0 1 2 3}} {
-    dict lappend tap_regions $nearest $region
-  }
+  dict lappend tap_regions $nearest $region
 }
 foreach column {0 1 2 3} {
   dict lappend tap_regions $column $column
@@ -148,14 +156,61 @@ proc make_root {name driver x y} {
 }
 set ::mpre_roots {}
 
+# Feed a root that stands more than a repeater reach from its tap through
+# repeaters evenly spaced along the spine and then across to the root, so
+# that no wire of the feed is longer than the reach. Return the net that the
+# root hangs on. The pads go ahead of the first repeater, on the spine by
+# the tap, where the rows have room.
+proc feed_root {root name driver from_x from_y to_x to_y} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::env(TOP_CLOCK_WIRE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set along_spine [expr {abs($to_x - $from_x)}]
+  set length [expr {$along_spine + abs($to_y - $from_y)}]
+  if {$length <= $reach} {
+    return $driver
+  }
+  set count [expr {int(ceil(double($length) / $reach))}]
+  set step_x [expr {$to_x >= $from_x ? 1 : -1}]
+  set step_y [expr {$to_y >= $from_y ? 1 : -1}]
+  set net $driver
+  for {set index 1} {$index < $count} {incr index} {
+    set along [expr {$index * $length / $count}]
+    if {$along <= $along_spine} {
+      set x [expr {$from_x + $step_x * $along}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + $step_y * ($along - $along_spine)}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)] clock_root_repeater_${name}_$index]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_root_feed_${name}_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend ::mpre_feed_cells [$repeater getName]
+    if {$index == 1} {
+      dict set ::mpre_feed_heads $root [$repeater getName]
+    }
+  }
+  puts [format "top_clock_trunk: %s fed through %d repeaters over %.1f um" $root [expr {$count - 1}] \
+    [expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  return $net
+}
+set ::mpre_feed_cells {}
+set ::mpre_feed_heads [dict create]
+
 # Lay the trunk: up from the pin to the spine, then east along it, with a
-# repeater at the pin and every step after it, and a tap buffer at each column
+# repeater at the pin and the others spread evenly at most a step apart, and
+# a tap buffer at each column
 set rise [expr {$spine_y - $start_y}]
 set points {}
 set east_end [tcl::mathfunc::max {*}[dict values $tap_x]]
 set length [expr {$rise + $east_end - $start_x}]
-for {set along 0} {$along < $length - $step / 2} {incr along $step} {
-  lappend points [list $along repeater]
+set count [expr {int(ceil(double($length) / $step))}]
+for {set index 0} {$index < $count} {incr index} {
+  lappend points [list [expr {$index * $length / $count}] repeater]
 }
 dict for {column column_x} $tap_x {
   lappend points [list [expr {$rise + $column_x - $start_x}] $column]
@@ -180,17 +235,21 @@ foreach point $points {
     set inst [odb::dbInst_create $block $trunk_master clock_trunk_[incr index]]
     set out [odb::dbNet_create $block clock_trunk_net_$index]
     lappend trunk_nets $out
-  } else {
+  } elseif {$kind in {0 1 2 3}} {
     set inst [odb::dbInst_create $block $trunk_master clock_tap_$kind]
     set out [odb::dbNet_create $block clock_column_$kind]
     dict set taps $kind $inst
+  } else {
+    set out $net
   }
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  lappend trunk_cells $inst
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $out
-  $out setSigType CLOCK
+  if {$out ne $net} {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend trunk_cells $inst
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $out setSigType CLOCK
+  }
   if {$kind eq "repeater"} {
     set net $out
     continue
@@ -210,8 +269,10 @@ foreach point $points {
     } else {
       lassign [list $x $y] root_x root_y
     }
-    set local [make_root clock_root_$region $out $root_x $root_y]
-    set gates [make_root clock_gate_root_$region $out $root_x $root_y]
+    set local [make_root clock_root_$region \
+      [feed_root clock_root_$region $region $out $x $y $root_x $root_y] $root_x $root_y]
+    set gates [make_root clock_gate_root_$region \
+      [feed_root clock_gate_root_$region gate_$region $out $x $y $root_x $root_y] $root_x $root_y]
     foreach iterm [dict get $region_sinks $region] {
       set master [[$iterm getInst] getMaster]
       if {[$master getName] eq "mpre_pass"} {
@@ -226,7 +287,7 @@ foreach point $points {
     }
   }
 }
-puts "top_clock_trunk: [expr {[llength $trunk_cells] - [dict size $taps]}] repeaters every $::env(TOP_TRUNK_STEP) um and taps [dict keys $taps]"
+puts "top_clock_trunk: [expr {[llength $trunk_cells] - [dict size $taps]}] repeaters [expr {$length / double($count) / $dbu}] um apart and taps [dict keys $taps]"
 
 # Price the clock wires as sign-off extracts them, for the trees, the pads
 # and the repairs of this stage: a least-width wire on M6 or M7 with its vias
@@ -277,11 +338,26 @@ foreach name $::mpre_roots {
     }
   }
   if {!$loads} {
+    set feed [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set ::mpre_roots [lsearch -all -inline -not -exact $::mpre_roots $name]
+    dict unset ::mpre_feed_heads $name
+
+    # Drop the root's feed with it
+    while {[string match clock_root_feed_* [$feed getName]]} {
+      set repeater [[$feed getFirstOutput] getInst]
+      set next [[$repeater findITerm A] getNet]
+      set ::mpre_feed_cells [lsearch -all -inline -not -exact $::mpre_feed_cells [$repeater getName]]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $feed
+      set feed $next
+    }
     continue
   }
+  set_dont_touch [get_cells $name]
+}
+foreach name $::mpre_feed_cells {
   set_dont_touch [get_cells $name]
 }
 
