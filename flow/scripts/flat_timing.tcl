@@ -313,6 +313,7 @@ if {$task eq "transition"} {
   # clock_local_* and a gate root's clock_gate_local_*.
   set cell_classes {
     clock_root_repeater_* repeater
+    clock_repeater_* repeater
     clock_gate_root_* {gate root}
     clock_root_* root
     clock_trunk_* trunk
@@ -323,6 +324,7 @@ if {$task eq "transition"} {
   }
   set net_classes {
     clock_root_feed_* repeater
+    clock_repeater_net_* repeater
     clock_trunk_net_* trunk
     clock_column_* tap
     clock_gate_local_* {gate root}
