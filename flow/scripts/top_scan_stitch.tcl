@@ -3,10 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(MPRE_SCAN_CHAINS)
-set tail_pass [$block findInst $::env(TOP_SCAN_TAIL_PASS)]
-if {$tail_pass eq "NULL"} {
-  error "top_scan_stitch: no partition $::env(TOP_SCAN_TAIL_PASS)"
-}
+set main_clock $::env(TOP_SCAN_MAIN_CLOCK)
 
 # Find the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -38,16 +35,22 @@ proc clock_port {iterm} {
   }
 }
 
-# Collect the top's own scan flops by clock, with their placed centres
+# Collect the top's own scan flops by clock, with their placed centres, and
+# the partitions, which are the blocks with scan pins
 set domains [dict create]
+set partitions {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
   set box [$inst getBBox]
-  set port [clock_port [$inst findITerm CLK]]
-  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match SDFH* [$master getName]]} {
+    set port [clock_port [$inst findITerm CLK]]
+    dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } elseif {[$master isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
+    set pin [[$inst findITerm "scan_in\[0\]"] getBBox]
+    lappend partitions [list $inst [$pin xMin] [$box yMin]]
+  }
 }
-set main_clock $::env(TOP_SCAN_MAIN_CLOCK)
 if {![dict exists $domains $main_clock]} {
   error "top_scan_stitch: no scan flop on $main_clock"
 }
@@ -57,8 +60,33 @@ dict for {port flops} $domains {
   puts "top_scan_stitch: [llength $flops] scan flops on $port"
 }
 
+# Group the partitions into columns by the x of their scan inputs, west to
+# east, the south partition first
+set columns {}
+set breaks {}
+foreach partition [lsort -integer -index 1 $partitions] {
+  if {[llength $breaks] && [lindex $partition 1] - [lindex $breaks end] < 1000} {
+    lset columns end [concat [lindex $columns end] [list $partition]]
+  } else {
+    lappend columns [list $partition]
+    lappend breaks [lindex $partition 1]
+  }
+}
+if {[llength $partitions] == 0} {
+  error "top_scan_stitch: no partition with scan pins"
+}
+set column_names {}
+foreach column $columns {
+  set names {}
+  foreach partition [lsort -integer -index 2 $column] {
+    lappend names [[lindex $partition 0] getName]
+  }
+  lappend column_names $names
+}
+puts "top_scan_stitch: partition columns west to east: [join $column_names {, }]"
+
 # Order flops in a snake over thin vertical strips from the west edge, south
-# to north and back, since the die is wide and the chains run along it
+# to north and back
 set core [$block getCoreArea]
 proc snake {flops core strips} {
   set width [expr {double([$core dx]) / $strips}]
@@ -76,39 +104,53 @@ proc snake {flops core strips} {
   return $ordered
 }
 
-# Keep synchronizer first stages off both ends of a segment, where a chain
-# would start or end on them
+# Give each flop the stage of the chain it lies in: 0 west of the first
+# column's scan inputs, and one more past each column
+proc stage_of {x breaks} {
+  set stage 0
+  foreach break $breaks {
+    if {$x >= $break} {
+      incr stage
+    }
+  }
+  return $stage
+}
+
+# Keep synchronizer first stages off both ends of a segment
 proc keep_off_ends {members} {
   set count [llength $members]
-  if {$count < 3} {
-    return $members
-  }
+  set first_stage $::env(TOP_SCAN_SYNC_FIRST)
   foreach end [list 0 [expr {$count - 1}]] inner [list 1 [expr {$count - 2}]] {
-    if {[string match $::env(TOP_SCAN_SYNC_FIRST) [[lindex $members $end 0] getName]]} {
-      set moved [lindex $members $end]
-      lset members $end [lindex $members $inner]
-      lset members $inner $moved
+    if {$count == 0 || ![string match $first_stage [[lindex $members $end 0] getName]]} continue
+    if {$count < 3} {
+      error "top_scan_stitch: a segment of $count flops ends on [[lindex $members $end 0] getName]"
     }
+    set moved [lindex $members $end]
+    lset members $end [lindex $members $inner]
+    lset members $inner $moved
   }
   return $members
 }
 
-# Cut the main clock's flops into one segment a chain. The other clocks'
-# flops end chain 0, behind a lockup latch, and count towards its length.
-set others {}
-dict for {port flops} $domains {
-  if {$port ne $main_clock} {
-    lappend others $port [keep_off_ends [snake $flops $core 4]]
-  }
+# Order the main clock's flops stage by stage and cut them into one run a
+# chain. The other clocks' flops start chain 0 and count towards its length.
+set strips [expr {4 * $chains}]
+set by_stage [lrepeat [expr {[llength $breaks] + 1}] {}]
+foreach flop [dict get $domains $main_clock] {
+  set stage [stage_of [lindex $flop 1] $breaks]
+  lset by_stage $stage [concat [lindex $by_stage $stage] [list $flop]]
 }
-set other_count [expr {$total - [llength [dict get $domains $main_clock]]}]
-set main [snake [dict get $domains $main_clock] $core [expr {4 * $chains}]]
+set main {}
+foreach flops $by_stage {
+  lappend main {*}[snake $flops $core $strips]
+}
+set other_count [expr {$total - [llength $main]}]
 set target [expr {double($total) / $chains}]
-set segments {}
+set runs {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {int(round(($chain + 1) * $target)) - $other_count}]
-  lappend segments [keep_off_ends [lrange $main $start [expr {$end - 1}]]]
+  lappend runs [lrange $main $start [expr {$end - 1}]]
   set start $end
 }
 
@@ -133,61 +175,119 @@ proc chain_flops {source members} {
   return $source
 }
 
+# Chain one partition's chain from a source net, and return its output net
+proc chain_partition {block source inst chain} {
+  [$inst findITerm "scan_in\[$chain\]"] connect $source
+  set net [odb::dbNet_create $block scan_[$inst getName]_out_$chain]
+  [$inst findITerm "scan_out\[$chain\]"] connect $net
+  return $net
+}
+
 set lockup_master [$db findMaster $::env(TOP_SCAN_LOCKUP)]
 if {$lockup_master eq "NULL"} {
   error "top_scan_stitch: no lockup latch $::env(TOP_SCAN_LOCKUP)"
 }
 set stitched 0
+set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
 
-  # Take the last partition's chain output off its net, which leads to the
-  # scan output, so that every partition input keeps the RTL's connection
-  set tail [$tail_pass findITerm "scan_out\[$chain\]"]
-  set out_net [$tail getNet]
-  if {$out_net eq "NULL"} {
-    error "top_scan_stitch: [$tail_pass getName]/scan_out\[$chain\] is unconnected"
+  # Find where the RTL's series of partitions, from u_pass0 in the east
+  # column, meets the scan ports or their buffers
+  set inputs {}
+  set outputs {}
+  foreach partition $partitions {
+    set inst [lindex $partition 0]
+    lappend inputs [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    lappend outputs [[$inst findITerm "scan_out\[$chain\]"] getNet]
   }
-  set source [odb::dbNet_create $block scan_top_in_$chain]
-  $tail disconnect
-  $tail connect $source
+  set heads [lmap net $inputs {expr {$net in $outputs ? [continue] : $net}}]
+  set tails [lmap net $outputs {expr {$net in $inputs ? [continue] : $net}}]
+  if {[llength $heads] != 1 || [llength $tails] != 1 || "NULL" in [concat $heads $tails]} {
+    error "top_scan_stitch: chain $chain does not run once through every partition"
+  }
+  set head [lindex $heads 0]
+  set tail [lindex $tails 0]
 
-  # Follow the partitions with the segment's flops
-  set members [lindex $segments $chain]
-  set source [chain_flops $source $members]
-  incr stitched [llength $members]
-  puts "top_scan_stitch: chain $chain with [llength $members] flops on $main_clock behind [$tail_pass getName]"
+  # Take the partitions' chain pins off that series and drop the nets
+  # between them
+  foreach partition $partitions {
+    set inst [lindex $partition 0]
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set iterm [$inst findITerm $name]
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne $head && $net ne $tail && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
 
-  # End chain 0 with the other clocks' flops, behind a lockup latch on the
-  # main clock, which holds the last bit for half a cycle
+  # Start chain 0 with the other clocks' flops, each clock's ended by a
+  # lockup latch on that clock, open while it is low, which holds the last
+  # bit until the next clock's flops have sampled it
+  set source $head
+  set order [list "scan_in\[$chain\]"]
+  set own 0
   if {$chain == 0} {
-    foreach {port members} $others {
-      set last [lindex [lindex $segments $chain] end]
+    dict for {port flops} $domains {
+      if {$port eq $main_clock} continue
+      set members [keep_off_ends [snake $flops $core 4]]
+      set source [chain_flops $source $members]
+      set last [lindex $members end]
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$port]
       $latch setLocation [lindex $last 1] [lindex $last 2]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
-      [$latch findITerm CLK] connect [port_net $block $main_clock]
+      [$latch findITerm CLK] connect [port_net $block $port]
       set source [odb::dbNet_create $block scan_lockup_${port}_q]
       [$latch findITerm Q] connect $source
-      set source [chain_flops $source $members]
-      incr stitched [llength $members]
-      puts "top_scan_stitch: chain 0 ends with a lockup latch and [llength $members] flops on $port"
+      lappend order "[llength $members] $port" [$latch getName]
+      incr own [llength $members]
     }
   }
 
-  # Hand the loads of the old net, the scan output or its buffer, to the
-  # chain's last output
-  foreach iterm [$out_net getITerms] {
+  # Walk the die from the west edge: this chain's flops of each stage, then
+  # the column's partitions, and the east block's flops last
+  set run [lindex $runs $chain]
+  for {set stage 0} {$stage <= [llength $breaks]} {incr stage} {
+    set members {}
+    foreach flop $run {
+      if {[stage_of [lindex $flop 1] $breaks] == $stage} {
+        lappend members $flop
+      }
+    }
+    if {[llength $members]} {
+      set members [keep_off_ends $members]
+      set source [chain_flops $source $members]
+      lappend order "[llength $members] $main_clock"
+      incr own [llength $members]
+    }
+    if {$stage < [llength $breaks]} {
+      foreach name [lindex $column_names $stage] {
+        set source [chain_partition $block $source [$block findInst $name] $chain]
+        lappend order $name
+      }
+    }
+  }
+
+  # Hand the loads of the old tail net, the scan output or its buffer, to
+  # the chain's last net
+  foreach iterm [$tail getITerms] {
     $iterm disconnect
     $iterm connect $source
   }
-  foreach bterm [$out_net getBTerms] {
+  foreach bterm [$tail getBTerms] {
     $bterm disconnect
     $bterm connect $source
   }
-  odb::dbNet_destroy $out_net
+  odb::dbNet_destroy $tail
+  lappend order "scan_out\[$chain\]"
+  incr stitched $own
+  lappend lengths $own
+  puts "top_scan_stitch: chain $chain: $own own flops: [join $order { > }]"
 }
 if {$stitched != $total} {
   error "top_scan_stitch: stitched $stitched of $total scan flops"
 }
-puts "top_scan_stitch: $stitched flops in $chains chains behind the partitions' chains"
+puts "top_scan_stitch: $stitched flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to\
+  [tcl::mathfunc::max {*}$lengths] own flops, with [llength $partitions] partitions in each"
