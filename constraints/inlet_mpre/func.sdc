@@ -66,12 +66,3 @@ set_input_delay -clock clk_lite -min 0 $lite_reset
 source constraints/inlet_mpre/resets.sdc
 
 source constraints/inlet_mpre/handover.sdc
-
-# Scan ports in functional mode: scan_en is low, so scan_in reaches only
-# select inputs that the scan muxes do not choose, and scan_out shows the
-# last flop of a chain, which nothing reads. The chains run from the west
-# edge to u_pass0 in the east column and back from u_pass7 in the west
-# column to the east edge, so these paths cross the die. They keep their
-# hold checks.
-set_false_path -setup -from $test_scan_inputs
-set_false_path -setup -to $test_outputs
