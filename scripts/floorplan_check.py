@@ -2,6 +2,7 @@
 """Floorplan check of the partition and the top"""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -210,6 +211,75 @@ def trace_chains(design, count):
     return chains, len(stitched)
 
 
+LOCKUP_LATCH = re.compile(r"^DLL")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+def trace_top_chains(design, count, partition_master):
+    """Follow each top chain from its scan_in pin through flops, lockup latches and partitions."""
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    net_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            net_of[member] = net
+
+    def clock_source(net):
+        # Port behind a clock net, through clock gates and buffers
+        for _ in range(64):
+            members = design["nets"].get(net, [])
+            ports = [pin for instance, pin in members if instance == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(instance, pin) for instance, pin in members
+                       if (pin == "GCLK" and CLOCK_GATE.match(masters.get(instance, "")))
+                       or (pin == "Y" and BUFFER.match(masters.get(instance, "")))]
+            if len(drivers) != 1:
+                return None
+            instance, pin = drivers[0]
+            net = net_of.get((instance, "CLK" if pin == "GCLK" else "A"))
+        return None
+
+    def next_elements(net, index, seen):
+        # Chain elements that this net reaches, looking through buffers and inverters
+        found = []
+        for instance, pin in design["nets"].get(net, []):
+            master = masters.get(instance, "")
+            if instance == "PIN" and pin.startswith("scan_out"):
+                found.append(("port", pin, None))
+            elif pin == "SI" and SCAN_FLOP.match(master):
+                found.append(("flop", instance, "QN"))
+            elif pin == "D" and LOCKUP_LATCH.match(master):
+                found.append(("latch", instance, "Q"))
+            elif master == partition_master and pin == f"scan_in[{index}]":
+                found.append(("partition", instance, f"scan_out[{index}]"))
+            elif pin == "A" and re.match(r"^(BUF|INV|HB)", master) and instance not in seen:
+                seen.add(instance)
+                found += next_elements(net_of.get((instance, "Y")), index, seen)
+        return found
+
+    chains = []
+    visited = set()
+    for index in range(count):
+        elements = []
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        end = None
+        while net is not None:
+            hops = [hop for hop in next_elements(net, index, set()) if (hop[1], hop[2]) not in visited or hop[0] == "port"]
+            if not hops:
+                break
+            kind, name, output = hops[0]
+            if kind == "port":
+                end = name
+                break
+            visited.add((name, output))
+            clock_pin = {"flop": "CLK", "latch": "CLK", "partition": "clk"}[kind]
+            elements.append({"kind": kind, "name": name, "clock": clock_source(net_of.get((name, clock_pin)))})
+            net = net_of.get((name, output))
+        chains.append({"elements": elements, "end": end})
+    return chains
+
+
 def read_lef_pins(paths, macro):
     """Signal pin rectangles of one macro, by pin name."""
     pins = {}
@@ -345,6 +415,21 @@ TOP_LARGEST_GAP_UM = 12.0
 TOP_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP_SUPPLY_LAYERS = ["M8", "M9"]
 
+# Scan: own flops a chain may differ by, and how far a flop may stand past
+# the partition column that bounds its stretch after legalization
+TOP_CHAIN_SPREAD = 2
+TOP_CHAIN_SLACK_UM = 10.0
+
+
+def partition_pin_x(pins, name, width, component):
+    """x of a partition pin's centre inside the placed partition."""
+    if name not in pins:
+        raise CheckError(f"the partition abstract has no pin {name}")
+    rect = pins[name][0]
+    x = (rect[0] + rect[2]) / 2
+    orient = DEF_ORIENTATIONS.get(component["orient"], component["orient"])
+    return width - x if orient in ("MY", "R180") else x
+
 
 def pin_rect(pin):
     x0, y0, x1, y1 = pin["rect"]
@@ -455,6 +540,87 @@ def run_top(args):
     checker.check(not wrong and not unplaced, "pin sides",
                   f"{west_count} on the west edge, {east_count} on the east edge, clocks at the southwest corner"
                   + (f"; wrong: {wrong[:4]}" if wrong else "") + (f"; no side: {unplaced[:4]}" if unplaced else ""))
+
+    # Scan chains: each runs from its scan_in pin through every partition
+    # to its own scan_out pin, and stitches every scan flop once
+    chains = trace_top_chains(placed, int(settings["MPRE_SCAN_CHAINS"]), "mpre_pass")
+    flops = {component["name"]: component for component in placed["components"] if SCAN_FLOP.match(component["master"])}
+    own = [sum(1 for element in chain["elements"] if element["kind"] == "flop") for chain in chains]
+    whole = [chain["end"] == f"scan_out[{index}]" and
+             sum(1 for element in chain["elements"] if element["kind"] == "partition") == len(partitions)
+             for index, chain in enumerate(chains)]
+    checker.check(all(whole) and sum(own) == len(flops), "scan chains",
+                  f"{len(chains)} chains through {len(partitions)} partitions, {sum(own)} of {len(flops)} scan flops "
+                  f"stitched" + ("" if all(whole) else f", chains {[i for i, ok in enumerate(whole) if not ok]} broken"))
+    checker.check(own and max(own) - min(own) <= TOP_CHAIN_SPREAD, "scan chain lengths",
+                  f"{min(own, default=0)} to {max(own, default=0)} own flops a chain, at most {TOP_CHAIN_SPREAD} apart")
+
+    # Scan order: west to east, the partitions column by column and each
+    # flop in the stretch between the columns where it stands
+    entry = {number: round(component["x"] + partition_pin_x(pins, "scan_in[0]", width, component), 3)
+             for number, component in partitions.items()}
+    breaks = sorted(set(entry.values()))
+    columns = {number: breaks.index(x) for number, x in entry.items()}
+    by_name = {f"u_pass{number}": number for number in partitions}
+    misplaced = []
+    for index, chain in enumerate(chains):
+        passed = {}
+        for element in chain["elements"]:
+            stage = sum(1 for column, members in passed.items() if members == 2)
+            if element["kind"] == "partition":
+                column = columns[by_name[element["name"]]]
+                if column != stage:
+                    misplaced.append(f"chain {index}: {element['name']} out of column order")
+                passed[column] = passed.get(column, 0) + 1
+            elif element["kind"] == "flop":
+                cell = flops[element["name"]]
+                x = cell["x"] + sizes[cell["master"]][0] / 2
+                low = breaks[stage - 1] - TOP_CHAIN_SLACK_UM if stage > 0 else float("-inf")
+                high = breaks[stage] + TOP_CHAIN_SLACK_UM if stage < len(breaks) else float("inf")
+                if not low <= x <= high:
+                    misplaced.append(f"chain {index}: {element['name']} at x {x:.1f} after {stage} columns")
+    checker.check(not misplaced, "scan chain order",
+                  f"every chain west to east, columns at x {', '.join(f'{value:.1f}' for value in breaks)} um"
+                  + (f"; {len(misplaced)} out of place, such as {misplaced[:2]}" if misplaced else ""))
+
+    # Scan clocks: a chain changes clock only at a lockup latch on the clock
+    # that launches into it
+    crossings = []
+    for index, chain in enumerate(chains):
+        clock, latch = None, None
+        for element in chain["elements"]:
+            if element["clock"] is None:
+                crossings.append(f"chain {index}: no clock port behind {element['name']}")
+            elif element["kind"] == "latch":
+                if clock is not None and element["clock"] != clock:
+                    crossings.append(f"chain {index}: {element['name']} on {element['clock']} after {clock}")
+                latch = element["name"]
+            else:
+                if clock is not None and element["clock"] != clock and latch is None:
+                    crossings.append(f"chain {index}: {clock} to {element['clock']} at {element['name']} without a latch")
+                clock, latch = element["clock"], None
+    latches = sum(1 for chain in chains for element in chain["elements"] if element["kind"] == "latch")
+    checker.check(not crossings, "scan clocks",
+                  f"{latches} lockup latches" + (f"; {crossings[:2]}" if crossings else ", every clock change behind one"))
+
+    # Scan segments: no run of own flops starts or ends on a synchronizer's
+    # first stage
+    first_stage = settings.get("TOP_SCAN_SYNC_FIRST", "")
+    if not first_stage:
+        raise CheckError("the flow's settings give no TOP_SCAN_SYNC_FIRST")
+    ends = []
+    for chain in chains:
+        runs, current = [], []
+        for element in chain["elements"]:
+            if element["kind"] == "flop":
+                current.append(element["name"])
+            elif current:
+                runs.append(current)
+                current = []
+        runs += [current] if current else []
+        ends += [name for run in runs for name in {run[0], run[-1]} if fnmatch.fnmatchcase(name, first_stage)]
+    checker.check(not ends, "scan segment ends", f"no segment starts or ends on {first_stage}" if not ends
+                  else f"{len(ends)} do, such as {ends[0]}")
 
     # Routing layers: signals on M1 to M7, the grid's straps up to M9
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
