@@ -66,12 +66,11 @@ TOP_BUMP_PITCH := 50.0
 # Largest share of SLVT cells, synthesized and placed
 TOP_MAX_SLVT_SHARE := 0.28
 
-# Scan: each chain runs by location from its scan_in pin on the west edge,
-# through the west column's flops, the partitions column by column from the
-# west with the spine flops beside them, and the east block's flops to its
-# scan_out pin on the east edge. The AXI4-Lite clock's flops start chain 0
-# and end at a lockup latch on their own clock, and no segment starts or ends
-# on a synchronizer's first stage.
+# Scan: each chain runs through the partitions in the RTL's series, so that
+# no partition input changes, and then sweeps the top's own flops from the
+# west column to its scan_out pin on the east edge. The AXI4-Lite clock's
+# flops follow the partitions in chain 0 between two lockup latches, and no
+# segment starts or ends on a synchronizer's first stage.
 TOP_SCAN_MAIN_CLOCK := clk
 TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 TOP_SCAN_SYNC_FIRST := *reset_sync.first_stage*

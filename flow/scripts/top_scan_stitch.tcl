@@ -36,7 +36,7 @@ proc clock_port {iterm} {
 }
 
 # Collect the top's own scan flops by clock, with their placed centres, and
-# the partitions, which are the blocks with scan pins
+# the partitions, the blocks with scan pins
 set domains [dict create]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -47,8 +47,7 @@ foreach inst [$block getInsts] {
     dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
       [expr {([$box yMin] + [$box yMax]) / 2}]]
   } elseif {[$master isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
-    set pin [[$inst findITerm "scan_in\[0\]"] getBBox]
-    lappend partitions [list $inst [$pin xMin] [$box yMin]]
+    lappend partitions $inst
   }
 }
 if {![dict exists $domains $main_clock]} {
@@ -60,60 +59,81 @@ dict for {port flops} $domains {
   puts "top_scan_stitch: [llength $flops] scan flops on $port"
 }
 
-# Group the partitions into columns by the x of their scan inputs, west to
-# east, the south partition first
-set columns {}
-set breaks {}
-foreach partition [lsort -integer -index 1 $partitions] {
-  if {[llength $breaks] && [lindex $partition 1] - [lindex $breaks end] < 1000} {
-    lset columns end [concat [lindex $columns end] [list $partition]]
-  } else {
-    lappend columns [list $partition]
-    lappend breaks [lindex $partition 1]
-  }
-}
-if {[llength $partitions] == 0} {
-  error "top_scan_stitch: no partition with scan pins"
-}
-set column_names {}
-foreach column $columns {
-  set names {}
-  foreach partition [lsort -integer -index 2 $column] {
-    lappend names [[lindex $partition 0] getName]
-  }
-  lappend column_names $names
-}
-puts "top_scan_stitch: partition columns west to east: [join $column_names {, }]"
-
-# Order flops in a snake over thin vertical strips from the west edge, south
-# to north and back
+# Cut thin vertical strips from the west edge, and split each strip's flops
+# by height into one share a chain, so that every chain sweeps the die from
+# west to east. Shares follow each chain's quota, with the rounding carried
+# from strip to strip.
 set core [$block getCoreArea]
-proc snake {flops core strips} {
-  set width [expr {double([$core dx]) / $strips}]
-  set columns [lrepeat $strips {}]
-  foreach flop $flops {
-    set strip [expr {int(([lindex $flop 1] - [$core xMin]) / $width)}]
-    set strip [expr {max(0, min($strips - 1, $strip))}]
-    lset columns $strip [concat [lindex $columns $strip] [list $flop]]
-  }
-  set ordered {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-    lappend ordered {*}[lsort -integer -index 2 $direction [lindex $columns $strip]]
-  }
-  return $ordered
+set strips [expr {4 * $chains}]
+set width [expr {double([$core dx]) / $strips}]
+proc strip_of {flop core width strips} {
+  set strip [expr {int(([lindex $flop 1] - [$core xMin]) / $width)}]
+  return [expr {max(0, min($strips - 1, $strip))}]
 }
 
-# Give each flop the stage of the chain it lies in: 0 west of the first
-# column's scan inputs, and one more past each column
-proc stage_of {x breaks} {
-  set stage 0
-  foreach break $breaks {
-    if {$x >= $break} {
-      incr stage
-    }
+# Give chain 0 fewer of the main clock's flops for the other clocks' flops
+# that it carries
+set main [dict get $domains $main_clock]
+set other_count [expr {$total - [llength $main]}]
+set quotas {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {int(round(($chain + 1) * double($total) / $chains)) - $other_count}]
+  lappend quotas [expr {$end - $start}]
+  set start $end
+}
+
+set by_strip [lrepeat $strips {}]
+foreach flop $main {
+  set strip [strip_of $flop $core $width $strips]
+  lset by_strip $strip [concat [lindex $by_strip $strip] [list $flop]]
+}
+set runs [lrepeat $chains {}]
+set carry [lrepeat $chains 0.0]
+for {set strip 0} {$strip < $strips} {incr strip} {
+  set members [lsort -integer -index 2 [lindex $by_strip $strip]]
+  set count [llength $members]
+
+  # Size each chain's share, the leftover flops to the largest remainders
+  set sizes {}
+  set remainders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ideal [expr {[lindex $quotas $chain] * double($count) / [llength $main] + [lindex $carry $chain]}]
+    set size [expr {max(0, int(floor($ideal)))}]
+    lappend sizes $size
+    lappend remainders [list $chain [expr {$ideal - $size}]]
   }
-  return $stage
+  set leftover [expr {$count - [tcl::mathop::+ {*}$sizes]}]
+  foreach pair [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$leftover - 1}]] {
+    set chain [lindex $pair 0]
+    lset sizes $chain [expr {[lindex $sizes $chain] + 1}]
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ideal [expr {[lindex $quotas $chain] * double($count) / [llength $main] + [lindex $carry $chain]}]
+    lset carry $chain [expr {$ideal - [lindex $sizes $chain]}]
+  }
+
+  # Hand out the shares south to north, each walked up and down in turn
+  set first 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set share [lrange $members $first [expr {$first + [lindex $sizes $chain] - 1}]]
+    if {$strip % 2} {
+      set share [lreverse $share]
+    }
+    lset runs $chain [concat [lindex $runs $chain] $share]
+    incr first [lindex $sizes $chain]
+  }
+}
+
+# Order a few flops in a snake over the same strips, south to north and back
+proc snake {flops core width strips} {
+  set keyed {}
+  foreach flop $flops {
+    set strip [strip_of $flop $core $width $strips]
+    set height [expr {$strip % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
+    lappend keyed [list $strip $height $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # Keep synchronizer first stages off both ends of a segment
@@ -130,28 +150,6 @@ proc keep_off_ends {members} {
     lset members $inner $moved
   }
   return $members
-}
-
-# Order the main clock's flops stage by stage and cut them into one run a
-# chain. The other clocks' flops start chain 0 and count towards its length.
-set strips [expr {4 * $chains}]
-set by_stage [lrepeat [expr {[llength $breaks] + 1}] {}]
-foreach flop [dict get $domains $main_clock] {
-  set stage [stage_of [lindex $flop 1] $breaks]
-  lset by_stage $stage [concat [lindex $by_stage $stage] [list $flop]]
-}
-set main {}
-foreach flops $by_stage {
-  lappend main {*}[snake $flops $core $strips]
-}
-set other_count [expr {$total - [llength $main]}]
-set target [expr {double($total) / $chains}]
-set runs {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {int(round(($chain + 1) * $target)) - $other_count}]
-  lappend runs [lrange $main $start [expr {$end - 1}]]
-  set start $end
 }
 
 # Find a port's net
@@ -175,112 +173,104 @@ proc chain_flops {source members} {
   return $source
 }
 
-# Chain one partition's chain from a source net, and return its output net
-proc chain_partition {block source inst chain} {
-  [$inst findITerm "scan_in\[$chain\]"] connect $source
-  set net [odb::dbNet_create $block scan_[$inst getName]_out_$chain]
-  [$inst findITerm "scan_out\[$chain\]"] connect $net
-  return $net
+# Put a lockup latch on a clock at a flop's place, and return its output net
+proc lockup {block master source clock flop} {
+  set latch [odb::dbInst_create $block $master scan_lockup_$clock]
+  $latch setLocation [lindex $flop 1] [lindex $flop 2]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect [port_net $block $clock]
+  set output [odb::dbNet_create $block scan_lockup_${clock}_q]
+  [$latch findITerm Q] connect $output
+  return $output
 }
 
 set lockup_master [$db findMaster $::env(TOP_SCAN_LOCKUP)]
 if {$lockup_master eq "NULL"} {
   error "top_scan_stitch: no lockup latch $::env(TOP_SCAN_LOCKUP)"
 }
+set micron [$block getDbUnitsPerMicron]
 set stitched 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
 
-  # Find where the RTL's series of partitions, from u_pass0 in the east
-  # column, meets the scan ports or their buffers
+  # Find the end of the RTL's series of partitions, the one whose chain
+  # output leads to the scan output or its buffer, and take it off that net.
+  # Every partition input keeps its connection from the RTL.
   set inputs {}
-  set outputs {}
   foreach partition $partitions {
-    set inst [lindex $partition 0]
-    lappend inputs [[$inst findITerm "scan_in\[$chain\]"] getNet]
-    lappend outputs [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    lappend inputs [[$partition findITerm "scan_in\[$chain\]"] getNet]
   }
-  set heads [lmap net $inputs {expr {$net in $outputs ? [continue] : $net}}]
-  set tails [lmap net $outputs {expr {$net in $inputs ? [continue] : $net}}]
-  if {[llength $heads] != 1 || [llength $tails] != 1 || "NULL" in [concat $heads $tails]} {
-    error "top_scan_stitch: chain $chain does not run once through every partition"
-  }
-  set head [lindex $heads 0]
-  set tail [lindex $tails 0]
-
-  # Take the partitions' chain pins off that series and drop the nets
-  # between them
+  set tails {}
   foreach partition $partitions {
-    set inst [lindex $partition 0]
-    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-      set iterm [$inst findITerm $name]
-      set net [$iterm getNet]
-      $iterm disconnect
-      if {$net ne $head && $net ne $tail && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
+    set net [[$partition findITerm "scan_out\[$chain\]"] getNet]
+    if {$net ne "NULL" && $net ni $inputs} {
+      lappend tails $partition $net
     }
   }
+  if {[llength $tails] != 2} {
+    error "top_scan_stitch: chain $chain has no single last partition"
+  }
+  lassign $tails tail_pass out_net
 
-  # Start chain 0 with the other clocks' flops, each clock's ended by a
-  # lockup latch on that clock, open while it is low, which holds the last
-  # bit until the next clock's flops have sampled it
-  set source $head
-  set order [list "scan_in\[$chain\]"]
+  # Name the series from its first partition, for the report
+  set series {}
+  set outputs [lmap partition $partitions {[$partition findITerm "scan_out\[$chain\]"] getNet}]
+  set next [lsearch -all -inline -not -exact [lmap net $inputs {expr {$net in $outputs ? "" : $net}}] ""]
+  while {[llength $series] < [llength $partitions] && [llength $next] == 1} {
+    set index [lsearch -exact $inputs [lindex $next 0]]
+    if {$index < 0} break
+    set partition [lindex $partitions $index]
+    lappend series [$partition getName]
+    set next [list [[$partition findITerm "scan_out\[$chain\]"] getNet]]
+  }
+
+  set tail [$tail_pass findITerm "scan_out\[$chain\]"]
+  set source [odb::dbNet_create $block scan_top_in_$chain]
+  $tail disconnect
+  $tail connect $source
+  set order [concat [list "scan_in\[$chain\]"] $series]
+
+  # Take chain 0 through the other clocks' flops first, each behind a
+  # lockup latch on the clock that launches into it, open while that clock
+  # is low, which holds the last bit for half a cycle
   set own 0
   if {$chain == 0} {
+    set clock $main_clock
     dict for {port flops} $domains {
       if {$port eq $main_clock} continue
-      set members [keep_off_ends [snake $flops $core 4]]
+      set members [keep_off_ends [snake $flops $core $width $strips]]
+      set source [lockup $block $lockup_master $source $clock [lindex $members 0]]
       set source [chain_flops $source $members]
-      set last [lindex $members end]
-      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$port]
-      $latch setLocation [lindex $last 1] [lindex $last 2]
-      $latch setPlacementStatus PLACED
-      [$latch findITerm D] connect $source
-      [$latch findITerm CLK] connect [port_net $block $port]
-      set source [odb::dbNet_create $block scan_lockup_${port}_q]
-      [$latch findITerm Q] connect $source
-      lappend order "[llength $members] $port" [$latch getName]
+      lappend order scan_lockup_$clock "[llength $members] on $port"
       incr own [llength $members]
+      set clock $port
+    }
+    if {$clock ne $main_clock} {
+      set source [lockup $block $lockup_master $source $clock [lindex $members end]]
+      lappend order scan_lockup_$clock
     }
   }
 
-  # Walk the die from the west edge: this chain's flops of each stage, then
-  # the column's partitions, and the east block's flops last
-  set run [lindex $runs $chain]
-  for {set stage 0} {$stage <= [llength $breaks]} {incr stage} {
-    set members {}
-    foreach flop $run {
-      if {[stage_of [lindex $flop 1] $breaks] == $stage} {
-        lappend members $flop
-      }
-    }
-    if {[llength $members]} {
-      set members [keep_off_ends $members]
-      set source [chain_flops $source $members]
-      lappend order "[llength $members] $main_clock"
-      incr own [llength $members]
-    }
-    if {$stage < [llength $breaks]} {
-      foreach name [lindex $column_names $stage] {
-        set source [chain_partition $block $source [$block findInst $name] $chain]
-        lappend order $name
-      }
-    }
-  }
+  # Follow with the chain's sweep from west to east
+  set members [keep_off_ends [lindex $runs $chain]]
+  set source [chain_flops $source $members]
+  incr own [llength $members]
+  set west [format %.1f [expr {double([lindex $members 0 1]) / $micron}]]
+  set east [format %.1f [expr {double([lindex $members end 1]) / $micron}]]
+  lappend order "[llength $members] on $main_clock from x $west to $east um"
 
-  # Hand the loads of the old tail net, the scan output or its buffer, to
-  # the chain's last net
-  foreach iterm [$tail getITerms] {
+  # Hand the loads of the old net, the scan output or its buffer, to the
+  # chain's last output
+  foreach iterm [$out_net getITerms] {
     $iterm disconnect
     $iterm connect $source
   }
-  foreach bterm [$tail getBTerms] {
+  foreach bterm [$out_net getBTerms] {
     $bterm disconnect
     $bterm connect $source
   }
-  odb::dbNet_destroy $tail
+  odb::dbNet_destroy $out_net
   lappend order "scan_out\[$chain\]"
   incr stitched $own
   lappend lengths $own
@@ -290,4 +280,4 @@ if {$stitched != $total} {
   error "top_scan_stitch: stitched $stitched of $total scan flops"
 }
 puts "top_scan_stitch: $stitched flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to\
-  [tcl::mathfunc::max {*}$lengths] own flops, with [llength $partitions] partitions in each"
+  [tcl::mathfunc::max {*}$lengths] own flops behind the partitions"
