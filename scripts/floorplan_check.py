@@ -415,20 +415,12 @@ TOP_LARGEST_GAP_UM = 12.0
 TOP_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP_SUPPLY_LAYERS = ["M8", "M9"]
 
-# Scan: own flops a chain may differ by, and how far a flop may stand past
-# the partition column that bounds its stretch after legalization
+# Scan: own flops a chain may differ by; how far a chain may turn back west,
+# one strip of the stitching (22.2 um) and 10 um of legalization; and how
+# close to the east edge it ends, the east block's 46 um and a few sites
 TOP_CHAIN_SPREAD = 2
-TOP_CHAIN_SLACK_UM = 10.0
-
-
-def partition_pin_x(pins, name, width, component):
-    """x of a partition pin's centre inside the placed partition."""
-    if name not in pins:
-        raise CheckError(f"the partition abstract has no pin {name}")
-    rect = pins[name][0]
-    x = (rect[0] + rect[2]) / 2
-    orient = DEF_ORIENTATIONS.get(component["orient"], component["orient"])
-    return width - x if orient in ("MY", "R180") else x
+TOP_CHAIN_BACKTRACK_UM = 35.0
+TOP_CHAIN_END_UM = 50.0
 
 
 def pin_rect(pin):
@@ -555,32 +547,27 @@ def run_top(args):
     checker.check(own and max(own) - min(own) <= TOP_CHAIN_SPREAD, "scan chain lengths",
                   f"{min(own, default=0)} to {max(own, default=0)} own flops a chain, at most {TOP_CHAIN_SPREAD} apart")
 
-    # Scan order: west to east, the partitions column by column and each
-    # flop in the stretch between the columns where it stands
-    entry = {number: round(component["x"] + partition_pin_x(pins, "scan_in[0]", width, component), 3)
-             for number, component in partitions.items()}
-    breaks = sorted(set(entry.values()))
-    columns = {number: breaks.index(x) for number, x in entry.items()}
-    by_name = {f"u_pass{number}": number for number in partitions}
+    # Scan order: the partitions first, in the RTL's series, then the own
+    # flops in one sweep from west to east that ends beside the east edge
     misplaced = []
     for index, chain in enumerate(chains):
-        passed = {}
+        kinds = [element["kind"] for element in chain["elements"]]
+        if "partition" in kinds and "flop" in kinds and kinds.index("flop") < len(kinds) - kinds[::-1].index("partition"):
+            misplaced.append(f"chain {index}: own flops ahead of a partition")
+        furthest, last = float("-inf"), None
         for element in chain["elements"]:
-            stage = sum(1 for column, members in passed.items() if members == 2)
-            if element["kind"] == "partition":
-                column = columns[by_name[element["name"]]]
-                if column != stage:
-                    misplaced.append(f"chain {index}: {element['name']} out of column order")
-                passed[column] = passed.get(column, 0) + 1
-            elif element["kind"] == "flop":
-                cell = flops[element["name"]]
-                x = cell["x"] + sizes[cell["master"]][0] / 2
-                low = breaks[stage - 1] - TOP_CHAIN_SLACK_UM if stage > 0 else float("-inf")
-                high = breaks[stage] + TOP_CHAIN_SLACK_UM if stage < len(breaks) else float("inf")
-                if not low <= x <= high:
-                    misplaced.append(f"chain {index}: {element['name']} at x {x:.1f} after {stage} columns")
+            if element["kind"] != "flop":
+                continue
+            cell = flops[element["name"]]
+            last = cell["x"] + sizes[cell["master"]][0] / 2
+            if last < furthest - TOP_CHAIN_BACKTRACK_UM:
+                misplaced.append(f"chain {index}: {element['name']} at x {last:.1f}, {furthest - last:.1f} um back west")
+            furthest = max(furthest, last)
+        if last is None or die_x1 - last > TOP_CHAIN_END_UM:
+            misplaced.append(f"chain {index} ends {die_x1 - (last or die_x0):.1f} um from the east edge")
     checker.check(not misplaced, "scan chain order",
-                  f"every chain west to east, columns at x {', '.join(f'{value:.1f}' for value in breaks)} um"
+                  f"partitions first, then west to east with at most {TOP_CHAIN_BACKTRACK_UM:g} um back, ending within "
+                  f"{TOP_CHAIN_END_UM:g} um of the east edge"
                   + (f"; {len(misplaced)} out of place, such as {misplaced[:2]}" if misplaced else ""))
 
     # Scan clocks: a chain changes clock only at a lockup latch on the clock
