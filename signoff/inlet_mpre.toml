@@ -49,19 +49,17 @@ what = "unread_input"
 names = ["lite_arprot*", "lite_awprot*", "lite_wdata*", "lite_wstrb*"]
 reason = "AXI4-Lite protection bits are ignored, and no register has writable bits above bit 2 of byte 0"
 
-# The clk_lite flip-flops start scan chain 0 and end at one lockup latch
+# The clk_lite flip-flops stand in scan chain 0 between two lockup latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch on clk_lite between the clk_lite and clk flip-flops of scan chain 0, transparent while clk_lite is low, which holds the last clk_lite bit until the first clk flip-flop has sampled it"
+reason = "lockup latches of scan chain 0, each clocked by the clock that launches into it and transparent while that clock is low: scan_lockup_clk between the last partition and the clk_lite flip-flops, scan_lockup_clk_lite between those and the top's clk flip-flops"
 
-# The chains are stitched by location, so each partition's scan inputs are
-# rewired from the RTL's series, which starts at u_pass0 in the east column
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_pass*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan, and the chains, the partitions' scan inputs among them, are stitched by location after placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after placement"
 
 # Both reset pins are asynchronous outside pins into two-flop synchronizers
 [[crossing]]
@@ -70,10 +68,10 @@ from = ["rst_n", "rst_lite_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on both edges in their own domain"
 
-# scan_in reaches only the scan inputs of flip-flops, at the top or inside a
-# partition, which scan_en holds unselected in functional mode
+# scan_in reaches only the scan inputs of the first partition's flip-flops,
+# which scan_en holds unselected in functional mode
 [[crossing]]
 scheme = "other"
 from = ["scan_in*"]
 modes = ["func"]
-reason = "scan inputs reach only the SI pins of scan flip-flops, the top's or through a partition's scan input, which scan_en low leaves unselected in functional mode"
+reason = "scan inputs reach only the SI pins of scan flip-flops, through the first partition's scan inputs, which scan_en low leaves unselected in functional mode"
