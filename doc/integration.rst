@@ -211,16 +211,15 @@ Input and output delays are given from the mean clock arrival at the port regist
 
 Minimum delays are 0 for every port in both modes.
 
-In functional mode ``scan_in`` and ``scan_out`` are timed like the other ports, because every chain starts and ends beside its pins.
+In functional mode ``scan_in`` and ``scan_out`` are timed like the other ports.
 ``scan_en`` low leaves every scan input unselected, so ``scan_out`` shows only the last flip-flop of a chain and has no functional meaning.
 
 Scan
 ----
 
-The design is full scan with muxed scan flip-flops, in eight chains at the top, each ordered by location from west to east.
-Chain c runs from ``scan_in[c]`` on the west edge through chain c of ``u_pass6`` and ``u_pass7``, ``u_pass4`` and ``u_pass5``, ``u_pass2`` and ``u_pass3``, and ``u_pass0`` and ``u_pass1``, in that order, to ``scan_out[c]`` on the east edge.
-The top's own flip-flops are cut into eight runs of 461 or 462 by location, and each chain takes in its run between the partition columns where it lies, so the west column's flip-flops are near the start of the first chains and the east block's near the end of the last.
-Each partition contributes 671 flip-flops to each chain, and 669 to chain 7.
+The design is full scan with muxed scan flip-flops, in eight chains at the top.
+Chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7``, and then through the top's own flip-flops of chain c from west to east to ``scan_out[c]``.
+Each chain holds 461 or 462 of the top's own flip-flops, and each partition contributes 671 flip-flops to each chain and 669 to chain 7.
 The lengths below are traced from the netlist of a trial routing of this order, which the scan shift simulation passed.
 
 .. list-table::
@@ -245,7 +244,7 @@ The lengths below are traced from the netlist of a trial routing of this order, 
      - 5,830
      - 5,813
 
-The 164 ``clk_lite`` flip-flops start chain 0 and end at a lockup latch on ``clk_lite``, transparent while ``clk_lite`` is low, which holds the last ``clk_lite`` bit for half a cycle until the first ``clk`` flip-flop has sampled it.
+The 164 ``clk_lite`` flip-flops follow ``u_pass7`` in chain 0 between two lockup latches, one on ``clk`` ahead of them and one on ``clk_lite`` behind them, each transparent while its clock is low.
 The kit's scan flip-flop has only an inverted output, so each chain inverts its data at several thousand points along its length, which the test program must allow for.
 
 For shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at 10 ns in phase.

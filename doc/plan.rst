@@ -605,13 +605,12 @@ The design is full scan with muxed scan flip-flops, in ``SCAN_CHAINS`` (8) chain
 In scan shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns in phase.
 ``test_mode`` hands each reset to its pin in place of the synchronizer, so that the tester controls it.
 Inside a partition, the flip-flops are cut into eight chains of 671 by location.
-At the top, each chain is ordered by location from west to east, so that neither end crosses the die.
-Chain c runs from ``scan_in[c]`` on the west edge through chain c of each partition column from the west (``u_pass6`` and ``u_pass7``, then ``u_pass4`` and ``u_pass5``, ``u_pass2`` and ``u_pass3``, and ``u_pass0`` and ``u_pass1``) to ``scan_out[c]`` on the east edge.
-The top's ``clk`` flip-flops are ordered in thin strips from the west edge and cut into eight runs of 461 or 462 flip-flops with the ``clk_lite`` ones, one run for each chain.
-Each chain takes in its run where the run lies, ahead of the first column, beside a column's partitions or after the last, so the west column's flip-flops fall to the first chains and the east block's to the last.
-The 164 ``clk_lite`` flip-flops lie in the west column, so they start chain 0 and end at a lockup latch (DLLx1) on ``clk_lite``.
-The latch is transparent while ``clk_lite`` is low and holds the last ``clk_lite`` bit until the first ``clk`` flip-flop has sampled it.
-This order rewires the partitions' scan inputs away from the RTL's series, which starts at ``u_pass0`` in the east column, and the sign-off configuration lists them as inserted logic.
+At the top, chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7`` in the RTL's series, so that every partition input keeps its connection from the RTL, which the equivalence checks compare.
+From ``u_pass7`` in the west column it sweeps the die from west to east through its share of the top's own flip-flops and ends at ``scan_out[c]`` on the east edge, so that the output leg is short.
+The top's ``clk`` flip-flops are cut into thin vertical strips from the west edge, and each strip's flip-flops are split by height into one share a chain, so every chain holds 461 or 462 of the top's own flip-flops.
+The input leg from ``scan_in`` on the west edge to ``u_pass0`` in the east column crosses the die, because the RTL starts the series there.
+The 164 ``clk_lite`` flip-flops lie in the west column and follow ``u_pass7`` in chain 0, between two lockup latches (DLLx1).
+Each latch is clocked by the clock that launches into it and is transparent while that clock is low, so it holds the last bit for half a cycle: ``scan_lockup_clk`` stands ahead of the ``clk_lite`` flip-flops and ``scan_lockup_clk_lite`` behind them.
 No chain starts or ends at a synchronizer's first stage.
 The scan flip-flops have only an inverted output, so each flip-flop, and each inverter that timing repair puts on a chain, inverts the shifted bit. The scan shift simulation takes every chain's length and inversions from the netlist.
 Clock gates are the kit's integrated clock gate, with their test enable on ``scan_en``.
