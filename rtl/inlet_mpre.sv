@@ -722,10 +722,19 @@ module inlet_mpre
     handover_before <= handover;
   end
 
-  // Judge nothing while either reset pin is low, because registers start from
-  // any value until reset has acted
+  // Judge nothing while either reset pin is low, or before the core reset pin
+  // has first been low. Registers start from any value until reset has acted,
+  // and at power-up the pins may be high for some cycles before the first reset.
+  // The flag loads nothing but the assertions, so synthesis removes it.
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_reset_seen <= 1'b1;
+  end
+
   property handover_held;
-    @(posedge clk_lite) disable iff (!rst_n || !rst_lite_n) handover === handover_before;
+    @(posedge clk_lite) disable iff (!rst_n || !rst_lite_n || !core_reset_seen) handover === handover_before;
   endproperty
 
   assert property (handover_held);
@@ -768,12 +777,12 @@ module inlet_mpre
   end
 
   property descriptor_in_budget;
-    @(posedge clk) disable iff (!rst_n || !east_reset_n)
+    @(posedge clk) disable iff (!rst_n || !east_reset_n || !core_reset_seen)
     far_result_history[9] & commit_history[5] |-> bs_tvalid & bs_first;
   endproperty
 
   property drained_word_in_budget;
-    @(posedge clk) disable iff (!rst_n || !east_reset_n)
+    @(posedge clk) disable iff (!rst_n || !east_reset_n || !core_reset_seen)
     far_result_history[15] & drain_history[11] & full_word_history[10] & ready_history[5] |-> bs_tvalid & ~bs_first;
   endproperty
 
