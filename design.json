@@ -78,7 +78,7 @@
       "+test=lite",
       "+test=reset_core +seed=3 +verilator+rand+reset+2",
       "+test=reset_lite +seed=4 +verilator+rand+reset+2",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2084,7 +2084,7 @@ module inlet_mpre_tb;
     check_registers("after the AXI4-Lite reset");
   endtask
 
-  // Run reset_both: from power-up, at each clock phase
+  // Run reset_both: from power-up with both pins high, at each clock phase
   task automatic run_reset_both();
     int          basic = load_case("basic");
     int          work = load_case("workload");
@@ -2462,8 +2462,7 @@ module inlet_mpre_tb;
     check_registers("after both resets from the start state");
   endtask
 
-  // Release each reset alone from the simulator's start fill. The core reset comes first, because the
-  // design's own assertions judge the core in every cycle in which its reset pin is high.
+  // Release each reset alone from the simulator's start fill, the core reset first
   task automatic resets_alone_from_random();
     int          list[$];
     logic [31:0] value;
