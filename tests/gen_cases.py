@@ -501,8 +501,10 @@ def case_long_codes():
 def case_drain_overlap():
     common = dict(pic_width=256, pic_height=128, ctb_log2=5, min_cb_log2=3, max_tb_log2=5, split_prob=0.5)
     out = []
-    # Miss the target at every pass, so that pass 7 sends about 60 beats
-    config = SliceConfig(slice_type=I, qp=27, ctu_count=12, activity=1.5, **common)
+    # Miss the target at every pass with long level codes, so that pass 7 sends about 220 beats.
+    # A pass that waited for that drain would finish the next slice about 230 cycles late.
+    config = SliceConfig(slice_type=I, qp=27, ctu_count=6, activity=8.0, wide=0.5, wide_range=(4000, 8191),
+                         **common)
     records, _ = build(config, 412)
     out.append((records, sizes_of(SliceResult(records))[7] - 6))
     # Code a QP 51 slice within its target, alike at every pass, while the first drains
