@@ -748,17 +748,32 @@ Inside a partition, the tree is built of SLVT buffers, and every clock net above
 In run 008 it reaches the registers 130 to 153 ps (mean 141 ps) after an edge at the partition's clock pin, and the partition's views record that mean for the top.
 The plan's clock gates drive their registers through one or two buffers, because a gate of the kit drives too little for a group of 20 registers spread over the fence.
 
-At the top, a trunk of SLVT repeaters (BUFx24) every 120 um, on M6 and M7 with a rule of 0.16 um width and 0.072 um spacing, rises from the southwest corner to the west end of the spine and runs east along it.
+At the top, a trunk of SLVT repeaters (BUFx24) on M6 and M7 rises from the southwest corner to the west end of the spine and runs east along it to the east block.
+Its repeaters stand evenly spaced, at most the clock wire reach of 90 um apart (below), and its nets are routed at the least width with 0.16 um spacing.
 A tap buffer at each column drives the clock pins of the column's two partitions.
-The top's own registers and clock gates are split by region (each column's stretch of the spine, the store channel and the east block), and each region has a root buffer for its registers and one for its clock gates at the centre of its sinks, driven from the nearest column's tap.
+The top's own registers and clock gates are split by region (each column's stretch of the spine, the store channel and the east block), and each region has a root buffer for its registers and one for its clock gates at the centre of its sinks.
+A column's roots hang on its tap.
+The east block's roots hang on the trunk's last net, where the trunk ends, with no tap of their own, because the east block's gated registers are the latest of the top and a tap would add its delay to the insertion delay.
+The store channel's roots lie 137 um from the tap of column 3, and each is fed through one BUFx12f repeater halfway.
 ``clk_lite`` has the same two roots at its pin.
 The top's clock gates are ICGx4 SLVT cells, and the tree builder builds the trees below the roots and behind every clock gate.
 It does not balance a gate's branch against free branches, so the gates hang on a tree of their own.
+Where the tree builder leaves a wire above the leaves longer than 75 um, from a tree buffer or gate to a buffer or gate, that wire gets a repeater halfway before the pads are sized.
 Once the trees are built, pad buffers bring every group to the mean arrival of the latest one: the registers below each clock gate, the free registers below each root, and each column's two partitions.
-The record stores' clock pins hang on the nearest leaf of the registers' tree that no clock gate feeds.
-Sign-off's extraction gives the trunk the resistance of a least-width wire with its vias, whatever the rule's width, so the tree stage prices M6 and M7 clock wire that way (14.2 and 15.0 ohm/um) before it sizes the pads.
-By the tree stage's estimate the trunk then reaches the farthest tap in about 350 ps, and the latest groups, the gated registers of the east block, set a mean arrival of about 570 ps (run 014).
+The record stores' clock pins are driven by a BUFx12f beside the nearest leaf buffer of the registers' tree that no clock gate feeds, fed as that leaf buffer is.
+Sign-off's extraction gives a clock wire the resistance of a least-width wire with its vias, whatever a rule's width, so the tree stage prices M6 and M7 clock wire that way (14.2 and 15.0 ohm/um) before it sizes the pads.
 A pad is added only while a group is more than one pad's delay early, so that no group ends later than the latest one.
+
+**Clock wire reach.**
+The grade limits every pin of both clock networks to 55 ps, from the clock pins through the trunk, taps, roots, pads and gates to the register and macro clock pins.
+The edge at a clock pin is set mostly by the wire that reaches it.
+A wire of length L with resistance r and capacitance c per micron, loaded by C of buffer inputs, has an Elmore delay of r c L² / 2 + r L C, and its far-end transition is about 2.2 times that.
+Sign-off's extraction gives r = 14.2 ohm/um on M6 and 15.0 ohm/um on M7, and release 1.0's 68.5 ps on a 119.4 um trunk segment with 4.7 fF of buffer inputs gives c = 0.23 fF/um.
+At 90 um this is 42 ps on M6 and 45 ps on M7, which leaves about 10 ps below the limit at SS.
+TT and FF keep that margin, because the wire, not the driver, sets the edge.
+The trunk's repeaters and the store channel's feed are therefore at most 90 um apart.
+A tree buffer is weaker than a trunk repeater but the wire dominates here too (51.9 ps at 89 um behind a BUFx10 on a trial layout), so the trees' wires above the leaves are held to 75 um.
+Shorter steps cost insertion delay: each 90 um stage takes about 43 ps at SS, against 55 ps for each 120 um stage of release 1.0, so the trunk reaches the east block about 30 ps later than a 120 um trunk would, and the east block's tap was removed to recover it.
 
 Power and IR drop
 -----------------
