@@ -370,13 +370,23 @@ check-floorplan-top: $(TOP_DIR)/placed.def
 	$(PYTHON) scripts/floorplan_check.py --def $(TOP_DIR)/placed.def $(TOP_CHECK_ARGS)
 
 # Run the top's check on a copy of the placed DEF with u_pass3 unmirrored and
-# u_pass0 moved 15 um east, which must fail
+# u_pass0 moved 15 um east, and on one with the output control's cells moved
+# 400 um west, so that its flops break the chains' west-to-east order; both
+# must fail
 check-floorplan-top-fails: $(TOP_DIR)/placed.def
 	perl -pe 's/^(\s*- u_pass3 mpre_pass .*\)) FS /$$1 N /; s/^(\s*- u_pass0 mpre_pass \+ FIXED \( )(\d+)/$$1.($$2 + 15000)/e' \
 	  $(TOP_DIR)/placed.def > $(TOP_DIR)/placed_bad.def
 	if $(PYTHON) scripts/floorplan_check.py --def $(TOP_DIR)/placed_bad.def $(TOP_CHECK_ARGS); then \
 	  echo "check-floorplan-top-fails: the check passed a bad floorplan"; exit 1; \
 	else echo "check-floorplan-top-fails: the check refused the bad floorplan, as it must"; fi
+	perl -pe 's/^(\s*- u_output_control\S* \S+ \+ PLACED \( )(\d+)/$$1.($$2 - 400000)/e' \
+	  $(TOP_DIR)/placed.def > $(TOP_DIR)/placed_bad_chains.def
+	@if cmp -s $(TOP_DIR)/placed.def $(TOP_DIR)/placed_bad_chains.def; then echo "check-floorplan-top-fails: no cell was moved"; exit 1; fi
+	$(PYTHON) scripts/floorplan_check.py --def $(TOP_DIR)/placed_bad_chains.def $(TOP_CHECK_ARGS) \
+	  > $(TOP_DIR)/placed_bad_chains.log; status=$$?; tail -3 $(TOP_DIR)/placed_bad_chains.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL: scan chain order" $(TOP_DIR)/placed_bad_chains.log; then \
+	    echo "check-floorplan-top-fails: the check passed chains out of order"; exit 1; fi
+	@echo "check-floorplan-top-fails: the check refused the chains out of order, as it must"
 
 # Checks for CI
 # -------------
