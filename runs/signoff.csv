@@ -1,20 +1,20 @@
 name,figure,value
 inlet_mpre,bench_slice_overrun_cycles,0
 inlet_mpre,bench_target_gap_bytes,2
-inlet_mpre,cell_area_um2,3700.56
-inlet_mpre,core_area_um2,132171
-inlet_mpre,die_area_um2,134110
-inlet_mpre,excepted_endpoints,442
-inlet_mpre,exceptions,14
-inlet_mpre,hold_slack_ns,0.015244
+inlet_mpre,cell_area_um2,3542.87
+inlet_mpre,core_area_um2,132181
+inlet_mpre,die_area_um2,134121
+inlet_mpre,excepted_endpoints,426
+inlet_mpre,exceptions,12
+inlet_mpre,hold_slack_ns,0.017911
 inlet_mpre,max_delays_ns,13.75
 inlet_mpre,multicycles,3
 inlet_mpre,period_ns,1.25
-inlet_mpre,power_mw,155.165
-inlet_mpre,setup_slack_ns,0.015079
-inlet_mpre,synth_cells,11523
-inlet_mpre,timed_endpoints,17452
-inlet_mpre,wire_length_um,358153
+inlet_mpre,power_mw,154.876
+inlet_mpre,setup_slack_ns,0.028571
+inlet_mpre,synth_cells,11508
+inlet_mpre,timed_endpoints,17470
+inlet_mpre,wire_length_um,352728
 mpre_pass,bench_slice_overrun_cycles,0
 mpre_pass,bench_target_gap_bytes,2
 mpre_pass,cell_area_um2,5065.03
