@@ -1,0 +1,45 @@
+# Bounded checks of the residual coder's equivalent mutants
+
+MUTANT_DIR := build/mutant_proofs
+MUTANT_DEPTH ?= 20
+MUTANT_WALL ?= 900
+SBY ?= sby
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+# $(call mutant_bmc,NAME,WANT): patch a copy of the residual coder with
+# tests/mutants/NAME.patch, which asserts that the mutated expression equals
+# the RTL's and covers a state in which the mutation could act. The bmc task
+# searches every input sequence of MUTANT_DEPTH cycles from a start of zeros,
+# and WANT is PASS when no sequence may break the assertion and FAIL when one
+# must. The cover task must reach its state within the same depth, so that
+# the bound is known to pass it. A time-out, an error or the other verdict
+# fails.
+mutant_bmc = dir=$(MUTANT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && \
+  cp rtl/mpre_pkg.sv rtl/mpre_residual.sv $$dir/ && \
+  patch -s -p2 -d $$dir < tests/mutants/$(1).patch && \
+  sed 's/@DEPTH@/$(MUTANT_DEPTH)/' tests/mutants/residual.sby > $$dir/check.sby && \
+  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby cover > cover.log 2>&1); \
+  reached=$$(sed -n 's/.*Reached cover statement in step \([0-9]*\).*/\1/p' $$dir/cover.log | head -1); \
+  echo "mutant-proofs: $(1): state covered at step $${reached:-none}"; \
+  grep -q 'DONE (PASS' $$dir/cover.log && test -n "$$reached" || { tail -5 $$dir/cover.log; exit 1; }; \
+  start=$$(date +%s); \
+  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby bmc > check.log 2>&1); \
+  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir/check.log | tail -1); \
+  echo "mutant-proofs: $(1): $${verdict:-no verdict} at depth $(MUTANT_DEPTH) in $$(( $$(date +%s) - start )) s, want $(2)"; \
+  test "$$verdict" = "$(2)" || { tail -5 $$dir/check.log; exit 1; }
+
+# Mutants 594 and 601 of the residual sequencer: the mutated expression
+# equals the RTL's in every state reached within MUTANT_DEPTH cycles, which
+# is a bounded proof, not a full one
+mutant-proofs:
+	@$(call mutant_bmc,residual_594,PASS)
+	@$(call mutant_bmc,residual_601,PASS)
+	@echo "mutant-proofs: bounded at $(MUTANT_DEPTH) cycles from a start of zeros, every input free"
+
+# The same checks must find a difference in mutations of the same lines that
+# change the output
+mutant-proofs-fails:
+	@$(call mutant_bmc,residual_594_fails,FAIL)
+	@$(call mutant_bmc,residual_601_fails,FAIL)
+	@echo "mutant-proofs-fails: both changed expressions were refused, as they must be"

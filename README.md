@@ -72,7 +72,7 @@ OpenROAD-flow-scripts is expected in `$FLOW_HOME` with its ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model self-test, testbench, coverage and mutants through `signoff`, the partition's flow through global placement with its checks, the top through placement, equivalence of the placed partition, and `signoff run --early` on both levels |
+| `make test` | the CI checks: model self-test, testbench, coverage and mutants through `signoff`, the bounded checks of two surviving mutants, the partition's flow through global placement with its checks, the top through placement, equivalence of the placed partition, and `signoff run --early` on both levels |
 | `make route-pass`, `make route-top` | each level from synthesis to GDS, stage by stage, each stage keyed on the content of its inputs |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the project's own checks; fails if any of them fails. `SIGNOFF_RELEASE=--release` applies the release bars, and `SIGNOFF_RECORD=--record`, in a run of its own, writes the figures that later runs are compared with to `runs/signoff.csv` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts, which it never builds. `RUN=NAME` names the run in the manifest |
@@ -90,6 +90,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `scan-shift-pass`, `scan-shift-top` | a pattern through every chain of the routed netlist |
 | `four-state-pass`, `four-state-top` | control outputs known after reset, from an unknown start |
 | `check-floorplan-pass-final`, `check-floorplan-top-final` | utilization, channels, spine, pin sides, macro orientation, chains and layers of the routed layouts |
+| `mutant-proofs` | the surviving mutants of `mpre_residual.sv` lines 594 and 601, each compared with the RTL's expression over every input sequence of 20 cycles from a start of zeros (a bounded check, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
