@@ -43,3 +43,40 @@ mutant-proofs-fails:
 	@$(call mutant_bmc,residual_594_fails,FAIL)
 	@$(call mutant_bmc,residual_601_fails,FAIL)
 	@echo "mutant-proofs-fails: both changed expressions were refused, as they must be"
+
+# The mutants of mpre_bs_buffers.sv lines 336 and 342 change preload_valid,
+# so that the first word of the oldest finished buffer is read again more
+# often. They leave the output alone if no word of a finished buffer is
+# written and a held preload always belongs to a finished buffer. This target
+# checks those two facts on the packer and the buffers together, from reset
+# and under the encoder's chunk rules, for every input sequence of
+# MUTANT_DEPTH cycles: a bounded check of the premises, not an equivalence
+# proof of the mutants. The cover of a drain that starts on a held preload
+# must be reached within the same depth.
+.PHONY: mutant-lemmas-buffers mutant-lemmas-buffers-fails
+
+# $(call buffers_bmc,NAME,WANT,WRAPPER_PATCH)
+buffers_bmc = dir=$(MUTANT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && \
+  cp rtl/mpre_pkg.sv rtl/mpre_clock_gate.sv rtl/models/fakeram_256x64.sv rtl/mpre_sram_256x64.sv \
+    rtl/mpre_packer.sv rtl/mpre_bs_buffers.sv tests/mutants/pack_buffers.sv tests/mutants/icg_stub.sv $$dir/ && \
+  patch -s -p2 -d $$dir < tests/mutants/buffers_lemmas.patch && \
+  { test -z "$(3)" || patch -s -d $$dir pack_buffers.sv < tests/mutants/$(3); } && \
+  sed 's/@DEPTH@/$(MUTANT_DEPTH)/' tests/mutants/buffers.sby > $$dir/check.sby && \
+  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby cover > cover.log 2>&1); \
+  reached=$$(sed -n 's/.*Reached cover statement in step \([0-9]*\).*/\1/p' $$dir/cover.log | head -1); \
+  echo "mutant-lemmas-buffers: $(1): drain on a held preload covered at step $${reached:-none}"; \
+  grep -q 'DONE (PASS' $$dir/cover.log && test -n "$$reached" || { tail -5 $$dir/cover.log; exit 1; }; \
+  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby bmc > check.log 2>&1); \
+  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir/check.log | tail -1); \
+  echo "mutant-lemmas-buffers: $(1): $${verdict:-no verdict} at depth $(MUTANT_DEPTH), want $(2)"; \
+  test "$$verdict" = "$(2)" || { tail -5 $$dir/check.log; exit 1; }
+
+mutant-lemmas-buffers:
+	@$(call buffers_bmc,buffers_lemmas,PASS,)
+	@echo "mutant-lemmas-buffers: bounded at $(MUTANT_DEPTH) cycles from reset; premises only, the mutants are not compared"
+
+# Without the rule that a slice ends only on a flush, the packer closes a
+# slice twice and writes into the finished buffer, which the check must find
+mutant-lemmas-buffers-fails:
+	@$(call buffers_bmc,buffers_lemmas_fails,FAIL,pack_buffers_fails.patch)
+	@echo "mutant-lemmas-buffers-fails: the weaker chunk rules were refused, as they must be"

@@ -28,6 +28,6 @@ early-top: $(TOP_DIR)/placed.def
 
 # The checks stop at placement, so the top reads the placed partition's views
 test:
-	$(MAKE) --no-print-directory model-test function-top design-pass mutant-proofs mutant-proofs-fails ci-flow equiv-pass early-pass early-top VIEW_SOURCE=placed
+	$(MAKE) --no-print-directory model-test function-top design-pass mutant-proofs mutant-proofs-fails mutant-lemmas-buffers mutant-lemmas-buffers-fails ci-flow equiv-pass early-pass early-top VIEW_SOURCE=placed
 
 include tests/mutant_proofs.mk

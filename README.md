@@ -91,6 +91,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `four-state-pass`, `four-state-top` | control outputs known after reset, from an unknown start |
 | `check-floorplan-pass-final`, `check-floorplan-top-final` | utilization, channels, spine, pin sides, macro orientation, chains and layers of the routed layouts |
 | `mutant-proofs` | the surviving mutants of `mpre_residual.sv` lines 594 and 601, each compared with the RTL's expression over every input sequence of 20 cycles from a start of zeros (a bounded check, not a full proof) |
+| `mutant-lemmas-buffers` | the two facts on which the surviving mutants of `mpre_bs_buffers.sv` lines 336 and 342 leave the output alone (no write into a finished buffer, a held preload belongs to a finished buffer), on the packer and buffers over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, and not a comparison of the mutants) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
