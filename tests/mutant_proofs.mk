@@ -80,3 +80,46 @@ mutant-lemmas-buffers:
 mutant-lemmas-buffers-fails:
 	@$(call buffers_bmc,buffers_lemmas_fails,FAIL,pack_buffers_fails.patch)
 	@echo "mutant-lemmas-buffers-fails: the weaker chunk rules were refused, as they must be"
+
+# Two copies of the packer and buffers, the RTL and a mutated copy, side by
+# side under the same inputs from reset and the encoder's chunk rules, with
+# every output compared in every cycle. The prover first merges the
+# registers of the two copies that it proves equal by induction (the packer
+# and most of the buffers), then searches every input sequence of
+# MITER_DEPTH cycles. Each cycle past 20 about doubles the search.
+.PHONY: mutant-miters mutant-miters-fails
+
+MITER_DEPTH ?= 20
+MITER_WALL ?= 660
+
+# $(call buffers_miter,NAME,WANT): WANT is PASS when no input sequence of
+# MITER_DEPTH cycles may tell the copies apart and FAIL when one must. A run
+# cut off at MITER_WALL seconds has no verdict and fails.
+buffers_miter = dir=$(MUTANT_DIR)/miter_$(1); rm -rf $$dir && mkdir -p $$dir/rtl && \
+  cp rtl/mpre_pkg.sv rtl/mpre_clock_gate.sv rtl/models/fakeram_256x64.sv rtl/mpre_sram_256x64.sv \
+    rtl/mpre_packer.sv rtl/mpre_bs_buffers.sv tests/mutants/pack_buffers.sv tests/mutants/icg_stub.sv $$dir/rtl/ && \
+  cp -r $$dir/rtl $$dir/mutant && \
+  patch -s -p2 -d $$dir/mutant < tests/mutants/$(1).patch && \
+  sed 's/@DEPTH@/$(MITER_DEPTH)/' tests/mutants/buffers_miter.sby > $$dir/miter.sby && \
+  echo "mutant-miters: $(1): comparing with the RTL to depth $(MITER_DEPTH), limit $(MITER_WALL) s" && \
+  start=$$(date +%s); \
+  (cd $$dir && timeout $(MITER_WALL) $(SBY) -f miter.sby > miter.log 2>&1); \
+  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir/miter.log | tail -1); \
+  step=$$(sed -n 's/.*failed assertion .* at  *step \([0-9]*\).*/\1/p' $$dir/miter.log | head -1); \
+  echo "mutant-miters: $(1): $${verdict:-no verdict} at depth $(MITER_DEPTH) in $$(( $$(date +%s) - start )) s$${step:+, first difference at step $$step}, want $(2)"; \
+  test "$$verdict" = "$(2)" || { tail -5 $$dir/miter.log; exit 1; }
+
+# Mutant #106 (line 342, drain_start inverted in the clear of preload_valid)
+# and mutant #90 (line 336, preload_valid loaded with 0 on a preload)
+mutant-miters:
+	@$(call buffers_miter,buffers_342,PASS)
+	@$(call buffers_miter,buffers_336,PASS)
+	@echo "mutant-miters: no difference in any output within $(MITER_DEPTH) cycles from reset (bounded, not a full proof)"
+
+# Line 342 that never clears a preload and line 336 that holds one from reset
+# both send a stale first word on a drain. The first shows only on a second
+# slice, at step 12, so MITER_DEPTH must stay above 12.
+mutant-miters-fails:
+	@$(call buffers_miter,buffers_342_fails,FAIL)
+	@$(call buffers_miter,buffers_336_fails,FAIL)
+	@echo "mutant-miters-fails: both changed statements were told apart from the RTL, as they must be"
