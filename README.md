@@ -77,6 +77,7 @@ OpenROAD-flow-scripts is expected in `$FLOW_HOME` with its ASAP7 platform.
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the project's own checks; fails if any of them fails. `SIGNOFF_RELEASE=--release` applies the release bars, and `SIGNOFF_RECORD=--record`, in a run of its own, writes the figures that later runs are compared with to `runs/signoff.csv` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts, which it never builds. `RUN=NAME` names the run in the manifest |
 | `make pictures` | the layout pictures of both levels |
+| `make mutant-miters` | the two-copy checks of the buffer mutants, kept out of `make test` because the two take about 7 minutes |
 | `python3 -m model.trace --case basic --slice 0 --pass 0 --what steps` | the reference model's intermediate streams for one slice and pass |
 
 The project's own checks, each with a `-fails` twin that must see it refuse a bad input:
@@ -92,6 +93,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `check-floorplan-pass-final`, `check-floorplan-top-final` | utilization, channels, spine, pin sides, macro orientation, chains and layers of the routed layouts |
 | `mutant-proofs` | the surviving mutants of `mpre_residual.sv` lines 594 and 601, each compared with the RTL's expression over every input sequence of 20 cycles from a start of zeros (a bounded check, not a full proof) |
 | `mutant-lemmas-buffers` | the two facts on which the surviving mutants of `mpre_bs_buffers.sv` lines 336 and 342 leave the output alone (no write into a finished buffer, a held preload belongs to a finished buffer), on the packer and buffers over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, and not a comparison of the mutants) |
+| `mutant-miters` | the same two mutants, each in a copy of the packer and buffers set beside the RTL's, with every output compared in every cycle over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
