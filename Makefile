@@ -415,7 +415,7 @@ FORCE:
 
 # The pictures are committed, so that the guide shows the latest routed levels
 doc/images/inlet_mpre_routed.png: $(TOP_DIR)/final.def flow/scripts/picture.py
-	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/final.def --out $@ --trunk 'clock_(trunk_net|column)' --label mpre_pass \
+	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/final.def --out $@ --trunk 'clock_(trunk_net|column|root_feed)' --label mpre_pass \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(call block_lefs,$(TOP_BLOCKS))
 
 doc/images/mpre_pass_routed.png: $(PASS_DIR)/final.def flow/scripts/picture.py
