@@ -198,3 +198,33 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - flat clk 592.1 ps, skew 47.9 ps; 233,145 cells in all
+   * - `016 <016-clock-trials.rst>`_
+     - trial scripts between 02cddda and 69a75e5
+     - inlet_mpre
+     - routed trials of the clock network, extracted by the sign-off command; trial 10 timed by it
+     - +28.6 (flat +23.5)
+     - 0
+     - +17.9 (flat +11.6)
+     - 
+     - 0 router
+     - worst clock pin 78.3 ps in release 1.0, 49.8 ps in trial 10; flat clk 576.0 ps, skew 38.9 ps
+   * - `017 <017-candidate.rst>`_
+     - 69a75e5
+     - both
+     - whole sign-off with --record, SIGNOFF PASS at both levels, every own check passed
+     - +53.0 and +28.6 (flat +23.5)
+     - 0
+     - +11.0 and +17.9 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - worst clock pin 49.8 ps; flat clk 576.0 ps, skew 38.9 ps; 233,130 cells in all
+   * - `018 <018-release.rst>`_
+     - 1bde3bd
+     - both
+     - release run of release 1.1, SIGNOFF PASS at both levels under the release bars, every own check passed
+     - +53.0 and +28.6 (flat +23.5)
+     - 0
+     - +11.0 and +17.9 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - worst clock pin 49.8 ps at SS; flat clk 576.0 ps, skew 38.9 ps; 233,130 cells in all
