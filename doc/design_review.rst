@@ -2,7 +2,7 @@ INLET-MPRE design review
 ========================
 
 Before design work, concrete cases were worked through the plan against the requirements, and each row below is a case that failed.
-A second reading of the plan added the cases S1 to S6.
+A second reading of the plan added the cases S1 to S6, and a reading of release 1.0 against the requirements added R14 to R21.
 Each row gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it.
 Testbench results at commit c322641 come from the sign-off command's bench in runs 002 and 005, and every testbench run named here passes again in the sign-off of closure run 013.
 
@@ -110,3 +110,43 @@ Testbench results at commit c322641 come from the sign-off command's bench in ru
      - high
      - At the sync point only words already restored are marked pending.
      - testbench run ``wpp`` with skipped CTUs at row starts: pass at commit c322641
+   * - R14
+     - The clock path above the register pins missed the grade's 55 ps: each far root hung on a column tap 93 to 137 um away behind a BUFx6f pad, and the trunk's repeaters stood 120 um apart, so ``clock_root_west/A`` saw 78.3 ps at SS and ``clock_trunk_5/A`` 68.5 ps at FF in release 1.0.
+     - high
+     - A clock wire reach of 90 um, derived from the limit with sign-off's extracted wire, sets the trunk's repeater spacing and the store channel's feed. The east block's roots hang on the trunk's last net, tree wires above the leaves over 75 um get a repeater, and the trunk is routed at least width with 0.16 um spacing.
+     - ``clock-transition`` at SS, TT and FF over both levels: 9 pins over at each corner on release 1.0's layouts (run 016), none in runs 017 and 018 (worst 49.8 ps at SS)
+   * - R15
+     - The sign-off command's electrical check held clock-network pins to the 90 ps data limit, so release 1.0's 78.3 ps passed it.
+     - medium
+     - ``clock-transition`` holds every clock pin of both levels to the grade's clock limit, read from the grade script's output. The command's fault is listed in ``signoff/pending``.
+     - ``clock-transition-fails`` (a trunk repeater weakened to BUFx2, 135.4 ps), and the check's failure on release 1.0's layouts in run 016
+   * - R16
+     - Both scan legs crossed the die, and their functional setup was left out by false paths, the one to ``scan_out`` without a proof. Without the exceptions, release 1.0's placement missed by 670.8 ps from ``scan_in`` and 534.2 ps to ``scan_out``.
+     - medium
+     - The top's own flops follow the partitions from west to east and end beside ``scan_out``. The partitions keep the RTL's series, so the input leg still crosses the die. Both exceptions are removed and both legs are timed at 40% of the period.
+     - sign-off slack of runs 017 and 018 (the input leg from ``scan_in[6]`` to ``u_pass0`` at +57.3 ps at SS), the scan shift simulation of both levels, the floorplan check's chain order rule and its bad copy
+   * - R17
+     - Four mutants survived release 1.0's draws without a test or a proof: ``mpre_residual.sv`` lines 594 and 601 and ``mpre_bs_buffers.sv`` lines 336 and 342.
+     - medium
+     - By reasoning none of the four changes an output, so no test can kill them. Each is checked against the RTL for 20 cycles: the residual mutants by asserting the mutated expression equal to the RTL's from a start of zeros, the buffer mutants by two-copy miters from reset under the encoder's chunk rules. These are bounded checks, not full proofs.
+     - ``make mutant-proofs`` (in ``make test``) and ``make mutant-miters``, each with a ``-fails`` twin that a mutation of the same line fails; both passed at the release commit's files in run 018 (594 and 601 in 49 s and 51 s, 342 and 336 in 190 s and 234 s)
+   * - R18
+     - From a random start with both reset pins high, the top's handover and commit-budget assertions fired at the first clock edge, before any reset, so ``reset_both`` could not start from a random state.
+     - low
+     - The three assertions also wait until the core reset pin has first been low. Only assertions changed, and the synthesized top netlist is byte-identical to release 1.0's.
+     - testbench run ``reset_both`` from a random start in the sign-off bench of runs 017 and 018, and seeds 2, 3, 7 and 1234567 by hand
+   * - R19
+     - The ``drain_overlap`` case caught the mutant of ``mpre_packer.sv`` line 52 by 6 cycles (1,174 against a bound of 1,168).
+     - low
+     - Pass 7 drains a 222-beat slice instead of a 62-beat one, so the mutant misses the bound by 166 cycles.
+     - testbench run ``errors`` (1,334 cycles with the mutant, 1,103 on the RTL) and the mutants check of runs 017 and 018
+   * - R20
+     - ``flat-timing`` ended with exit 0 whatever the slack, so a negative flat slack would have passed, and the sign-off summary showed the last mode and corner as if it were the worst.
+     - medium
+     - ``flat-timing`` fails on any negative setup or hold slack in any mode and corner, after writing every figure, and ends with the worst of each and where it lies.
+     - ``flat-timing-fails`` with a clk period 100 ps short (730 failing setup endpoints, worst -82.5 ps) and without ``u_pass3``, in runs 017 and 018
+   * - R21
+     - Tool message codes stood in the Makefile, the loop that holds clock cells was written out twice, and the clock-layer reroute named M6 and M7 itself.
+     - low
+     - The codes are named in the tools' make include, both repairs source one proc, and the reroute reads the grade's clock layers.
+     - the top's routed layout of runs 017 and 018, whose clock-layer check passes with the reroute reading the grade's layers
