@@ -5,7 +5,7 @@ INLET-MPRE sits between the front end, which decides the coding of each slice at
 The chip holds two instances of the hardened top ``inlet_mpre``, each of which holds eight placed copies of the hardened partition ``mpre_pass``.
 This guide gives what you must provide around the block, how you place, supply and clock it, and which views you get.
 Ports and registers are specified in the interface document (INLET-MPRE interface), and the function and its budgets in the specification (INLET-MPRE specification).
-Figures in this guide come from run 015, the release run, unless another run is named.
+Figures in this guide come from run 018, the release run of release 1.1, unless another run is named.
 
 Parameter sets
 --------------
@@ -136,13 +136,17 @@ At SS with the long-life grade's derates, measured flat across both levels:
      - Skew over all registers
      - Registers
    * - ``clk``
-     - 592.1 ps (limit 600 ps)
-     - 47.9 ps (limit 100 ps)
+     - 576.0 ps (limit 600 ps)
+     - 38.9 ps (limit 100 ps)
      - 46,490
    * - ``clk_lite``
-     - 571.6 ps (limit 710 ps)
+     - 555.4 ps (limit 710 ps)
      - 2.6 ps
      - 164
+
+Every pin of both clock networks, from the clock pins through the trunk, taps, roots, pads and clock gates to the register and macro clock pins, is within the long-life grade's 55 ps transition at SS, TT and FF (worst 49.8 ps at SS on ``clock_trunk_8/A``, 47.7 ps at TT and 48.2 ps at FF).
+The trunk enters at the southwest corner and runs along the spine to the east block with repeaters at most 90 um apart, and each column's tap drives the clock pins of its two partitions.
+If you move the block's clock pins, or drive them through a longer wire than the pin's own, you change the first repeater's input, which the trunk's derivation in the specification (Clocks and timing budgets) takes as short.
 
 The port budgets below are measured from the mean clock arrival at the port registers, so you time the block's ports from the clock at its pin plus that arrival, as the Liberty views of the top do.
 
@@ -220,7 +224,7 @@ Scan
 The design is full scan with muxed scan flip-flops, in eight chains at the top.
 Chain c runs from ``scan_in[c]`` through chain c of ``u_pass0`` to ``u_pass7``, and then through the top's own flip-flops of chain c from west to east to ``scan_out[c]``.
 Each chain holds 461 or 462 of the top's own flip-flops, and each partition contributes 671 flip-flops to each chain and 669 to chain 7.
-The lengths below are traced from the netlist of a trial routing of this order, which the scan shift simulation passed.
+The lengths below are traced from the routed netlist of run 018, which the scan shift simulation passed.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +306,7 @@ Open items
 Both levels give SIGNOFF PASS in the release run under the release bars, and every project check passes.
 The SRAM figures remain estimates, as given under Hand-off views.
 
-The clock root and trunk inputs see transitions up to 78.3 ps at SS (``clock_root_west/A``, measured in a session of the flow's timer on the release layout), and the sign-off command judges them against the 90 ps data limit.
-The register clock pins are within the grade's 55 ps clock limit (at most 32.1 ps in the partition and 31.4 ps at the top in the sign-off command's figures), so these few pins need attention only if your flow applies the clock limit to every pin of the clock path.
+The sign-off command's electrical check holds clock-network pins to the 90 ps data limit rather than the grade's 55 ps clock limit, so the project's ``clock-transition`` check stands in for it on the clock path (``signoff/pending``).
+In release 1.1 every clock pin meets 55 ps at every corner by that check.
 
 The RTL reads no array past its end (run 012), and the partition's netlist is proved equal to its RTL with unknowns taken strictly.
