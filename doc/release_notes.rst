@@ -1,6 +1,52 @@
 INLET-MPRE release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 of INLET-MPRE is commit 1bde3bd.
+Its release run, run 018, built both levels from a clean checkout with ``make signoff SIGNOFF_RELEASE=--release`` and wrote the hand-off views with ``make handoff RUN=018``.
+Both levels give SIGNOFF PASS under the release bars, the partition with 29 checks and the top with 30, and every one of the project's own checks passes, ``clock-transition`` among them.
+``signoff/pending`` holds one project row, whose reason starts with 'tool:' (Known limitations below).
+The README gives the run's figures against the targets.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every pin of both clock networks now meets the long-life grade's 55 ps clock transition, at SS, TT and FF, and not only the register clock pins. Release 1.0 reached 78.3 ps at SS on ``clock_root_west/A``. The trunk's repeaters stand at most 90 um apart, a reach that the specification derives from the limit and sign-off's extracted wire, the east block's roots hang on the trunk's last net, the store channel's roots are fed through a repeater, any tree wire above the leaves longer than 75 um gets a repeater, and the trunk is routed at the least width with 0.16 um spacing (run 016). In run 018 the worst clock pin reads 49.8 ps at SS (``clock_trunk_8/A``), and flat ``clk`` insertion delay and skew read 576.0 ps and 38.9 ps.
+* A project check, ``clock-transition``, measures every clock pin of both levels flat with extracted parasitics at SS, TT and FF against the grade's limit, with the stage that made each worst pin. The sign-off command's electrical check holds these pins to the 90 ps data limit, which ``signoff/pending`` lists as a fault of the command, and ``clock-transition`` stands in. On release 1.0's layouts it fails on nine pins at each corner (run 016).
+* The scan chains are stitched again: the top's own flip-flops follow the partitions from west to east and end beside ``scan_out`` on the east edge. The partitions keep the RTL's series, because any other order changes a partition input that the equivalence checks compare. Both functional-mode setup false paths on the scan ports are removed, so both legs are timed at 40% of the period. The input leg, from ``scan_in`` on the west edge to ``u_pass0`` in the east column, still crosses the die and meets its budget (+57.3 ps at SS from ``scan_in[6]``).
+* ``flat-timing`` fails when any mode and corner has a negative setup or hold slack, and it ends with the worst of each over all modes and corners. Its ``-fails`` twin also times the layout against a ``clk`` period 100 ps short.
+* The top's handover and commit-budget assertions wait until the core reset pin has first been low, so that ``reset_both`` runs from a random start with its seed printed, as the other reset runs do. This is an assertion-only change after the RTL freeze, and the top's synthesized netlist is byte-identical to release 1.0's.
+* The ``drain_overlap`` case drains a 222-beat slice, so that the mutant of ``mpre_packer.sv`` line 52 misses the coding bound by 166 cycles instead of 6.
+* Bounded checks for the surviving mutants of ``mpre_residual.sv`` lines 594 and 601 run in ``make test`` (``make mutant-proofs``). Two-copy bounded miters of the surviving mutants of ``mpre_bs_buffers.sv`` lines 336 and 342 against the RTL, with every output compared in every cycle for 20 cycles from reset, run outside it (``make mutant-miters``, about 7 minutes), and a bounded check of the two facts that the buffers' argument rests on runs in ``make test``. Each has a ``-fails`` twin that a mutation of the same line fails. No test can kill these four mutants, and none of the checks is a full proof.
+* Tool message patterns moved into the tools' make include, the repairs hold the clock cells through one shared procedure, and the clock-layer reroute takes its layers from the grade.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run 018
+     - Reason
+   * - Sign-off command's clock transition limit
+     - ``signoff/pending`` row ``clock_pin_transition``
+     - The command's electrical check holds clock-network pins to the 90 ps data limit, not to the grade's 55 ps set in the SDC. ``clock-transition`` stands in and passes at SS, TT and FF.
+   * - Surviving mutants
+     - partition 29 of 30 and 18 of 20 control mutants, top 30 of 30 and 18 of 20 (bars 85% and 70%)
+     - ``mpre_residual.sv`` lines 594 and 601 and ``mpre_bs_buffers.sv`` lines 336 and 342 change no output by reasoning, and the bounded checks find no difference within 20 cycles. Two-copy runs of the residual coder did not finish under a full prover, so no full proof is committed. ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
+   * - Scan input leg
+     - +57.3 ps at SS from ``scan_in[6]`` to ``u_pass0``
+     - The partitions keep the RTL's series from ``u_pass0`` to ``u_pass7``, because any other order changes partition inputs that the equivalence and register checks compare, so the leg from the west edge crosses the die to the east column. Starting the series at ``u_pass7`` would need an RTL change.
+   * - Clock-layer reroute
+     - 2 nets routed again ahead of 374 neighbours, 0 um of clock wire off its layers
+     - The router leaves a few clock nets off their layers in each layout, and which ones depends on the layout. The step reroutes whatever the router lists, and the clock-layer check judges the result.
+   * - Reset assertion flag
+     - ``core_reset_seen`` in the top's RTL, for assertions only
+     - A run that never pulls ``rst_n`` low would judge none of the three handover and commit-budget assertions. Every testbench run resets.
+
 Release 1.0
 -----------
 
@@ -10,7 +56,7 @@ Both levels give SIGNOFF PASS under the release bars, the partition with 29 chec
 The README gives the run's figures against the targets, and the integration notes (INLET-MPRE integration notes) give the views and how to use them.
 
 Changes since the closure run
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The closure run (run 013) was made at ef50846.
 These changes to the layout and its views followed, each with its reason in its commit:
@@ -26,7 +72,7 @@ These changes to the layout and its views followed, each with its reason in its 
 The RTL is unchanged since the closure run.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +94,7 @@ Known limitations
      - The router leaves a few clock nets off their layers in each layout, and which ones depends on the layout. The step reroutes whatever the router lists, and the clock-layer check judges the result, so a later layout can need another round.
 
 Estimates
----------
+~~~~~~~~~
 
 Every SRAM is a typical-only abstract without layout.
 Timing through an SRAM at SS and FF, the SRAMs' share of power and IR drop, and the SRAMs in the GDS are therefore estimates.
