@@ -772,8 +772,8 @@ Sign-off's extraction gives r = 14.2 ohm/um on M6 and 15.0 ohm/um on M7, and rel
 At 90 um this is 42 ps on M6 and 45 ps on M7, which leaves about 10 ps below the limit at SS.
 TT and FF keep that margin, because the wire, not the driver, sets the edge.
 The trunk's repeaters and the store channel's feed are therefore at most 90 um apart.
-A tree buffer is weaker than a trunk repeater but the wire dominates here too (51.9 ps at 89 um behind a BUFx10 on a trial layout), so the trees' wires above the leaves are held to 75 um.
-Shorter steps cost insertion delay: each 90 um stage takes about 43 ps at SS, against 55 ps for each 120 um stage of release 1.0, so the trunk reaches the east block about 30 ps later than a 120 um trunk would, and the east block's tap was removed to recover it.
+A tree buffer is weaker than a trunk repeater but the wire dominates here too (51.9 ps at 89 um behind a BUFx10 in run 016), so the trees' wires above the leaves are held to 75 um.
+Shorter steps cost insertion delay: each 90 um stage takes about 43 ps at SS, against 55 ps for each 120 um stage of release 1.0, so the trunk reaches the east block about 30 ps later than a 120 um trunk would (run 016), and the east block's tap was removed to recover it.
 
 Power and IR drop
 -----------------
