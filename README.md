@@ -4,61 +4,67 @@ INLET-MPRE is the multi-pass CABAC slice re-encoder of a broadcast headend encod
 It takes each HEVC slice as syntax records on a 128-bit AXI4-Stream, codes it eight times at once at quantizer offsets +0 to +7 in eight identical pass partitions, picks the finest version within the slice's byte target, pads it with cabac_zero_words to within two bytes of the target, inserts emulation prevention and sends it on a 64-bit AXI4-Stream.
 It is built in ASAP7 at 800 MHz at the SS corner with a long-life grade, as two levels: the partition `mpre_pass`, hardened once and placed eight times, and the top `inlet_mpre`.
 
-![Routed top level: the west column with the two record stores, two rows of four partitions facing the spine, the clock trunk in red from the southwest corner along the spine, and the east output column](doc/images/inlet_mpre_routed.png)
+![Routed top level: the west column with the two record stores, two rows of four partitions facing the spine, the clock trunk in red from the southwest corner along the spine to the east block, and the east output column](doc/images/inlet_mpre_routed.png)
 
-The picture shows the routed top of release 1.0 with the grid above M4 left out: the eight partitions (named, hatched), the two record stores in the west column, the spine between the rows, and the clock trunk (red) from the clock pins at the southwest corner along the spine.
+The picture shows the routed top of release 1.1 with the grid above M4 left out: the eight partitions (named, hatched), the two record stores in the west column, the spine between the rows, and the clock trunk (red) from the clock pins at the southwest corner along the spine to the east block, with the feed to the store channel's roots.
 `make pictures` draws it and the partition (`doc/images/mpre_pass_routed.png`).
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit b58a925, and its figures come from run 015, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=015` from a clean checkout with an empty build folder.
-Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, so the block is signed off at its targets.
-Commits after b58a925 change only documents and run records.
-The release notes (doc/release_notes.rst) give the changes since the closure run and what remains estimated or weak, and `signoff/pending` is empty.
+**Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
+Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
+`signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
+Commits after 1bde3bd change only documents, pictures and run records.
+The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
+Release 1.0 is commit b58a925 (run 015).
+
+Release 1.1 holds every pin of both clock networks within the long-life grade's 55 ps clock transition, not only the register clock pins, and a check of its own measures it (`clock-transition`).
+The scan chains are stitched so that the top's own flip-flops end beside `scan_out`, and both functional scan exceptions are gone.
 
 **RTL freeze** is declared at commit a1d58bf.
-Two RTL changes followed, each for a sign-off finding (run 012): the event transfer registers its output events before its clock gate (6481be7, a setup miss from `bs_tready`), and the context store reads no array past its end (39a3729, for the equivalence proof with unknowns taken strictly).
-The outline of each level at freeze, with its derivation, is in doc/plan.rst (Floorplan, Sizes); the routed dies are 138.24 x 87.21 um (12,055.9 um2 against a goal of 12,100) and 711.612 x 188.46 um (134,110 um2 against 134,500).
+Three RTL changes followed: the event transfer registers its output events before its clock gate (6481be7, a setup miss from `bs_tready` in run 008), the context store reads no array past its end (39a3729, for the equivalence proof with unknowns taken strictly), and, in release 1.1, the top's handover assertions wait for the first core reset (b4891ce), an assertion-only change that leaves the synthesized netlist unchanged.
+The outline of each level at freeze, with its derivation, is in doc/plan.rst (Floorplan, Sizes); the routed dies are 138.24 x 87.21 um (12,055.9 um2 against a goal of 12,100) and 711.666 x 188.46 um (134,121 um2 against 134,500).
 
 ## Targets and results
 
-Figures come from run 015 at b58a925 (record in `runs/`).
+Figures come from run 018 at 1bde3bd (record in `runs/`).
 Timing is at SS with OCV, the grade's derates and the uncertainties, on extracted parasitics.
 Figures marked *estimate* rest on the SRAM abstracts or their typical-only timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | 015 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | 015 |
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C | partition +53.0 ps, top +15.3 ps, flat +17.5 ps (paths through SRAMs are estimates) | 015 |
-| Hold at FF | met | partition +11.0 ps, top +15.2 ps, flat +11.6 ps | 015 |
-| Scan shift | 100 MHz | flat +1.05 ns setup, +11.6 ps hold | 015 |
-| Uncertainty, derates | 30 ps setup, 8 ps hold, 5% OCV, 7% late grade derate | in every mode's SDC and in both levels' timing views; sdc check passes at both levels | 015 |
-| Port budgets | records 450 ps, bitstream 650 ps, AXI4-Lite 1,250 ps in and 1,100 ps out | from the mean clock arrival; the port skew check passes at both levels | 015 |
-| Transitions | 90 ps data, 55 ps clock | electrical passes at both levels; worst pin 87.8 ps at SS; register clock pins at most 32.1 ps (partition) and 31.4 ps (top) | 015 |
-| Insertion delay, flat | 600 ps core, 710 ps AXI4-Lite | clk 592.1 ps, clk_lite 571.6 ps | 015 |
-| Skew, flat | 100 ps over all registers of a clock | clk 47.9 ps over 46,490 registers, clk_lite 2.6 ps; partition alone 18.5 ps | 015 |
-| Clock layers | M5-M6 partition, M6-M7 top, above the leaf buffers | 0 um outside at both levels (partition 2,457 um, top 7,094 um) | 015 |
-| SLVT share | at most 28% of cells | partition 5.90%, top 3.02%, both levels 5.68% | 015 |
-| Partition utilization | 54% | 53.7% at the floorplan, 60.8% routed with tree, hold and repair buffers | 015 |
-| Top channels | at most 12 um | 2.160 um, spine 11.88 um | 015 |
-| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | VDD 0.75% added up (partition 0.40%, top 0.35%), VSS 0.68% (0.31% and 0.37%) (*estimate*) | 015 |
-| DRC | no marker beyond the stock blocks' rules | 0 at both levels | 015 |
-| Throughput | no slice over R + ceil(Y / BYPASS_BINS) + 40 cycles | slice_overrun_cycles 0 | 015 |
-| Padding | every slice within two bytes of its target | target_gap_bytes 2 | 015 |
-| Cells | 27,000 partition, 12,000 top's own | 27,713 and 11,523 at synthesis | 015 |
-| Testbench | all runs pass; mutants 85% and 70%; coverage 90% lines and branches | top bench 16 of 16 and partition bench 8 of 8 on the RTL and at gate level; mutants 29 of 30 (partition) and 30 of 30 (top), control 18 of 20 at both levels; coverage 98.8% lines and 97.7% branches (partition), 99.8% and 99.3% (top) | 015 |
-| Scan | full scan, chains stitched by location, shift simulation | 8 chains at each level; shift simulation of 5,882 bits (partition) and 47,172 bits (top) without a mismatch | 015 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | 018 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | 018 |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C | partition +53.0 ps, top +28.6 ps, flat +23.5 ps (paths through SRAMs are estimates) | 018 |
+| Hold at FF | met | partition +11.0 ps, top +17.9 ps, flat +11.6 ps | 018 |
+| Scan shift | 100 MHz | top +1.07 ns setup, +17.9 ps hold | 018 |
+| Uncertainty, derates | 30 ps setup, 8 ps hold, 5% OCV, 7% late grade derate | in every mode's SDC and in both levels' timing views; sdc check passes at both levels | 018 |
+| Port budgets | records 450 ps, bitstream 650 ps, AXI4-Lite 1,250 ps in and 1,100 ps out, test ports 40% | from the mean clock arrival; the port skew check passes at both levels; `scan_in` and `scan_out` timed in functional mode too | 018 |
+| Transitions, data | 90 ps | electrical passes at both levels; worst data pin 85.6 ps (top) and 68.6 ps (partition) at SS | 018 |
+| Transitions, clock | 55 ps on every clock pin | `clock-transition`: worst 49.8 ps at SS (`clock_trunk_8/A`), 48.2 ps at FF, 47.7 ps at TT, flat over both levels | 018 |
+| Insertion delay, flat | 600 ps core, 710 ps AXI4-Lite | clk 576.0 ps, clk_lite 555.4 ps | 018 |
+| Skew, flat | 100 ps over all registers of a clock | clk 38.9 ps over 46,490 registers, clk_lite 2.6 ps; partition alone 18.5 ps | 018 |
+| Clock layers | M5-M6 partition, M6-M7 top, above the leaf buffers | 0 um outside at both levels (partition 2,457 um, top 6,789 um) | 018 |
+| SLVT share | at most 28% of cells | partition 5.90%, top 5.83%, both levels 5.89% | 018 |
+| Partition utilization | 54% | 53.7% at the floorplan, 60.8% routed with tree, hold and repair buffers | 018 |
+| Top channels | at most 12 um | 2.160 um, spine 11.88 um | 018 |
+| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | VDD 0.80% added up (partition 0.40%, top 0.40%), VSS 0.68% (0.31% and 0.37%) (*estimate*) | 018 |
+| DRC | no marker beyond the stock blocks' rules | 0 at both levels | 018 |
+| Throughput | no slice over R + ceil(Y / BYPASS_BINS) + 40 cycles | slice_overrun_cycles 0 | 018 |
+| Padding | every slice within two bytes of its target | target_gap_bytes 2 | 018 |
+| Cells | 27,000 partition, 12,000 top's own | 27,713 and 11,508 at synthesis | 018 |
+| Testbench | all runs pass; mutants 85% and 70%; coverage 90% lines and branches | top bench 16 of 16 and partition bench 8 of 8 on the RTL and at gate level; mutants 29 of 30 (partition) and 30 of 30 (top), control 18 of 20 at both levels; coverage 98.8% lines and 97.7% branches (partition), 99.8% and 99.3% (top) | 018 |
+| Scan | full scan, chains stitched by location, shift simulation | 8 chains at each level; shift simulation of 5,882 bits (partition) and 47,172 bits (top) without a mismatch | 018 |
 
 ## What is open
 
-Nothing in `signoff/pending`.
-These remain, each with its reason in the release notes:
+`signoff/pending` holds one row, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
+The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
+These also remain, each with its reason in the release notes:
 
 - Timing through the SRAMs, their power and IR share and their layout rest on typical-only abstracts, so those figures are estimates.
-- Surviving mutants: in the partition's draw `mpre_residual.sv` line 594, `mpre_parser.sv` line 373 and `mpre_bs_buffers.sv` line 342, and in the top's draw `mpre_bs_buffers.sv` line 336 and `mpre_residual.sv` line 601. The release notes give the reasoning for each; `mpre_parser.sv` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
-- The clock root and trunk inputs see up to 78.3 ps at SS in the flow's timer, within the 90 ps limit that the sign-off command applies to them but above the 55 ps of the clock limit, which the register clock pins meet.
-- The functional-mode setup exception to `scan_out` has a written reason but no proof; the one from `scan_in` rests on the register comparisons with `scan_en` at 0.
+- Surviving mutants: `mpre_residual.sv` lines 594 and 601 and `mpre_bs_buffers.sv` lines 336 and 342 are shown equivalent to the RTL only for 20 cycles from a start of zeros or from reset (`make mutant-proofs` and `make mutant-miters`), not by a full proof. `mpre_parser.sv` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
+- The scan input leg runs from `scan_in` on the west edge to `u_pass0` in the east column, because the partitions keep the RTL's series. It meets its functional budget of 500 ps with +57.3 ps at SS.
 
 ## Building the views
 
@@ -84,7 +90,8 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 
 | Target | Measures |
 |---|---|
-| `flat-timing`, `flat-clock` | both levels flat, the partitions by instance with their parasitics, at SS and FF in both modes; insertion delay and skew over all registers |
+| `flat-timing`, `flat-clock` | both levels flat, the partitions by instance with their parasitics, at SS and FF in both modes, failing on any negative slack; insertion delay and skew over all registers |
+| `clock-transition` | the worst transition on every pin of both clock networks, flat over both levels with extracted parasitics, at SS, TT and FF, by stage, against the grade's clock limit |
 | `clock-layers-pass`, `clock-layers-top` | routed clock wire above the leaves on M5-M6 and M6-M7 |
 | `slvt-share` | SLVT cells at each level and in all |
 | `ir-sum` | static drop of both levels added up per rail |
