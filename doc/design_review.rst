@@ -133,7 +133,7 @@ Testbench results at commit c322641 come from the sign-off command's bench in ru
    * - R18
      - From a random start with both reset pins high, the top's handover and commit-budget assertions fired at the first clock edge, before any reset, so ``reset_both`` could not start from a random state.
      - low
-     - The three assertions also wait until the core reset pin has first been low. Only assertions changed, and the synthesized top netlist is byte-identical to release 1.0's.
+     - The three assertions also wait until the core reset pin has first been low. Only assertions changed: with release 1.0's constraints the synthesized top netlist is byte-identical before and after.
      - testbench run ``reset_both`` from a random start in the sign-off bench of runs 017 and 018, and seeds 2, 3, 7 and 1234567 by hand
    * - R19
      - The ``drain_overlap`` case caught the mutant of ``mpre_packer.sv`` line 52 by 6 cycles (1,174 against a bound of 1,168).

@@ -17,7 +17,7 @@ Changes since release 1.0
 * A project check, ``clock-transition``, measures every clock pin of both levels flat with extracted parasitics at SS, TT and FF against the grade's limit, with the stage that made each worst pin. The sign-off command's electrical check holds these pins to the 90 ps data limit, which ``signoff/pending`` lists as a fault of the command, and ``clock-transition`` stands in. On release 1.0's layouts it fails on nine pins at each corner (run 016).
 * The scan chains are stitched again: the top's own flip-flops follow the partitions from west to east and end beside ``scan_out`` on the east edge. The partitions keep the RTL's series, because any other order changes a partition input that the equivalence checks compare. Both functional-mode setup false paths on the scan ports are removed, so both legs are timed at 40% of the period. The input leg, from ``scan_in`` on the west edge to ``u_pass0`` in the east column, still crosses the die and meets its budget (+57.3 ps at SS from ``scan_in[6]``).
 * ``flat-timing`` fails when any mode and corner has a negative setup or hold slack, and it ends with the worst of each over all modes and corners. Its ``-fails`` twin also times the layout against a ``clk`` period 100 ps short.
-* The top's handover and commit-budget assertions wait until the core reset pin has first been low, so that ``reset_both`` runs from a random start with its seed printed, as the other reset runs do. This is an assertion-only change after the RTL freeze, and the top's synthesized netlist is byte-identical to release 1.0's.
+* The top's handover and commit-budget assertions wait until the core reset pin has first been low, so that ``reset_both`` runs from a random start with its seed printed, as the other reset runs do. This is an assertion-only change after the RTL freeze: with release 1.0's constraints the top's synthesized netlist is byte-identical before and after it, and the sign-off command's register check passes. The release's top netlist has 15 cells fewer than release 1.0's, because synthesis reads the functional SDC, which lost the scan exceptions.
 * The ``drain_overlap`` case drains a 222-beat slice, so that the mutant of ``mpre_packer.sv`` line 52 misses the coding bound by 166 cycles instead of 6.
 * Bounded checks for the surviving mutants of ``mpre_residual.sv`` lines 594 and 601 run in ``make test`` (``make mutant-proofs``). Two-copy bounded miters of the surviving mutants of ``mpre_bs_buffers.sv`` lines 336 and 342 against the RTL, with every output compared in every cycle for 20 cycles from reset, run outside it (``make mutant-miters``, about 7 minutes), and a bounded check of the two facts that the buffers' argument rests on runs in ``make test``. Each has a ``-fails`` twin that a mutation of the same line fails. No test can kill these four mutants, and none of the checks is a full proof.
 * Tool message patterns moved into the tools' make include, the repairs hold the clock cells through one shared procedure, and the clock-layer reroute takes its layers from the grade.
