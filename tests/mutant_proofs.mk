@@ -7,27 +7,37 @@ SBY ?= sby
 
 .PHONY: mutant-proofs mutant-proofs-fails
 
-# $(call mutant_bmc,NAME,WANT): patch a copy of the residual coder with
-# tests/mutants/NAME.patch, which asserts that the mutated expression equals
-# the RTL's and covers a state in which the mutation could act. The bmc task
-# searches every input sequence of MUTANT_DEPTH cycles from a start of zeros,
-# and WANT is PASS when no sequence may break the assertion and FAIL when one
-# must. The cover task must reach its state within the same depth, so that
-# the bound is known to pass it. A time-out, an error or the other verdict
-# fails.
-mutant_bmc = dir=$(MUTANT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && \
-  cp rtl/mpre_pkg.sv rtl/mpre_residual.sv $$dir/ && \
-  patch -s -p2 -d $$dir < tests/mutants/$(1).patch && \
-  sed 's/@DEPTH@/$(MUTANT_DEPTH)/' tests/mutants/residual.sby > $$dir/check.sby && \
+# Sources that each check copies into its own folder
+RESIDUAL_FILES := rtl/mpre_pkg.sv rtl/mpre_residual.sv
+BUFFER_FILES := rtl/mpre_pkg.sv rtl/mpre_clock_gate.sv rtl/models/fakeram_256x64.sv rtl/mpre_sram_256x64.sv \
+  rtl/mpre_packer.sv rtl/mpre_bs_buffers.sv tests/mutants/pack_buffers.sv tests/mutants/icg_stub.sv
+
+# $(call bounded_bmc,TARGET,NAME,WANT,FILES,PATCH,SBY,COVERED[,HARNESS_PATCH]):
+# copy FILES, apply tests/mutants/PATCH (and HARNESS_PATCH to
+# pack_buffers.sv), then run SBY's cover task, which must reach its state
+# within MUTANT_DEPTH cycles, so that the bound is known to pass it, and its
+# bmc task over every input sequence of MUTANT_DEPTH cycles. WANT is PASS when
+# no sequence may break the assertions and FAIL when one must. A time-out, an
+# error or the other verdict fails.
+bounded_bmc = dir=$(MUTANT_DIR)/$(2); rm -rf $$dir && mkdir -p $$dir && \
+  cp $(4) $$dir/ && \
+  patch -s -p2 -d $$dir < tests/mutants/$(5) && \
+  { test -z "$(8)" || patch -s -d $$dir pack_buffers.sv < tests/mutants/$(8); } && \
+  sed 's/@DEPTH@/$(MUTANT_DEPTH)/' tests/mutants/$(6) > $$dir/check.sby && \
   (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby cover > cover.log 2>&1); \
   reached=$$(sed -n 's/.*Reached cover statement in step \([0-9]*\).*/\1/p' $$dir/cover.log | head -1); \
-  echo "mutant-proofs: $(1): state covered at step $${reached:-none}"; \
+  echo "$(1): $(2): $(7) covered at step $${reached:-none}"; \
   grep -q 'DONE (PASS' $$dir/cover.log && test -n "$$reached" || { tail -5 $$dir/cover.log; exit 1; }; \
   start=$$(date +%s); \
   (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby bmc > check.log 2>&1); \
   verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir/check.log | tail -1); \
-  echo "mutant-proofs: $(1): $${verdict:-no verdict} at depth $(MUTANT_DEPTH) in $$(( $$(date +%s) - start )) s, want $(2)"; \
-  test "$$verdict" = "$(2)" || { tail -5 $$dir/check.log; exit 1; }
+  echo "$(1): $(2): $${verdict:-no verdict} at depth $(MUTANT_DEPTH) in $$(( $$(date +%s) - start )) s, want $(3)"; \
+  test "$$verdict" = "$(3)" || { tail -5 $$dir/check.log; exit 1; }
+
+# $(call mutant_bmc,NAME,WANT): tests/mutants/NAME.patch makes a copy of the
+# residual coder assert that the mutated expression equals the RTL's, and
+# cover a state in which the mutation could act, from a start of zeros
+mutant_bmc = $(call bounded_bmc,mutant-proofs,$(1),$(2),$(RESIDUAL_FILES),$(1).patch,residual.sby,state)
 
 # Mutants 594 and 601 of the residual sequencer: the mutated expression
 # equals the RTL's in every state reached within MUTANT_DEPTH cycles, which
@@ -55,21 +65,9 @@ mutant-proofs-fails:
 # must be reached within the same depth.
 .PHONY: mutant-lemmas-buffers mutant-lemmas-buffers-fails
 
-# $(call buffers_bmc,NAME,WANT,WRAPPER_PATCH)
-buffers_bmc = dir=$(MUTANT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && \
-  cp rtl/mpre_pkg.sv rtl/mpre_clock_gate.sv rtl/models/fakeram_256x64.sv rtl/mpre_sram_256x64.sv \
-    rtl/mpre_packer.sv rtl/mpre_bs_buffers.sv tests/mutants/pack_buffers.sv tests/mutants/icg_stub.sv $$dir/ && \
-  patch -s -p2 -d $$dir < tests/mutants/buffers_lemmas.patch && \
-  { test -z "$(3)" || patch -s -d $$dir pack_buffers.sv < tests/mutants/$(3); } && \
-  sed 's/@DEPTH@/$(MUTANT_DEPTH)/' tests/mutants/buffers.sby > $$dir/check.sby && \
-  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby cover > cover.log 2>&1); \
-  reached=$$(sed -n 's/.*Reached cover statement in step \([0-9]*\).*/\1/p' $$dir/cover.log | head -1); \
-  echo "mutant-lemmas-buffers: $(1): drain on a held preload covered at step $${reached:-none}"; \
-  grep -q 'DONE (PASS' $$dir/cover.log && test -n "$$reached" || { tail -5 $$dir/cover.log; exit 1; }; \
-  (cd $$dir && timeout $(MUTANT_WALL) $(SBY) -f check.sby bmc > check.log 2>&1); \
-  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir/check.log | tail -1); \
-  echo "mutant-lemmas-buffers: $(1): $${verdict:-no verdict} at depth $(MUTANT_DEPTH), want $(2)"; \
-  test "$$verdict" = "$(2)" || { tail -5 $$dir/check.log; exit 1; }
+# $(call buffers_bmc,NAME,WANT,HARNESS_PATCH): the premises on the packer
+# and buffers from reset, with the harness's chunk rules
+buffers_bmc = $(call bounded_bmc,mutant-lemmas-buffers,$(1),$(2),$(BUFFER_FILES),buffers_lemmas.patch,buffers.sby,drain on a held preload,$(3))
 
 mutant-lemmas-buffers:
 	@$(call buffers_bmc,buffers_lemmas,PASS,)
@@ -96,8 +94,7 @@ MITER_WALL ?= 660
 # MITER_DEPTH cycles may tell the copies apart and FAIL when one must. A run
 # cut off at MITER_WALL seconds has no verdict and fails.
 buffers_miter = dir=$(MUTANT_DIR)/miter_$(1); rm -rf $$dir && mkdir -p $$dir/rtl && \
-  cp rtl/mpre_pkg.sv rtl/mpre_clock_gate.sv rtl/models/fakeram_256x64.sv rtl/mpre_sram_256x64.sv \
-    rtl/mpre_packer.sv rtl/mpre_bs_buffers.sv tests/mutants/pack_buffers.sv tests/mutants/icg_stub.sv $$dir/rtl/ && \
+  cp $(BUFFER_FILES) $$dir/rtl/ && \
   cp -r $$dir/rtl $$dir/mutant && \
   patch -s -p2 -d $$dir/mutant < tests/mutants/$(1).patch && \
   sed 's/@DEPTH@/$(MITER_DEPTH)/' tests/mutants/buffers_miter.sby > $$dir/miter.sby && \
