@@ -14,7 +14,7 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd change only documents, pictures and run records.
+Commits after 1bde3bd change only documents, pictures and run records, but for 8692067, which merges two recipes of the bounded mutant checks into one with the same verdicts; no layout or sign-off run reads that file.
 The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
