@@ -129,7 +129,8 @@ Top ports
 Both AXI4-Stream interfaces follow the AMBA AXI4-Stream rules: a beat transfers in a cycle in which valid and ready are both high, and a valid beat is held, unchanged, until it transfers.
 ``rec_tready`` may depend on nothing but the block's state.
 The block accepts a record beat whenever ``rec_tvalid`` and ``rec_tready`` are high, and a slice ends at the beat with ``rec_tlast``.
-A slice of more than 512 records is cut at 512: its later records are dropped and RECORD_ERROR is set.
+A slice begins with its header, ends with its end of slice and holds at most 512 records, as the INLET-MPRE specification gives in section Malformed slices.
+A slice that breaks one of these rules is accepted to its ``rec_tlast`` and leaves as a rejected descriptor with status 3.
 
 The AXI4-Lite port follows AMBA AXI4-Lite with 32-bit data.
 ``lite_awprot`` and ``lite_arprot`` are ignored.
@@ -162,7 +163,7 @@ Responses are OKAY (0) except where SLVERR (2) is given.
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed record or a slice over 512 records was seen
+     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed slice was rejected
    * - 0x0C
      - SLICES_IN
      - read
@@ -220,6 +221,22 @@ Where requests meet
      - the transaction is dropped and its response never comes; the registers return to their reset values and the core keeps working
    * - either reset falls while a core event crosses to ``clk_lite``
      - the event is counted once or not at all, never twice; events within 12 ``clk_lite`` cycles of either reset may be missed
+   * - a rejected slice next to a failed slice or one over its target
+     - each leaves in its turn with its own status; the rejected one sets RECORD_ERROR alone, the others FAILED or OVER_TARGET
+   * - rejected slices back to back, with both buffers of every pass in use
+     - each leaves in its turn as a rejected descriptor; the passes take each as a short closed slice, so stores, buffers and ``bc_room`` work as for good slices
+   * - ENABLE cleared while a rejected slice is in flight
+     - the slice is accepted to its ``rec_tlast`` and leaves as rejected; no record of a new slice is accepted
+   * - ``rst_n`` falls while a rejected slice is committed or its descriptor is held by ``bs_tready``
+     - as for any slice: the descriptor is lost unless it transfers within the six cycles, the verdicts in flight are cleared, and RECORD_ERROR keeps its value
+   * - ``rst_lite_n`` falls while a rejected slice is in flight
+     - the core sends the rejected descriptor; RECORD_ERROR is set unless the event falls within the 12 ``clk_lite`` cycles of the reset
+   * - a faulty record in the 512th place, record 511
+     - the slice is cut at record 511 and rejected, and its later records are dropped
+   * - a wide group at record 511, whose tail would be the 513th record
+     - the slice has more than 512 records, so it is cut at record 511 and rejected; the wide group is not stored
+   * - a slice of exactly 512 records whose last record ends the slice
+     - a good slice
    * - a record offered, or an AXI4-Lite request made, in the first cycle after a reset ends
      - not accepted until the ready outputs rise, as the specification's reset lengths give (``rec_tready`` 7 ``clk`` cycles after ``rst_n`` rises, the AXI4-Lite ready outputs no earlier than 3 ``clk_lite`` cycles after ``rst_lite_n`` rises)
 

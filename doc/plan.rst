@@ -17,8 +17,9 @@ Normal operation
 ----------------
 
 The front end sends a slice as a sequence of 128-bit records on ``rec_*``, one record a beat, with ``rec_tlast`` on the last record.
-The first record of a slice is its header.
+The first record of a slice is its header, and its last record ends with the end of slice.
 A slice holds at most 512 records.
+A slice that breaks these rules leaves as a rejected descriptor (section Malformed slices).
 
 The top writes the slice into one of its two record stores while it replays the previous slice from the other.
 Replay reads each 256-bit store word and sends it as four 64-bit broadcast words, one a cycle, to all eight partitions at once.
@@ -534,11 +535,74 @@ The bytes sent are the escaped size plus three for each cabac_zero_word, so a sl
    * - 21:19
      - pass chosen, K
    * - 23:22
-     - status: 0 within target, 1 over target, 2 failed
+     - status: 0 within target, 1 over target, 2 failed, 3 rejected
    * - 46:32
      - cabac_zero_word count
    * - 63:48
      - byte target, as the header gave it
+
+Malformed slices
+----------------
+
+The top's record ingress judges every record of a slice as it writes the record into the record store.
+The slice is malformed when any of the faults below is seen, with records counted from 0 within the slice.
+
+.. list-table:: Faults
+   :header-rows: 1
+
+   * - Fault
+     - Record that shows it
+   * - first record is not a header
+     - record 0
+   * - header after the first record
+     - the header
+   * - record of type 0 or 7 to 15
+     - that record
+   * - syntax record with an element identifier above 29 in any slot
+     - that record
+   * - wide group tail whose previous record is not a wide group
+     - the tail
+   * - wide group whose next record is not its tail
+     - the next record, or the wide group when it carries ``rec_tlast``
+   * - end of slice before the slice's last element, in a record before ``rec_tlast`` or ahead of another element of its record
+     - the record with the end of slice
+   * - last record holds no end of slice (a slice of a header alone, too)
+     - the record with ``rec_tlast``
+   * - more than 512 records
+     - record 511 without ``rec_tlast``
+
+The end of slice is an end-of-CTU element (identifier 1) whose value bit 0, end_of_slice_segment_flag, is set.
+These are the only faults judged, and the passes flag nothing beyond them.
+Fields whose values lie outside their stated ranges are not judged and are coded as they are given: reserved bits that are not zero, a slice QP above 51 (the pass then codes at offset 0), a cIdx of 3 or a log2 size outside 2 to 5, and element values outside their binarization.
+A slice of more than 16 substreams is not judged either, and its descriptor gives 15 entry points, so the later substreams have none.
+Such a slice leaves as coded data with status 0 or 1, and it may not decode.
+
+A malformed slice leaves in its turn as its descriptor beat alone, with ``bs_tlast``.
+The descriptor has status 3 and zero in every other field, so the beat is 0x0000_0000_00C0_0000.
+It sets RECORD_ERROR, leaves FAILED and OVER_TARGET as they are, and counts in SLICES_IN and SLICES_OUT like any other slice.
+Every record of the slice is accepted up to ``rec_tlast``, and every other slice leaves as it would without it.
+
+**Closing the slice.**
+At the record that shows the first fault, the ingress stops storing the slice and closes it itself.
+In place of that record it writes one store word whose high half is an end-of-slice record, a syntax record with one end-of-CTU element of value 1.
+The low half keeps the record before the fault when that record belongs in the low half and is not a wide group.
+Otherwise the low half is a record of zero fields: a header when the fault is at record 0, a wide group tail when the record before the fault is a wide group in the previous store word, and an empty syntax record in every other case.
+The ingress accepts the later records of the slice and drops them until ``rec_tlast``.
+Every stored slice therefore begins with one header, ends with one end of slice and holds whole wide groups, so each pass opens it in one buffer, closes it and reports one result.
+The passes are not changed and never see a faulty record.
+They code the closed slice, and its results are discarded.
+
+**Verdict.**
+The ingress sends each slice's verdict, good or rejected, one cycle after it takes the slice's last record.
+The verdict enters a 64-entry queue beside the selector in slice order.
+The selector commits the oldest slice only when all eight results and its verdict are in, and takes the verdict off the queue at the commit.
+For a rejected slice it releases the buffer of every pass and sends the rejected descriptor, as it does for a failed slice.
+The verdict always arrives first, because a pass reports a slice no sooner than about 15 cycles after its last store word is written (store read, four broadcast words, spine stages, record FIFO and parser).
+
+A verdict stays queued from the slice's last record to its commit.
+At most 2 such slices are in the record stores, at most 32 lie wholly in a pass's record FIFO (128 words, and a stored slice has at least 2 records, or 4 words), at most 10 sit in the token queues between a pass's parser and its packer (about 20 places, 2 tokens a slice at least), and at most 2 hold a pass's buffers.
+That is at most 46 verdicts, so the queue of 64 never fills.
+An assertion in the top checks it in every testbench run.
 
 Throughput
 ----------
@@ -553,6 +617,11 @@ A slice needs 1 + ceil(E / 4) + ceil(B / 8) beats, for E entry points and B byte
 Where that exceeds the coding interval, as for a heavily padded slice, the output sets the interval instead, and it is then at most that beat count plus 4 cycles.
 
 Replay starts a slice as soon as the previous slice's replay has ended and the slice's first store word is written, so a long slice behind a short one does not wait for its own input to end.
+The ingress judges each record in the cycle in which it writes it, so a good slice meets no added delay, and the verdict waits for nothing.
+
+A rejected slice is not held to the bound.
+The passes code it up to its first fault, so it costs the coding time of a slice of that length, and a slice cut at 512 records also keeps its store until ``rec_tlast``.
+The slice after it starts its interval at the rejected descriptor and is held to the bound as usual.
 
 **Commit.**
 From the cycle in which the last pass reports a slice's result at its ``res_*`` port to the descriptor beat on ``bs_*``, at most 16 cycles pass when the output is idle and ready: result spine 4, selection 2, descriptor 2, with the rest as margin.
