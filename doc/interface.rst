@@ -129,8 +129,8 @@ Top ports
 Both AXI4-Stream interfaces follow the AMBA AXI4-Stream rules: a beat transfers in a cycle in which valid and ready are both high, and a valid beat is held, unchanged, until it transfers.
 ``rec_tready`` may depend on nothing but the block's state.
 The block accepts a record beat whenever ``rec_tvalid`` and ``rec_tready`` are high, and a slice ends at the beat with ``rec_tlast``.
-A slice begins with its header, ends with its end of slice and holds at most 512 records, as the INLET-MPRE specification gives in section Malformed slices.
-A slice that breaks one of these rules is accepted to its ``rec_tlast`` and leaves as a rejected descriptor with status 3.
+A slice begins with its header, ends with its end of slice, holds at most 512 records and is free of every fault that the INLET-MPRE specification lists in section Malformed slices.
+A slice with a fault is accepted to its ``rec_tlast`` and leaves as a rejected descriptor with status 3.
 
 The AXI4-Lite port follows AMBA AXI4-Lite with 32-bit data.
 ``lite_awprot`` and ``lite_arprot`` are ignored.
@@ -163,7 +163,7 @@ Responses are OKAY (0) except where SLVERR (2) is given.
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed slice was rejected
+     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed slice was found, set when the ingress finds its first fault
    * - 0x0C
      - SLICES_IN
      - read
@@ -228,7 +228,7 @@ Where requests meet
    * - ENABLE cleared while a rejected slice is in flight
      - the slice is accepted to its ``rec_tlast`` and leaves as rejected; no record of a new slice is accepted
    * - ``rst_n`` falls while a rejected slice is committed or its descriptor is held by ``bs_tready``
-     - as for any slice: the descriptor is lost unless it transfers within the six cycles, the verdicts in flight are cleared, and RECORD_ERROR keeps its value
+     - as for any slice: the descriptor is lost unless it transfers within the six cycles, the verdicts in flight are cleared, and RECORD_ERROR keeps its value; if the front end then sends the rest of a slice that the reset cut, that rest leaves as a rejected slice
    * - ``rst_lite_n`` falls while a rejected slice is in flight
      - the core sends the rejected descriptor; RECORD_ERROR is set unless the event falls within the 12 ``clk_lite`` cycles of the reset
    * - a faulty record in the 512th place, record 511

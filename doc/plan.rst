@@ -23,6 +23,7 @@ A slice that breaks these rules leaves as a rejected descriptor (section Malform
 
 The top writes the slice into one of its two record stores while it replays the previous slice from the other.
 Replay reads each 256-bit store word and sends it as four 64-bit broadcast words, one a cycle, to all eight partitions at once.
+A slice that ends in the low half of its last word sends only that half, as two words.
 Each partition writes the words into its record FIFO, rebuilds the records, requantizes the levels at its own offset, binarizes the syntax, selects contexts, codes the bins with the binary arithmetic encoder and packs the bytes into one of its two bitstream buffers.
 When a partition has coded the slice's last bin, it reports a result to the top: the escaped size of the coded slice, an overflow flag, the target as it read it from the header, the buffer that holds the slice and the number of entry points.
 
@@ -544,7 +545,7 @@ The bytes sent are the escaped size plus three for each cabac_zero_word, so a sl
 Malformed slices
 ----------------
 
-The top's record ingress judges every record of a slice as it writes the record into the record store.
+The top's record ingress judges every record of a slice in the cycle in which it takes the record from its skid buffer, ahead of the store write that holds it.
 The slice is malformed when any of the faults below is seen, with records counted from 0 within the slice.
 
 .. list-table:: Faults
@@ -564,22 +565,28 @@ The slice is malformed when any of the faults below is seen, with records counte
      - the tail
    * - wide group whose next record is not its tail
      - the next record, or the wide group when it carries ``rec_tlast``
-   * - end of slice before the slice's last element, in a record before ``rec_tlast`` or ahead of another element of its record
+   * - end of slice before the slice's last element, in a record before ``rec_tlast`` or ahead of an element of nonzero identifier in its record
      - the record with the end of slice
+   * - end of slice whose element also marks a row end (value bit 1), which would code end_of_subset_one_bit after the slice closes
+     - that record
    * - last record holds no end of slice (a slice of a header alone, too)
      - the record with ``rec_tlast``
    * - more than 512 records
      - record 511 without ``rec_tlast``
 
 The end of slice is an end-of-CTU element (identifier 1) whose value bit 0, end_of_slice_segment_flag, is set.
-These are the only faults judged, and the passes flag nothing beyond them.
+Its value bit 2 (second CTU of its row) may be set with it, and the pass then saves the WPP snapshot as usual.
+These are the only faults judged.
+A pass's parser flags the first six kinds too, and its flag also sets RECORD_ERROR, but no faulty record reaches a pass, so the flag stays clear and never decides a verdict.
 Fields whose values lie outside their stated ranges are not judged and are coded as they are given: reserved bits that are not zero, a slice QP above 51 (the pass then codes at offset 0), a cIdx of 3 or a log2 size outside 2 to 5, and element values outside their binarization.
-A slice of more than 16 substreams is not judged either, and its descriptor gives 15 entry points, so the later substreams have none.
+Group records out of their order are not judged either. A pass codes a group that a transform block lacks as all zero, and drops a group that comes after its place in the scan.
+A slice of more than 16 substreams is not judged, and its descriptor gives 15 entry points, so the later substreams have none.
 Such a slice leaves as coded data with status 0 or 1, and it may not decode.
 
-A malformed slice leaves in its turn as its descriptor beat alone, with ``bs_tlast``.
+A malformed slice leaves in its turn as its descriptor beat alone, with ``bs_tlast`` and ``bs_tkeep`` all ones.
 The descriptor has status 3 and zero in every other field, so the beat is 0x0000_0000_00C0_0000.
-It sets RECORD_ERROR, leaves FAILED and OVER_TARGET as they are, and counts in SLICES_IN and SLICES_OUT like any other slice.
+RECORD_ERROR is set when the ingress finds the fault. FAILED and OVER_TARGET are left as they are.
+The slice counts in SLICES_IN at its ``rec_tlast`` and in SLICES_OUT at its descriptor, like any other slice, so SLICES_OUT can count it first when the slice is cut long before its end.
 Every record of the slice is accepted up to ``rec_tlast``, and every other slice leaves as it would without it.
 
 **Closing the slice.**
@@ -591,17 +598,21 @@ The ingress accepts the later records of the slice and drops them until ``rec_tl
 Every stored slice therefore begins with one header, ends with one end of slice and holds whole wide groups, so each pass opens it in one buffer, closes it and reports one result.
 The passes are not changed and never see a faulty record.
 They code the closed slice, and its results are discarded.
+A transform block cut off before its groups is coded with the missing groups as zero, as above.
 
 **Verdict.**
-The ingress sends each slice's verdict, good or rejected, one cycle after it takes the slice's last record.
-The verdict enters a 64-entry queue beside the selector in slice order.
+The ingress registers each slice's verdict and sends it across the die to a 64-entry queue beside the selector, which writes it one cycle later, in slice order.
+A rejection is sent in the cycle after the closing word is written, so the commit never waits for the dropped records.
+A good verdict is sent in the cycle after the slice's last record is taken, which is also the cycle after its last store word is written.
+The next slice's verdict cannot come earlier, because its records follow the ``rec_tlast`` of this one.
 The selector commits the oldest slice only when all eight results and its verdict are in, and takes the verdict off the queue at the commit.
-For a rejected slice it releases the buffer of every pass and sends the rejected descriptor, as it does for a failed slice.
-The verdict always arrives first, because a pass reports a slice no sooner than about 15 cycles after its last store word is written (store read, four broadcast words, spine stages, record FIFO and parser).
+For a rejected slice it releases the buffer of every pass and sends the rejected descriptor, as it does for a failed slice, so the commit budget holds.
+The verdict always arrives first.
+It is queued 2 cycles after the last store word is written, while the last result of the slice comes at least 19 cycles after that word (store read 1, hold 1, four broadcast words 4, spine stages 4 to column 0, the partition's input register 1, record FIFO 2, parser 1, header steps 5, and the result spine 4 at the top).
 
-A verdict stays queued from the slice's last record to its commit.
-At most 2 such slices are in the record stores, at most 32 lie wholly in a pass's record FIFO (128 words, and a stored slice has at least 2 records, or 4 words), at most 10 sit in the token queues between a pass's parser and its packer (about 20 places, 2 tokens a slice at least), and at most 2 hold a pass's buffers.
-That is at most 46 verdicts, so the queue of 64 never fills.
+A verdict stays queued from its slice's fault or ``rec_tlast`` to the commit.
+Counted with slices of the smallest size, one store word or 4 broadcast words, at most these slices hold a queued verdict: 2 in the record stores, 2 in the replay register and the broadcast spine, 33 wholly or partly in a pass's record FIFO (128 words, which the words in flight share under ``bc_room``), 11 in the requantizer's and binarizer's token queues (7 and 4 places, 1 token a slice at least), 2 in the encoder and packer, and 2 in the pass's buffers.
+That is at most 52 verdicts, so the queue of 64 never fills.
 An assertion in the top checks it in every testbench run.
 
 Throughput
@@ -617,11 +628,14 @@ A slice needs 1 + ceil(E / 4) + ceil(B / 8) beats, for E entry points and B byte
 Where that exceeds the coding interval, as for a heavily padded slice, the output sets the interval instead, and it is then at most that beat count plus 4 cycles.
 
 Replay starts a slice as soon as the previous slice's replay has ended and the slice's first store word is written, so a long slice behind a short one does not wait for its own input to end.
-The ingress judges each record in the cycle in which it writes it, so a good slice meets no added delay, and the verdict waits for nothing.
+The ingress judges each record in the cycle in which it takes it from the skid buffer, so a good slice meets no added delay.
+
+The bound also needs the broadcast to keep ahead of the coding.
+Replay sends a record every 2 cycles, so a slice of N records is bound by the broadcast at 2N + 40 cycles when its records hold fewer than 2 steps each on average, and its interval is then at most the larger of the two bounds.
 
 A rejected slice is not held to the bound.
-The passes code it up to its first fault, so it costs the coding time of a slice of that length, and a slice cut at 512 records also keeps its store until ``rec_tlast``.
-The slice after it starts its interval at the rejected descriptor and is held to the bound as usual.
+The passes code it up to its first fault, and its store stays in use until its ``rec_tlast``, however long its dropped records last.
+The slice after it cannot arrive before that ``rec_tlast``, so its interval counts from the later of the rejected descriptor and 16 cycles after its own first record is accepted, which covers the record path to pass 0 (about 13 cycles), and it is held to the bound from there.
 
 **Commit.**
 From the cycle in which the last pass reports a slice's result at its ``res_*`` port to the descriptor beat on ``bs_*``, at most 16 cycles pass when the output is idle and ready: result spine 4, selection 2, descriptor 2, with the rest as margin.
@@ -658,6 +672,7 @@ While a partition is in reset, its ``bc_room`` is low, so no record is broadcast
 A core reset alone clears every slice in flight.
 Within six ``clk`` edges of ``rst_n`` falling, ``rec_tready`` and ``bs_tvalid`` fall, and a record or beat transferred in those six cycles is lost with the rest.
 The downstream sees the current slice stop without ``bs_tlast``, and the next beat after the reset is the descriptor of the first slice that completes after it.
+If the front end goes on with the rest of a slice that the reset cut, that rest arrives without its header and leaves as a rejected slice.
 The AXI4-Lite registers keep their values.
 Events of the last 12 ``clk_lite`` cycles before the core reset may be missing from the counters.
 
