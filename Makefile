@@ -429,6 +429,7 @@ pictures: doc/images/inlet_mpre_routed.png doc/images/mpre_pass_routed.png
 include tools/equivalence.mk
 -include tools/scan_sim.mk
 -include scripts/checks.mk
+include scripts/eco_checks.mk
 -include flow/flat.mk
 include tests/tests.mk
 
