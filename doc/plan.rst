@@ -591,9 +591,12 @@ Every record of the slice is accepted up to ``rec_tlast``, and every other slice
 
 **Closing the slice.**
 At the record that shows the first fault, the ingress stops storing the slice and closes it itself.
-In place of that record it writes one store word whose high half is an end-of-slice record, a syntax record with one end-of-CTU element of value 1.
+In place of that record it writes one store word whose high half is an end-of-slice record.
+It makes that record from the faulty one by rewriting only the fields that a pass decodes: the type becomes syntax, element 0 becomes an end of CTU with value bits 0 to 2 set to end of slice alone, and the identifiers of elements 1 to 3 become 0, so that those slots are padding.
 The low half keeps the record before the fault when that record belongs in the low half and is not a wide group.
-Otherwise the low half is a record of zero fields: a header when the fault is at record 0, a wide group tail when the record before the fault is a wide group in the previous store word, and an empty syntax record in every other case.
+Otherwise the low half keeps its record with the type rewritten: to a header when the fault is at record 0, to a wide group tail when the record before the fault is a wide group in the previous store word, and to a group in every other case.
+The fields that are not rewritten keep whatever the record held. The pass decodes them as it would any header, tail or group, and since the slice is rejected, its coded bytes are never sent.
+Rewriting a few fields rather than whole records keeps the store's write data path short, because only 31 of its 256 bits need a select.
 The ingress accepts the later records of the slice and drops them until ``rec_tlast``.
 Every stored slice therefore begins with one header, ends with one end of slice and holds whole wide groups, so each pass opens it in one buffer, closes it and reports one result.
 The passes are not changed and never see a faulty record.
