@@ -608,10 +608,11 @@ The ingress registers each slice's verdict and sends it across the die to a 64-e
 A rejection is sent in the cycle after the closing word is written, so the commit never waits for the dropped records.
 A good verdict is sent in the cycle after the slice's last record is taken, which is also the cycle after its last store word is written.
 The next slice's verdict cannot come earlier, because its records follow the ``rec_tlast`` of this one.
-The selector commits the oldest slice only when all eight results and its verdict are in, and takes the verdict off the queue at the commit.
+The selector commits the oldest slice when all eight results are in, as before, and takes the verdict off the queue at the commit.
 For a rejected slice it releases the buffer of every pass and sends the rejected descriptor, as it does for a failed slice, so the commit budget holds.
-The verdict always arrives first.
+The commit does not wait for the verdict, because the verdict always arrives first.
 It is queued 2 cycles after the last store word is written, while the last result of the slice comes at least 19 cycles after that word (store read 1, hold 1, four broadcast words 4, spine stages 4 to column 0, the partition's input register 1, record FIFO 2, parser 1, header steps 5, and the result spine 4 at the top).
+An assertion in the top checks at every commit that the verdict is queued.
 
 A verdict stays queued from its slice's fault or ``rec_tlast`` to the commit.
 Counted with slices of the smallest size, one store word or 4 broadcast words, at most these slices hold a queued verdict: 2 in the record stores, 2 in the replay register and the broadcast spine, 33 wholly or partly in a pass's record FIFO (128 words, which the words in flight share under ``bc_room``), 11 in the requantizer's and binarizer's token queues (7 and 4 places, 1 token a slice at least), 2 in the encoder and packer, and 2 in the pass's buffers.

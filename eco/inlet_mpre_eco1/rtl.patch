@@ -11,7 +11,7 @@ index 538a181..1fbc2f4 100644
      "rtl/mpre_sram_256x256.sv",
      "rtl/inlet_mpre.sv"
 diff --git a/rtl/inlet_mpre.sv b/rtl/inlet_mpre.sv
-index fbcfd66..07ffe77 100644
+index fbcfd66..423f069 100644
 --- a/rtl/inlet_mpre.sv
 +++ b/rtl/inlet_mpre.sv
 @@ -114,6 +114,8 @@ module inlet_mpre
@@ -41,11 +41,11 @@ index fbcfd66..07ffe77 100644
      .slice_ready(slice_ready),
      .commit(commit),
      .cmd_valid(cmd_valid),
-@@ -789,6 +795,24 @@ module inlet_mpre
+@@ -789,6 +795,31 @@ module inlet_mpre
    assert property (descriptor_in_budget);
    assert property (drained_word_in_budget);
  
-+  // Check that the verdict queue never takes a verdict while full
++  // Count the queued verdicts, and check that the queue never takes one while full
 +  logic [6:0] verdicts_waiting;
 +
 +  always_ff @(posedge clk) begin
@@ -61,7 +61,14 @@ index fbcfd66..07ffe77 100644
 +    verdict_valid & ~commit |-> verdicts_waiting < 7'd64;
 +  endproperty
 +
++  // Check that every commit finds its slice's verdict queued
++  property verdict_before_commit;
++    @(posedge clk) disable iff (!rst_n || !east_reset_n || !core_reset_seen)
++    commit |-> verdicts_waiting != 7'd0;
++  endproperty
++
 +  assert property (verdict_queue_room);
++  assert property (verdict_before_commit);
 +
    // Place the partitions, scan chains in series from pass 0
    assign scan_chain[0] = scan_in;
@@ -302,7 +309,7 @@ index 08588d7..822c1c2 100644
        PHASE_ENTRY: begin
          chunk_bytes <= {32'd0, entry_word};
 diff --git a/rtl/mpre_selector.sv b/rtl/mpre_selector.sv
-index 41a3dc2..9ecf455 100644
+index 41a3dc2..005d80f 100644
 --- a/rtl/mpre_selector.sv
 +++ b/rtl/mpre_selector.sv
 @@ -20,6 +20,10 @@ module mpre_selector (
@@ -324,12 +331,11 @@ index 41a3dc2..9ecf455 100644
  
    // Hold one slot per pass and buffer
    logic [7:0][1:0]       slot_valid;
-@@ -93,6 +98,20 @@ module mpre_selector (
+@@ -93,6 +98,19 @@ module mpre_selector (
      end
    end
  
 +  // Queue the verdicts until their slices commit
-+  logic verdict_ready;
 +  logic rejected;
 +
 +  mpre_verdict_queue u_verdicts (
@@ -337,7 +343,7 @@ index 41a3dc2..9ecf455 100644
 +    .rst_n(rst_n),
 +    .push(verdict_valid),
 +    .push_rejected(verdict_rejected),
-+    .head_valid(verdict_ready),
++    .head_valid(),
 +    .head_rejected(rejected),
 +    .pop(commit)
 +  );
@@ -345,7 +351,7 @@ index 41a3dc2..9ecf455 100644
    // Choose the lowest eligible offset, else the highest without overflow
    logic       any_eligible;
    logic       any_fit;
-@@ -119,12 +138,22 @@ module mpre_selector (
+@@ -119,12 +137,23 @@ module mpre_selector (
    assign any_eligible = |head_eligible;
    assign any_fit = ~&head_overflow;
    assign chosen = any_eligible ? lowest_eligible : highest_fit;
@@ -363,9 +369,9 @@ index 41a3dc2..9ecf455 100644
 +  end
  
 -  // Commit once every pass has reported the oldest slice
--  assign commit = (&head_valid) & slice_ready;
-+  // Commit once every pass has reported the oldest slice, and release every buffer of a rejected one
-+  assign commit = (&head_valid) & verdict_ready & slice_ready;
++  // Commit once every pass has reported the oldest slice, and release every buffer of a rejected one.
++  // The verdict is queued long before the slice's last result, so the commit does not wait for it.
+   assign commit = (&head_valid) & slice_ready;
    assign cmd_valid = commit;
 -  assign first_pull = commit & any_fit;
 +  assign first_pull = commit & any_fit & ~rejected;
