@@ -604,14 +604,17 @@ They code the closed slice, and its results are discarded.
 A transform block cut off before its groups is coded with the missing groups as zero, as above.
 
 **Verdict.**
-The ingress registers each slice's verdict and sends it across the die to a 64-entry queue beside the selector, which writes it one cycle later, in slice order.
+The ingress registers each slice's verdict and writes it, in slice order, into a 64-entry queue beside it in the west column.
+The queue holds its head entry in a register, which the selector in the east column reads across the die, and it takes the head off when the selector's registered commit comes back across the die in the next cycle.
+The next commit comes at least 4 cycles later, because the output sequencer takes a new slice only after the descriptor of the last one, so the new head is ready in time.
+The queue stands in the west because the east column's clock leaves and the spine's east end have no room for its 78 flip-flops and their wiring.
 A rejection is sent in the cycle after the closing word is written, so the commit never waits for the dropped records.
 A good verdict is sent in the cycle after the slice's last record is taken, which is also the cycle after its last store word is written.
 The next slice's verdict cannot come earlier, because its records follow the ``rec_tlast`` of this one.
-The selector commits the oldest slice when all eight results are in, as before, and takes the verdict off the queue at the commit.
+The selector commits the oldest slice when all eight results are in, as before.
 For a rejected slice it releases the buffer of every pass and sends the rejected descriptor, as it does for a failed slice, so the commit budget holds.
 The commit does not wait for the verdict, because the verdict always arrives first.
-It is queued 2 cycles after the last store word is written, while the last result of the slice comes at least 19 cycles after that word (store read 1, hold 1, four broadcast words 4, spine stages 4 to column 0, the partition's input register 1, record FIFO 2, parser 1, header steps 5, and the result spine 4 at the top).
+It is queued 1 cycle after the last store word is written, while the last result of the slice comes at least 19 cycles after that word (store read 1, hold 1, four broadcast words 4, spine stages 4 to column 0, the partition's input register 1, record FIFO 2, parser 1, header steps 5, and the result spine 4 at the top).
 An assertion in the top checks at every commit that the verdict is queued.
 
 A verdict stays queued from its slice's fault or ``rec_tlast`` to the commit.

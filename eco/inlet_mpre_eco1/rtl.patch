@@ -11,7 +11,7 @@ index 538a181..1fbc2f4 100644
      "rtl/mpre_sram_256x256.sv",
      "rtl/inlet_mpre.sv"
 diff --git a/rtl/inlet_mpre.sv b/rtl/inlet_mpre.sv
-index fbcfd66..423f069 100644
+index fbcfd66..9705e45 100644
 --- a/rtl/inlet_mpre.sv
 +++ b/rtl/inlet_mpre.sv
 @@ -114,6 +114,8 @@ module inlet_mpre
@@ -23,7 +23,7 @@ index fbcfd66..423f069 100644
  
    mpre_ingress u_ingress (
      .clk(clk),
-@@ -134,6 +136,8 @@ module inlet_mpre
+@@ -134,10 +136,27 @@ module inlet_mpre
      .closed(store_closed),
      .last_half(store_last_half),
      .release_store(store_release),
@@ -32,16 +32,42 @@ index fbcfd66..423f069 100644
      .slice_in(slice_in),
      .record_error(ingress_error)
    );
-@@ -407,6 +411,8 @@ module inlet_mpre
+ 
++  // Queue each slice's verdict beside the ingress until the registered commit
++  // of its slice, which crosses the die as the selector reads the head
++  logic head_rejected;
++  logic info_load;
++
++  mpre_verdict_queue u_verdicts (
++    .clk(clk),
++    .rst_n(west_reset_n),
++    .push(verdict_valid),
++    .push_rejected(verdict_rejected),
++    .head_valid(),
++    .head_rejected(head_rejected),
++    .pop(info_load)
++  );
++
+   logic [1:0]        store_enable;
+   logic [1:0]        store_write;
+   logic [1:0][7:0]   store_address;
+@@ -381,7 +400,6 @@ module inlet_mpre
+   logic [7:0]  cmd_drain;
+   logic [7:0]  cmd_buffer;
+   logic        first_pull;
+-  logic        info_load;
+   logic [1:0]  info_status;
+   logic [2:0]  info_pass;
+   logic [2:0]  info_offset;
+@@ -407,6 +425,7 @@ module inlet_mpre
      .target_valid(res_valid[0]),
      .target_buffer(pass0_result.buffer),
      .target(pass0_result.target),
-+    .verdict_valid(verdict_valid),
-+    .verdict_rejected(verdict_rejected),
++    .rejected(head_rejected),
      .slice_ready(slice_ready),
      .commit(commit),
      .cmd_valid(cmd_valid),
-@@ -789,6 +795,31 @@ module inlet_mpre
+@@ -789,6 +808,31 @@ module inlet_mpre
    assert property (descriptor_in_budget);
    assert property (drained_word_in_budget);
  
@@ -309,21 +335,20 @@ index 08588d7..822c1c2 100644
        PHASE_ENTRY: begin
          chunk_bytes <= {32'd0, entry_word};
 diff --git a/rtl/mpre_selector.sv b/rtl/mpre_selector.sv
-index 41a3dc2..005d80f 100644
+index 41a3dc2..e2fe9a8 100644
 --- a/rtl/mpre_selector.sv
 +++ b/rtl/mpre_selector.sv
-@@ -20,6 +20,10 @@ module mpre_selector (
+@@ -20,6 +20,9 @@ module mpre_selector (
    input  logic             target_buffer,
    input  logic [15:0]      target,
  
-+  // Verdict of each slice from the ingress, in slice order
-+  input  logic             verdict_valid,
-+  input  logic             verdict_rejected,
++  // Verdict of the oldest slice from the verdict queue
++  input  logic             rejected,
 +
    // Output path ready for a slice
    input  logic             slice_ready,
  
-@@ -44,6 +48,7 @@ module mpre_selector (
+@@ -44,6 +47,7 @@ module mpre_selector (
    localparam logic [1:0] STATUS_WITHIN = 2'd0;
    localparam logic [1:0] STATUS_OVER = 2'd1;
    localparam logic [1:0] STATUS_FAILED = 2'd2;
@@ -331,27 +356,7 @@ index 41a3dc2..005d80f 100644
  
    // Hold one slot per pass and buffer
    logic [7:0][1:0]       slot_valid;
-@@ -93,6 +98,19 @@ module mpre_selector (
-     end
-   end
- 
-+  // Queue the verdicts until their slices commit
-+  logic rejected;
-+
-+  mpre_verdict_queue u_verdicts (
-+    .clk(clk),
-+    .rst_n(rst_n),
-+    .push(verdict_valid),
-+    .push_rejected(verdict_rejected),
-+    .head_valid(),
-+    .head_rejected(rejected),
-+    .pop(commit)
-+  );
-+
-   // Choose the lowest eligible offset, else the highest without overflow
-   logic       any_eligible;
-   logic       any_fit;
-@@ -119,12 +137,23 @@ module mpre_selector (
+@@ -119,12 +123,23 @@ module mpre_selector (
    assign any_eligible = |head_eligible;
    assign any_fit = ~&head_overflow;
    assign chosen = any_eligible ? lowest_eligible : highest_fit;
@@ -378,7 +383,7 @@ index 41a3dc2..005d80f 100644
    assign cmd_buffer = head_buffer;
  
    always_comb begin
-@@ -218,9 +247,9 @@ module mpre_selector (
+@@ -218,9 +233,9 @@ module mpre_selector (
  
    always_ff @(posedge info_clk) begin
      info_status <= status;
