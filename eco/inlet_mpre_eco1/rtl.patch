@@ -11,47 +11,37 @@ index 538a181..1fbc2f4 100644
      "rtl/mpre_sram_256x256.sv",
      "rtl/inlet_mpre.sv"
 diff --git a/rtl/inlet_mpre.sv b/rtl/inlet_mpre.sv
-index fbcfd66..9705e45 100644
+index fbcfd66..bb12cde 100644
 --- a/rtl/inlet_mpre.sv
 +++ b/rtl/inlet_mpre.sv
-@@ -114,6 +114,8 @@ module inlet_mpre
+@@ -114,6 +114,10 @@ module inlet_mpre
    logic [1:0]       store_release;
    logic             slice_in;
    logic             ingress_error;
 +  logic             verdict_valid;
 +  logic             verdict_rejected;
++  logic             head_rejected;
++  logic             info_load;
  
    mpre_ingress u_ingress (
      .clk(clk),
-@@ -134,10 +136,27 @@ module inlet_mpre
+@@ -134,10 +138,15 @@ module inlet_mpre
      .closed(store_closed),
      .last_half(store_last_half),
      .release_store(store_release),
 +    .verdict_valid(verdict_valid),
 +    .verdict_rejected(verdict_rejected),
++    .commit_done(info_load),
++    .head_rejected(head_rejected),
      .slice_in(slice_in),
      .record_error(ingress_error)
    );
  
-+  // Queue each slice's verdict beside the ingress until the registered commit
-+  // of its slice, which crosses the die as the selector reads the head
-+  logic head_rejected;
-+  logic info_load;
-+
-+  mpre_verdict_queue u_verdicts (
-+    .clk(clk),
-+    .rst_n(west_reset_n),
-+    .push(verdict_valid),
-+    .push_rejected(verdict_rejected),
-+    .head_valid(),
-+    .head_rejected(head_rejected),
-+    .pop(info_load)
-+  );
 +
    logic [1:0]        store_enable;
    logic [1:0]        store_write;
    logic [1:0][7:0]   store_address;
-@@ -381,7 +400,6 @@ module inlet_mpre
+@@ -381,7 +390,6 @@ module inlet_mpre
    logic [7:0]  cmd_drain;
    logic [7:0]  cmd_buffer;
    logic        first_pull;
@@ -59,7 +49,7 @@ index fbcfd66..9705e45 100644
    logic [1:0]  info_status;
    logic [2:0]  info_pass;
    logic [2:0]  info_offset;
-@@ -407,6 +425,7 @@ module inlet_mpre
+@@ -407,6 +415,7 @@ module inlet_mpre
      .target_valid(res_valid[0]),
      .target_buffer(pass0_result.buffer),
      .target(pass0_result.target),
@@ -67,7 +57,7 @@ index fbcfd66..9705e45 100644
      .slice_ready(slice_ready),
      .commit(commit),
      .cmd_valid(cmd_valid),
-@@ -789,6 +808,31 @@ module inlet_mpre
+@@ -789,6 +798,31 @@ module inlet_mpre
    assert property (descriptor_in_budget);
    assert property (drained_word_in_budget);
  
@@ -100,7 +90,7 @@ index fbcfd66..9705e45 100644
    assign scan_chain[0] = scan_in;
  
 diff --git a/rtl/mpre_ingress.sv b/rtl/mpre_ingress.sv
-index 24ab1db..0895fc5 100644
+index 24ab1db..20a37c1 100644
 --- a/rtl/mpre_ingress.sv
 +++ b/rtl/mpre_ingress.sv
 @@ -1,6 +1,8 @@
@@ -113,18 +103,21 @@ index 24ab1db..0895fc5 100644
    input  logic             clk,
    input  logic             rst_n,
    input  logic             port_rst_n,
-@@ -28,6 +30,10 @@ module mpre_ingress (
+@@ -28,6 +30,13 @@ module mpre_ingress (
    output logic [1:0]       last_half,
    input  logic [1:0]       release_store,
  
-+  // Verdict on each slice, in slice order
++  // Verdict on each slice, in slice order, and the oldest one for the selector,
++  // taken off the queue by the selector's registered commit
 +  output logic             verdict_valid,
 +  output logic             verdict_rejected,
++  input  logic             commit_done,
++  output logic             head_rejected,
 +
    // Events
    output logic             slice_in,
    output logic             record_error
-@@ -118,36 +124,156 @@ module mpre_ingress (
+@@ -118,36 +127,156 @@ module mpre_ingress (
      skid_last <= rec_tlast;
    end
  
@@ -172,7 +165,7 @@ index 24ab1db..0895fc5 100644
 +                     || (slot_end[2] && slot_used[3]);
 +  // A row end on the end of slice would code a terminate bin after the slice closes
 +  assign bad_syntax = is_syntax && ((slot_over != 4'd0) || end_early || (slot_end_row != 4'd0) || (has_end && !main_last));
-+
+ 
 +  // Cut the slice at its first fault
 +  always_comb begin
 +    cut = 1'b0;
@@ -213,7 +206,7 @@ index 24ab1db..0895fc5 100644
 +  // becomes its tail, and the faulty record or a wide group becomes a group
 +  logic       cut_low;
 +  logic [3:0] cut_low_type;
- 
++
 +  always_comb begin
 +    cut_low = 1'b1;
 +    if (first) begin
@@ -286,7 +279,7 @@ index 24ab1db..0895fc5 100644
    logic even_clk;
  
    mpre_clock_gate u_even_gate (
-@@ -182,14 +308,14 @@ module mpre_ingress (
+@@ -182,14 +311,25 @@ module mpre_ingress (
              words[s] <= words[s] + 9'd1;
            end
            closed[s] <= main_last;
@@ -298,6 +291,17 @@ index 24ab1db..0895fc5 100644
    end
  
 -  // Count slices at the port, and flag the records past the limit
++  // Queue the verdicts until their slices commit
++  mpre_verdict_queue u_verdicts (
++    .clk(clk),
++    .rst_n(rst_n),
++    .push(verdict_valid),
++    .push_rejected(verdict_rejected),
++    .head_valid(),
++    .head_rejected(head_rejected),
++    .pop(commit_done)
++  );
++
 +  // Count slices at the port, and flag each rejected slice
    assign slice_in = accept & rec_tlast;
 -  assign record_error = consume & ~keep;
