@@ -436,25 +436,29 @@ include tests/tests.mk
 # Sign-off of both levels
 # -----------------------
 
-# make signoff builds both levels to GDS, runs the sign-off command on the
-# partition and then the top, and runs the project's own checks. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# make signoff builds both levels to GDS and the top's ECO from the routed
+# top, runs the sign-off command on the partition, the top and the ECO, and
+# runs the project's own checks on the release design and on the ECO design.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
 SIGNOFF_THREADS ?= 8
 # --record writes each level's figures to runs/signoff.csv for the next runs to match
 SIGNOFF_RECORD ?=
 # --release applies the release bars, under which no item may stay open and
 # the figures must match runs/signoff.csv, so it cannot be given with --record
 SIGNOFF_RELEASE ?=
-OWN_CHECKS := check-floorplan-pass-final check-floorplan-top-final clock-layers-pass clock-layers-top \
-  clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails scan-shift-pass scan-shift-top \
-  scan-shift-fails four-state-pass four-state-top four-state-fails flat-timing flat-timing-fails \
-  flat-clock flat-clock-fails clock-transition clock-transition-fails
+SIGNOFF_LEVELS := mpre_pass inlet_mpre inlet_mpre_eco1
+OWN_CHECKS := release-layouts release-layouts-fails check-floorplan-pass-final check-floorplan-top-final \
+  clock-layers-pass clock-layers-top clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails \
+  scan-shift-pass scan-shift-top scan-shift-fails four-state-pass four-state-top four-state-fails \
+  flat-timing flat-timing-fails flat-clock flat-clock-fails clock-transition clock-transition-fails \
+  $(ECO_CHECKS)
 
-signoff-layouts: route-pass views-pass route-top
+signoff-layouts: route-pass views-pass route-top route-top-eco
 
 signoff: signoff-layouts
 	@failed=""; \
-	for level in mpre_pass inlet_mpre; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \
@@ -467,7 +471,7 @@ signoff: signoff-layouts
 	  grep -v "^make.*: \*\*\* " build/$$check.log | tail -2; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: every level, the ECO and every own check passed"
 
 # Own floorplan checks on the routed layouts: utilization, channels, pins and chains
 check-floorplan-pass-final: $(PASS_DIR)/final.def

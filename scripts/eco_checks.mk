@@ -7,8 +7,8 @@
 ECO_TOP_DIR := build/inlet_mpre_eco1
 ECO_SIGNOFF_DIR := build/signoff/inlet_mpre_eco1
 ECO_SOURCE_DIR := build/eco1/src
-ECO_CHECKS := check-floorplan-top-eco1 clock-layers-top-eco1 slvt-share-eco1 ir-sum-eco1 scan-shift-top-eco1 \
-  four-state-top-eco1 flat-timing-eco1 flat-clock-eco1 clock-transition-eco1
+ECO_CHECKS := eco-frozen-current eco-frozen-current-fails check-floorplan-top-eco1 clock-layers-top-eco1 slvt-share-eco1 \
+  ir-sum-eco1 scan-shift-top-eco1 four-state-top-eco1 flat-timing-eco1 flat-clock-eco1 clock-transition-eco1
 
 .PHONY: $(ECO_CHECKS) release-layouts release-layouts-fails
 
@@ -81,3 +81,34 @@ release-layouts-fails:
 	@if ($(call layout_sums,$(RELEASE_TOP_DEF_SUM)=$(CHECKS_DIR)/changed_final.def)); then \
 	  echo "release-layouts-fails: the check passed a changed DEF"; exit 1; \
 	else echo "release-layouts-fails: the check refused the changed DEF, as it must"; fi
+
+# Frozen table of the ECO
+# -----------------------
+
+# The ECO's sign-off reads its [frozen] exceptions from a committed file that
+# make eco-frozen writes from the ECO stage's listing; eco-frozen-current
+# fails when a new run of the stage lists other cells
+ECO_FROZEN := signoff/inlet_mpre_eco1_frozen.toml
+ECO_FROZEN_ARGS = --start $(TOP_DIR)/final.def
+
+.PHONY: eco-frozen eco-frozen-current eco-frozen-current-fails
+
+eco-frozen:
+	$(PYTHON) flow/scripts/eco_frozen.py $(ECO_TOP_DIR)/frozen_except.txt $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+
+# $(call frozen_compare,LISTING): write the table from LISTING and compare it with the committed one
+frozen_compare = $(PYTHON) flow/scripts/eco_frozen.py $(1) $(ECO_FROZEN_ARGS) --out $(CHECKS_DIR)/eco_frozen.toml && \
+  if cmp -s $(ECO_FROZEN) $(CHECKS_DIR)/eco_frozen.toml; then echo "eco-frozen-current: $(ECO_FROZEN) matches the stage's listing"; \
+  else echo "eco-frozen-current: $(ECO_FROZEN) differs from the stage's listing $(1)"; exit 1; fi
+
+eco-frozen-current:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call frozen_compare,$(ECO_TOP_DIR)/frozen_except.txt)
+
+# Compare with a listing that lacks its last name, which must fail
+eco-frozen-current-fails:
+	@mkdir -p $(CHECKS_DIR)
+	sed '$$d' $(ECO_TOP_DIR)/frozen_except.txt > $(CHECKS_DIR)/frozen_except_short.txt
+	@if ($(call frozen_compare,$(CHECKS_DIR)/frozen_except_short.txt)); then \
+	  echo "eco-frozen-current-fails: the check passed a shorter listing"; exit 1; \
+	else echo "eco-frozen-current-fails: the check refused the shorter listing, as it must"; fi
