@@ -430,6 +430,7 @@ include tools/equivalence.mk
 -include tools/scan_sim.mk
 -include scripts/checks.mk
 -include flow/flat.mk
+include flow/eco.mk
 include tests/tests.mk
 
 # Sign-off of both levels
