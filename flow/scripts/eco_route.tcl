@@ -1,0 +1,700 @@
+# Top functional ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set prefix $::env(ECO_PREFIX)
+set ::summary [open $::env(ECO_REPORT) w]
+
+# Print a progress line and keep it in the report
+proc note {line} {
+  puts "eco: $line"
+  puts $::summary $line
+  flush $::summary
+}
+
+# Time the start layout as the repairs will judge it, for the record
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(MPRE_SDC_FUNC)
+source $::env(MPRE_SDC_AFTER_SWAP)
+set_propagated_clock [all_clocks]
+source $::env(MPRE_TEST_NETS_TCL)
+free_test_ports
+with_output_to_variable start_setup { report_worst_slack -max -digits 1 }
+with_output_to_variable start_hold { report_worst_slack -min -digits 1 }
+regexp {(-?[\d.]+)\s*$} [string trim $start_setup] -> start_setup
+regexp {(-?[\d.]+)\s*$} [string trim $start_hold] -> start_hold
+note "start layout: worst setup $start_setup ps, worst hold $start_hold ps"
+
+# Take out the fillers, which come back at the end
+remove_fillers
+
+# Record every start cell with its place, status and master
+set start_status [dict create]
+set start_place [dict create]
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set start_status $name [$inst getPlacementStatus]
+  dict set start_place $name [$inst getLocation]
+  dict set start_master $name [[$inst getMaster] getName]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+note "start: [dict size $start_status] cells without fillers, [dict size $start_nets] nets"
+
+# Open a session of edits, whose routes the router updates at its end
+global_route -start_incremental
+
+# Read the cones that differ
+set channel [open $::env(ECO_CONES)]
+set records [lmap line [split [read $channel] \n] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  set line
+}]
+close $channel
+
+# Keep every net whose pins change, for the router
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Find or make a net that the patch names
+proc patch_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# Find the layout's net for a reference of the patch. An input port's
+# loads hang on its port buffer, so new loads join them behind it.
+proc resolve {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      return [patch_net $name]
+    }
+    pin {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $name/$pin is unconnected in the layout"
+      }
+      return $net
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+          }
+        }
+      }
+      return $net
+    }
+  }
+  error "eco: unread reference $reference"
+}
+
+# Connect a pin to a net, and mark both nets
+proc rewire {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Copy the gates of the changed cones
+set added {}
+foreach record $records {
+  if {[lindex $record 0] ne "cell"} continue
+  lassign $record - name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach pair $pins {
+    rewire [$inst findITerm [lindex $pair 0]] [resolve [lrange $pair 1 end]]
+  }
+  lappend added $inst
+}
+note "copied [llength $added] gates of the changed cones"
+
+# Make the new registers the flow's scan flop of the same drive and flavour
+set registers {}
+foreach record $records {
+  if {[lindex $record 0] ne "register"} continue
+  lassign $record - name master_name output data peers
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    error "eco: $name is a $master_name, which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  rewire [$inst findITerm QN] [patch_net $output]
+  rewire [$inst findITerm D] [resolve $data]
+  lappend added $inst
+  lappend registers [list $inst $peers]
+}
+note "made [llength $registers] new scan flops"
+
+# Reconnect the endpoints to their new cones. An output port keeps its port
+# buffer, whose input takes the new cone.
+set endpoints 0
+set losers {}
+foreach record $records {
+  if {[lindex $record 0] ne "endpoint"} continue
+  set target [resolve [lrange $record 4 end]]
+  if {[lindex $record 1] eq "pin"} {
+    set iterm [[$block findInst [lindex $record 2]] findITerm [lindex $record 3]]
+  } else {
+    set port [$block findBTerm [lindex $record 2]]
+    set iterm ""
+    foreach candidate [[$port getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        set iterm [[$candidate getInst] findITerm A]
+      }
+    }
+    if {$iterm eq ""} {
+      touch [$port getNet]
+      $port disconnect
+      $port connect $target
+      touch $target
+      incr endpoints
+      continue
+    }
+  }
+  lappend losers [$iterm getNet]
+  rewire $iterm $target
+  incr endpoints
+}
+note "reconnected $endpoints endpoints"
+
+# Remove the cells that drive nothing any more, from the nets that lost
+# loads back to the registers
+set removed {}
+proc is_kept {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master getType] ne "CORE" ||
+    [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]}]
+}
+proc drivers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return $names
+}
+proc sweep {nets} {
+  set work {}
+  foreach net $nets {
+    lappend work {*}[drivers $net]
+  }
+  while {[llength $work]} {
+    set name [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [is_kept $inst]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+    }
+    if {$loaded} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      touch $net
+      if {![$iterm isOutputSignal]} {
+        lappend inputs $net
+      }
+    }
+    lappend ::removed $name
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+      lappend work {*}[drivers $net]
+    }
+  }
+}
+sweep $losers
+
+# Bridge the chain over each removed register and take it out with its cone
+set bridged {}
+foreach record $records {
+  if {[lindex $record 0] ne "removed"} continue
+  set inst [$block findInst [lindex $record 1]]
+  set shift_in [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  set cone [list [[$inst findITerm D] getNet]]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      rewire $iterm $shift_in
+    }
+  }
+  lappend removed [$inst getName]
+  lappend bridged [$inst getName]
+  odb::dbInst_destroy $inst
+  sweep $cone
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+note "removed [llength $removed] cells that drive nothing, with [llength $bridged] registers bridged in their chains"
+
+# Find where a module's start cells lie, for the new cells to keep within
+proc module_of {name} {
+  set name [string range $name [string length $::prefix] end]
+  return [expr {[string first . $name] < 0 ? "" : [lindex [split $name .] 0]}]
+}
+set module_boxes [dict create]
+foreach inst [$block getInsts] {
+  set module [module_of "$prefix[$inst getName]"]
+  if {$module eq "" || [[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $module_boxes $module]} {
+    dict set module_boxes $module [list $x $y $x $y]
+    continue
+  }
+  lassign [dict get $module_boxes $module] x0 y0 x1 y1
+  dict set module_boxes $module [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+proc clamp {name point} {
+  set module [module_of $name]
+  if {![dict exists $::module_boxes $module]} {
+    return $point
+  }
+  lassign [dict get $::module_boxes $module] x0 y0 x1 y1
+  lassign $point x y
+  return [list [expr {max($x0, min($x1, $x))}] [expr {max($y0, min($y1, $y))}]]
+}
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc centre {points} {
+  return [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+}
+
+# Give each new flop the clock and scan enable of a register of its clock
+# in its module, and chain it in front of that register's successor. The
+# flop takes that register's place, so that the leaf's new branch stays
+# short. Each leaf takes the fewest new sinks that the registers allow.
+set sinks {}
+set joins {}
+set leaf_use [dict create]
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc successor {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && ![$iterm isOutputSignal]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+proc chain_end {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        set master [[$load getMaster] getName]
+        if {[[$load getMaster] isBlock] || [string match DLL* $master]} {
+          return "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![regexp {^(BUF|INV)} $master]} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return "an unknown end"
+}
+proc chain_of {iterm} {
+  set inst [$iterm getInst]
+  for {set step 0} {$step < 20000} {incr step} {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$output getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next [successor $inst]
+    if {$next eq ""} {
+      return [chain_end $net]
+    }
+    set inst [$next getInst]
+  }
+  return "?"
+}
+foreach entry $registers {
+  lassign $entry inst peers
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $start_status [[$other getInst] getName]]} {
+        lappend points [[$other getInst] getLocation]
+      }
+    }
+  }
+  set candidates [lmap peer $peers {
+    set other [$block findInst $peer]
+    if {$other eq "NULL"} continue
+    set other
+  }]
+  if {![llength $points]} {
+    set points [lmap other $candidates {$other getLocation}]
+  }
+  set here [clamp [$inst getName] [centre $points]]
+  set ranked [lsort -integer -index 1 [lmap other $candidates {
+    list $other [distance $here [$other getLocation]]
+  }]]
+  set chosen ""
+  for {set cap 1} {$chosen eq "" && $cap <= 8} {incr cap} {
+    foreach pair $ranked {
+      set peer [lindex $pair 0]
+      set clock [[$peer findITerm CLK] getNet]
+      if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= $cap} continue
+      set next [successor $peer]
+      if {$next eq ""} continue
+      set chosen $peer
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "eco: no register of [$inst getName]'s clock with a free leaf and a successor"
+  }
+  dict incr leaf_use [$clock getName]
+  $inst setLocation {*}[$chosen getLocation]
+  $inst setPlacementStatus PLACED
+  rewire [$inst findITerm CLK] $clock
+  rewire [$inst findITerm SE] [[$chosen findITerm SE] getNet]
+  rewire [$inst findITerm SI] [$next getNet]
+  rewire $next [[$inst findITerm QN] getNet]
+  lappend sinks [$inst getName]
+  set chain [chain_of $next]
+  lappend joins "[$inst getName] after [$chosen getName] before [[$next getInst] getName] on [$clock getName], chain to $chain"
+}
+foreach line $joins {
+  note "new flop $line"
+}
+
+
+# Place each new gate at the median of the placed cells it connects to,
+# within its module's extent, in a few rounds so that gates among new gates
+# follow. Nets of over 30 pins pull no gate.
+set gates [lmap inst $added {
+  if {[$inst getPlacementStatus] ne "NONE"} continue
+  set inst
+}]
+for {set round 0} {$round < 6} {incr round} {
+  set spots {}
+  foreach inst $gates {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+          lappend points [$neighbour getLocation]
+        }
+      }
+    }
+    if {[llength $points]} {
+      lappend spots $inst [clamp [$inst getName] [centre $points]]
+    }
+  }
+  foreach {inst spot} $spots {
+    $inst setLocation {*}$spot
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $gates {
+  if {[$inst getPlacementStatus] ne "NONE"} continue
+  set module [module_of [$inst getName]]
+  if {![dict exists $module_boxes $module]} {
+    error "eco: [$inst getName] connects to nothing placed and has no module"
+  }
+  lassign [dict get $module_boxes $module] x0 y0 x1 y1
+  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells with every start cell locked, then give the start
+# cells back their own status. The repairs move cells to make room, start
+# cells too, so those go back to their places first.
+proc legalize {} {
+  set locked {}
+  set returned 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_status $name]} continue
+    if {[$inst getLocation] ne [dict get $::start_place $name]} {
+      $inst setLocation {*}[dict get $::start_place $name]
+      incr returned
+    }
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$returned} {
+    note "legalize: $returned start cells that the repair moved put back"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus [dict get $::start_status [$inst getName]]
+  }
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_place $name] && [$inst getLocation] ne [dict get $::start_place $name]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "eco: legalizing moved [llength $moved] start cells: [lrange $moved 0 9]"
+  }
+}
+legalize
+note "placed [llength $added] new cells, no start cell moved"
+
+
+# Drop the wires of every data net whose pins changed, and route the edits
+# globally. Clock leaves that gained a sink keep their wires, and the
+# detailed router joins the new pin to them.
+proc drop_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+set dropped [drop_wires [dict keys $touched]]
+global_route -end_incremental
+note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
+
+# Route in detail
+proc route {stage} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  note "$stage: detailed route leaves $violations violations"
+  return $violations
+}
+route "first route"
+
+# Report the worst slacks and limit misses on extracted parasitics, with
+# the worst paths kept in the reports. A layout is clean when it meets
+# every limit and misses setup and hold by no more than the start layout.
+proc worst {kind} {
+  with_output_to_variable text { report_worst_slack -$kind -digits 1 }
+  if {![regexp {worst slack (?:max |min )?(-?[\d.]+)} $text -> value]} {
+    error "eco: unread slack: $text"
+  }
+  return $value
+}
+proc report_slack {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set misses [regexp -all -line {VIOLATED} $limits]
+  note "$stage: worst setup [worst max] ps, worst hold [worst min] ps, $misses limit misses"
+  set name [string map {{ } _ , {}} $stage]
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/eco_${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/eco_${name}_hold.rpt
+  return [expr {$misses == 0 && [worst max] >= min(0.0, $::start_setup) && [worst min] >= min(0.0, $::start_hold)}]
+}
+
+# Repair limits, setup and hold on the extracted routes with the margins of
+# the base flow's repair after routing, and route what the repair changed.
+# The global routes' estimates misjudge the unchanged layout (424 limit
+# misses and paths a nanosecond short that the release meets), so the
+# repairs wait for extracted parasitics.
+set repairs {}
+set known [dict create]
+foreach inst $added {
+  dict set known [$inst getName] 1
+}
+proc repair {stage} {
+  set before [llength [$::block getInsts]]
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+  legalize
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name] || [dict exists $::known $name]} continue
+    dict set ::known $name 1
+    lappend ::repairs $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend names [[$iterm getNet] getName]
+        dict set ::touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  drop_wires [lsort -unique $names]
+  global_route -end_incremental
+  note "$stage: repair added [expr {[llength [$::block getInsts]] - $before}] cells"
+  route $stage
+}
+# Hold every start cell, every clock net and every start net that the ECO
+# left alone, so that the repairs size only the ECO's own cells and buffer
+# only its nets. The unchanged layout reads some picoseconds short of hold
+# in this timer where sign-off passed it, and repairing it there cost setup.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK" || ([dict exists $start_nets $name] && ![dict exists $touched $name])} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+note "held [llength $held] start cells and [llength $held_nets] nets for the repairs"
+set clean [report_slack "first route"]
+for {set round 1} {!$clean && $round <= 3} {incr round} {
+  repair "repair round $round"
+  set clean [report_slack "repair round $round"]
+}
+
+# Repair antennas, and route again while that adds cells
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  incr rounds
+  global_route -start_incremental
+  repair_antennas
+  legalize
+  global_route -end_incremental
+  route "antenna round $rounds"
+}
+set antennas [check_antennas]
+note "antennas: $antennas nets after $rounds repair rounds"
+report_slack "final"
+
+# Give the held cells and nets back, and hold the test ports again
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+hold_test_ports
+
+# Fill the rows and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Count what changed against the start
+set removed_cells {}
+set resized {}
+set moved {}
+dict for {name status} $start_status {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed_cells $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $start_master $name]} {
+    lappend resized $name
+  }
+  if {[$inst getLocation] ne [dict get $start_place $name]} {
+    lappend moved $name
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    incr new_cells
+  }
+}
+note "summary: $new_cells cells added ([llength $added] from the patch, [llength $repairs] by repair), [llength $removed_cells] removed,\
+  [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets rerouted, [llength $sinks] new flops"
+
+# Write the cells that the frozen placement and clock tree must except
+set channel [open $::env(ECO_EXCEPT) w]
+puts $channel "# removed"
+foreach name [lsort $removed_cells] {
+  puts $channel $name
+}
+puts $channel "# new sinks"
+foreach name [lsort $sinks] {
+  puts $channel $name
+}
+close $channel
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+note "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+close $::summary
