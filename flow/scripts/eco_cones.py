@@ -625,29 +625,29 @@ def main():
             endpoint_lines.append(f"{quote('pin', database_name(cell), pin)} {target}")
 
     register_lines = []
+    clock_groups = {}
     for cell in added:
         master = patched.cells[cell]
         connections = patched.connections[cell]
         clock = patched_cones.digest(connections["CLK"])
-        module = cell.split(".")[0]
-        peers = [other for other in sorted(base_sources & patched_sources)
-                 if other.split(".")[0] == module and base.cells[other].startswith("DFF")
-                 and base_cones.digest(base.connections[other]["CLK"]) == clock and other in layout_cells]
-        if not peers:
-            peers = [other for other in sorted(base_sources & patched_sources)
-                     if base.cells[other].startswith("DFF")
-                     and base_cones.digest(base.connections[other]["CLK"]) == clock]
-        if not peers:
-            fail(f"{cell}: no register of the layout has its clock")
+        if clock not in clock_groups:
+            clock_groups[clock] = [other for other in sorted(base_sources & patched_sources)
+                                   if base.cells[other].startswith("DFF") and other in layout_cells
+                                   and base_cones.digest(base.connections[other]["CLK"]) == clock]
+            if not clock_groups[clock]:
+                fail(f"{cell}: no register of the layout has its clock")
+        group = f"clock{list(clock_groups).index(clock)}"
         register_lines.append(quote("register", database_name(cell), master, new_net(cell, "QN"),
-                                    reference(connections["D"])) + " {" + " ".join(
-                                        "{" + database_name(peer) + "}" for peer in peers) + "}")
+                                    reference(connections["D"])) + " {" + group + "}")
+    group_lines = [quote("clock", f"clock{index}") + " {" + " ".join(
+        "{" + database_name(peer) + "}" for peer in peers) + "}" for index, peers in enumerate(clock_groups.values())]
 
     lines.append("# cells")
     for cell, master, connections in order:
         lines.append(quote("cell", copied[cell], master) + " {" + " ".join(
             f"{{{pin} {target}}}" for pin, target in sorted(connections.items())) + "}")
-    lines.append("# registers")
+    lines.append("# registers and the registers of their clocks")
+    lines.extend(group_lines)
     lines.extend(register_lines)
     lines.append("# removed")
     lines.extend(quote("removed", database_name(cell)) for cell in removed)

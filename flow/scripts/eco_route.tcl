@@ -141,9 +141,16 @@ note "copied [llength $added] gates of the changed cones"
 
 # Make the new registers the flow's scan flop of the same drive and flavour
 set registers {}
+set clock_groups [dict create]
+foreach record $records {
+  if {[lindex $record 0] eq "clock"} {
+    dict set clock_groups [lindex $record 1] [lindex $record 2]
+  }
+}
 foreach record $records {
   if {[lindex $record 0] ne "register"} continue
-  lassign $record - name master_name output data peers
+  lassign $record - name master_name output data group
+  set peers [dict get $clock_groups $group]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
     error "eco: $name is a $master_name, which has no scan twin"
   }
@@ -302,10 +309,11 @@ proc centre {points} {
   return [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 
-# Give each new flop the clock and scan enable of a register of its clock
-# in its module, and chain it in front of that register's successor. The
-# flop takes that register's place, so that the leaf's new branch stays
-# short. Each leaf takes the fewest new sinks that the registers allow.
+# Give each new flop the clock and scan enable of the register of its clock
+# nearest to the centre of its module's registers of that clock, and chain
+# it in front of that register's successor. The flop takes that register's place, so that the leaf's new
+# branch stays short. A leaf takes a fourth new sink only when no register
+# of the clock has a leaf with fewer.
 set sinks {}
 set joins {}
 set leaf_use [dict create]
@@ -398,7 +406,14 @@ foreach entry $registers {
     if {$other eq "NULL"} continue
     set other
   }]
-  if {![llength $points]} {
+  set module [module_of "$prefix[$inst getName]"]
+  set own [lmap other $candidates {
+    if {[module_of "$prefix[$other getName]"] ne $module} continue
+    $other getLocation
+  }]
+  if {[llength $own]} {
+    set points $own
+  } elseif {![llength $points]} {
     set points [lmap other $candidates {$other getLocation}]
   }
   set here [clamp [$inst getName] [centre $points]]
@@ -406,7 +421,7 @@ foreach entry $registers {
     list $other [distance $here [$other getLocation]]
   }]]
   set chosen ""
-  for {set cap 1} {$chosen eq "" && $cap <= 8} {incr cap} {
+  for {set cap 3} {$chosen eq "" && $cap <= 12} {incr cap} {
     foreach pair $ranked {
       set peer [lindex $pair 0]
       set clock [[$peer findITerm CLK] getNet]
@@ -544,7 +559,10 @@ proc route {stage} {
   note "$stage: detailed route leaves $violations violations"
   return $violations
 }
-route "first route"
+# Stop where the route does not close, rather than repair on broken wires
+if {[route "first route"]} {
+  error "eco: the first detailed route leaves violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+}
 
 # Report the worst slacks and limit misses on extracted parasitics, with
 # the worst paths kept in the reports. A layout is clean when it meets
