@@ -60,7 +60,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=$(ECO_NAME) PARTITION_VIEWS=$(CURDIR)/$(PASS_VIEW_DIR) \
   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(KIT_FLOW_DONT_USE)' KEEP_VARS=1 \
   ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_REPORT=$(CURDIR)/$(ECO_DIR)/eco_report.txt \
-  ECO_EXCEPT=$(CURDIR)/$(ECO_DIR)/frozen_except.txt ECO_PREFIX=$(ECO_NAME)_
+  ECO_EXCEPT=$(CURDIR)/$(ECO_DIR)/frozen_except.txt ECO_PREFIX=$(ECO_NAME)_ \
+  MPRE_ECO_CHECKS_TCL=$(PNR_ECO_CHECKS_TCL)
 
 # $(call eco_step,TARGETS,LOG): one flow call of the ECO, its output kept in the log
 eco_step = $(ECO_ORFS) $(1) > $(ECO_DIR)/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/$(2).log; exit 1; }
@@ -69,7 +70,7 @@ ECO_SCRIPTS := flow/scripts/eco_cones.py flow/scripts/eco_route.tcl flow/scripts
 
 $(ECO_DIR)/route.key: FORCE $(TOP_FINAL) $(ECO_DIR)/synth.v
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(ECO_THREADS)" $(ECO_START).odb $(ECO_START).sdc $(TOP_DIR)/synth.v \
-	  $(TOP_DIR)/final.v $(ECO_DIR)/synth.v $(ECO_SCRIPTS) flow/inlet_mpre/config.mk flow/kit.mk tools/tools.mk
+	  $(TOP_DIR)/final.v $(ECO_DIR)/synth.v $(ECO_SCRIPTS) $(PNR_ECO_CHECKS_TCL) flow/inlet_mpre/config.mk flow/kit.mk tools/tools.mk
 
 ECO_FINAL := $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 

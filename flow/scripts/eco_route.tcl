@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
+source $::env(MPRE_ECO_CHECKS_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(ECO_PREFIX)
@@ -277,7 +278,9 @@ note "removed [llength $removed] cells that drive nothing, with [llength $bridge
 
 # Find where a module's start cells lie, for the new cells to keep within
 proc module_of {name} {
-  set name [string range $name [string length $::prefix] end]
+  if {[string first $::prefix $name] == 0} {
+    set name [string range $name [string length $::prefix] end]
+  }
   return [expr {[string first . $name] < 0 ? "" : [lindex [split $name .] 0]}]
 }
 set module_boxes [dict create]
@@ -309,14 +312,7 @@ proc centre {points} {
   return [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 
-# Give each new flop the clock and scan enable of the register of its clock
-# nearest to the centre of its module's registers of that clock, and chain
-# it in front of that register's successor. The flop takes that register's place, so that the leaf's new
-# branch stays short. A leaf takes a fourth new sink only when no register
-# of the clock has a leaf with fewer.
-set sinks {}
-set joins {}
-set leaf_use [dict create]
+# Chain walks
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -389,107 +385,171 @@ proc chain_of {iterm} {
   }
   return "?"
 }
-foreach entry $registers {
-  lassign $entry inst peers
+# Find the free area of the rows in bins of 2.16 by 1.08 um, less the start
+# cells and macros. Bins under a blockage take nothing, because the spine's
+# east mouth is kept free for the nets into the east block by a soft
+# blockage that the detailed placer does not see.
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set bin_width [expr {round(2.16 * $dbu)}]
+set bin_height [expr {round(1.08 * $dbu)}]
+array set capacity {}
+array set room {}
+proc bins_over {box} {
+  set keys {}
+  set i0 [expr {[$box xMin] / $::bin_width}]
+  set i1 [expr {([$box xMax] - 1) / $::bin_width}]
+  set j0 [expr {[$box yMin] / $::bin_height}]
+  set j1 [expr {([$box yMax] - 1) / $::bin_height}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      set x0 [expr {max([$box xMin], $i * $::bin_width)}]
+      set x1 [expr {min([$box xMax], ($i + 1) * $::bin_width)}]
+      set y0 [expr {max([$box yMin], $j * $::bin_height)}]
+      set y1 [expr {min([$box yMax], ($j + 1) * $::bin_height)}]
+      lappend keys "$i,$j" [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  return $keys
+}
+foreach row [$block getRows] {
+  foreach {key area} [bins_over [$row getBBox]] {
+    set capacity($key) [expr {[info exists capacity($key)] ? $capacity($key) + $area : $area}]
+  }
+}
+array set room [array get capacity]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  foreach {key area} [bins_over [$inst getBBox]] {
+    if {[info exists room($key)]} {
+      set room($key) [expr {$room($key) - $area}]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  foreach {key area} [bins_over [$blockage getBBox]] {
+    if {[info exists room($key)]} {
+      set room($key) 0.0
+    }
+  }
+}
+
+# Fill a bin to at most 60% of its rows, and a bin on the spine, whose
+# stage fences run full, to at most 45%
+set spine_y0 [expr {[[$block getCoreArea] yMin] + round($::env(TOP_PARTITION_HEIGHT) * $dbu)}]
+set spine_y1 [expr {$spine_y0 + round($::env(TOP_SPINE) * $dbu)}]
+proc bin_fits {key area} {
+  if {![info exists ::room($key)]} {
+    return 0
+  }
+  set y [expr {([lindex [split $key ,] 1] + 0.5) * $::bin_height}]
+  set share [expr {$y > $::spine_y0 && $y < $::spine_y1 ? 0.45 : 0.6}]
+  return [expr {$::capacity($key) - $::room($key) + $area <= $share * $::capacity($key)}]
+}
+
+# Find the nearest bin with room for an area, ring by ring round a point
+proc free_bin {point area} {
+  lassign $point x y
+  set i0 [expr {$x / $::bin_width}]
+  set j0 [expr {$y / $::bin_height}]
+  for {set ring 0} {$ring < 200} {incr ring} {
+    set best ""
+    set best_distance 0
+    for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+      for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+        if {max(abs($i - $i0), abs($j - $j0)) != $ring || ![bin_fits "$i,$j" $area]} continue
+        set distance [expr {abs(($i + 0.5) * $::bin_width - $x) + abs(($j + 0.5) * $::bin_height - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best "$i,$j"
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "eco: no free bin within 200 bins of $point"
+}
+
+# Find the median of the placed cells that a new cell connects to. Nets of
+# over 30 pins pull no cell.
+proc pull {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
     foreach other [$net getITerms] {
-      if {[dict exists $start_status [[$other getInst] getName]]} {
-        lappend points [[$other getInst] getLocation]
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+        lappend points [$neighbour getLocation]
       }
     }
   }
-  set candidates [lmap peer $peers {
-    set other [$block findInst $peer]
-    if {$other eq "NULL"} continue
-    set other
-  }]
-  set module [module_of "$prefix[$inst getName]"]
-  set own [lmap other $candidates {
-    if {[module_of "$prefix[$other getName]"] ne $module} continue
-    $other getLocation
-  }]
-  if {[llength $own]} {
-    set points $own
-  } elseif {![llength $points]} {
-    set points [lmap other $candidates {$other getLocation}]
-  }
-  set here [clamp [$inst getName] [centre $points]]
-  set ranked [lsort -integer -index 1 [lmap other $candidates {
-    list $other [distance $here [$other getLocation]]
-  }]]
-  set chosen ""
-  for {set cap 3} {$chosen eq "" && $cap <= 12} {incr cap} {
-    foreach pair $ranked {
-      set peer [lindex $pair 0]
-      set clock [[$peer findITerm CLK] getNet]
-      if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= $cap} continue
-      set next [successor $peer]
-      if {$next eq ""} continue
-      set chosen $peer
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "eco: no register of [$inst getName]'s clock with a free leaf and a successor"
-  }
-  dict incr leaf_use [$clock getName]
-  $inst setLocation {*}[$chosen getLocation]
-  $inst setPlacementStatus PLACED
-  rewire [$inst findITerm CLK] $clock
-  rewire [$inst findITerm SE] [[$chosen findITerm SE] getNet]
-  rewire [$inst findITerm SI] [$next getNet]
-  rewire $next [[$inst findITerm QN] getNet]
-  lappend sinks [$inst getName]
-  set chain [chain_of $next]
-  lappend joins "[$inst getName] after [$chosen getName] before [[$next getInst] getName] on [$clock getName], chain to $chain"
+  return $points
 }
-foreach line $joins {
-  note "new flop $line"
-}
-
-
-# Place each new gate at the median of the placed cells it connects to,
-# within its module's extent, in a few rounds so that gates among new gates
-# follow. Nets of over 30 pins pull no gate.
-set gates [lmap inst $added {
-  if {[$inst getPlacementStatus] ne "NONE"} continue
-  set inst
-}]
-for {set round 0} {$round < 6} {incr round} {
-  set spots {}
-  foreach inst $gates {
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
-          lappend points [$neighbour getLocation]
-        }
+proc anchors {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $::start_status [[$other getInst] getName]]} {
+        incr count
       }
     }
-    if {[llength $points]} {
-      lappend spots $inst [clamp [$inst getName] [centre $points]]
-    }
   }
-  foreach {inst spot} $spots {
-    $inst setLocation {*}$spot
+  return $count
+}
+
+# Place each new cell in the free bin nearest the median of its placed
+# neighbours, within its module's extent. Cells with the most start
+# neighbours go first, so that cells among new cells follow placed ones, and
+# each cell takes its bin's room, so that a cone spreads round its median
+# rather than stacking on it.
+set pending [lmap inst $added {list $inst [anchors $inst]}]
+set pending [lsort -integer -decreasing -index 1 $pending]
+set floating 0
+while {[llength $pending]} {
+  set progress 0
+  set later {}
+  foreach pair $pending {
+    set inst [lindex $pair 0]
+    set points [pull $inst]
+    if {![llength $points]} {
+      lappend later $pair
+      continue
+    }
+    set target [clamp [$inst getName] [centre $points]]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set key [free_bin $target $area]
+    lassign [split $key ,] i j
+    set room($key) [expr {$room($key) - $area}]
+    lassign $target x y
+    set x [expr {max($i * $bin_width, min(($i + 1) * $bin_width - [$master getWidth], $x))}]
+    set y [expr {$j * $bin_height}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    incr progress
   }
+  if {!$progress} {
+    foreach pair $later {
+      set inst [lindex $pair 0]
+      set module [module_of [$inst getName]]
+      if {![dict exists $module_boxes $module]} {
+        error "eco: [$inst getName] connects to nothing placed and has no module"
+      }
+      lassign [dict get $module_boxes $module] x0 y0 x1 y1
+      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $inst setPlacementStatus PLACED
+      incr floating
+    }
+    break
+  }
+  set pending $later
 }
-foreach inst $gates {
-  if {[$inst getPlacementStatus] ne "NONE"} continue
-  set module [module_of [$inst getName]]
-  if {![dict exists $module_boxes $module]} {
-    error "eco: [$inst getName] connects to nothing placed and has no module"
-  }
-  lassign [dict get $module_boxes $module] x0 y0 x1 y1
-  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-  $inst setPlacementStatus PLACED
+if {$floating} {
+  note "placed $floating new cells with no placed neighbour at their module's centre"
 }
 
 # Legalize the new cells with every start cell locked, then give the start
@@ -531,6 +591,82 @@ proc legalize {} {
 legalize
 note "placed [llength $added] new cells, no start cell moved"
 
+# Find the registers of a clock whose leaf is no gate's output, tracing each
+# leaf up through the tree's buffers and inverters
+set ungated [dict create]
+proc leaf_is_free {net} {
+  if {[dict exists $::ungated [$net getName]]} {
+    return [dict get $::ungated [$net getName]]
+  }
+  set free 0
+  set current $net
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$current getBTerms]]} {
+      set free 1
+      break
+    }
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
+    set current [[$driver findITerm A] getNet]
+    if {$current eq "NULL"} break
+  }
+  dict set ::ungated [$net getName] $free
+  return $free
+}
+
+# Clock each new flop from the leaf of the nearest start register of its
+# clock whose leaf is no gate's, and chain the flop in front of that
+# register's successor. A leaf takes at most four new sinks, so that no
+# tree's last stage takes on much more load than the tree was built for.
+set sinks {}
+set joins {}
+set leaf_use [dict create]
+foreach entry $registers {
+  lassign $entry inst peers
+  set here [$inst getLocation]
+  set ranked {}
+  foreach peer $peers {
+    set other [$block findInst $peer]
+    if {$other eq "NULL" || ![dict exists $start_status $peer]} continue
+    set clock [[$other findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![leaf_is_free $clock]} continue
+    lappend ranked [list $other [distance $here [$other getLocation]]]
+  }
+  set chosen ""
+  foreach pair [lsort -integer -index 1 $ranked] {
+    set peer [lindex $pair 0]
+    set clock [[$peer findITerm CLK] getNet]
+    if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= 4} continue
+    set next [successor $peer]
+    if {$next eq ""} continue
+    set chosen $peer
+    set reach [lindex $pair 1]
+    break
+  }
+  if {$chosen eq ""} {
+    error "eco: no free register of [$inst getName]'s clock with room on its leaf and a successor"
+  }
+  dict incr leaf_use [$clock getName]
+  rewire [$inst findITerm CLK] $clock
+  rewire [$inst findITerm SE] [[$chosen findITerm SE] getNet]
+  rewire [$inst findITerm SI] [$next getNet]
+  rewire $next [[$inst findITerm QN] getNet]
+  lappend sinks [$inst getName]
+  set chain [chain_of $next]
+  lappend joins [format "%s after %s before %s on %s, %.1f um away, chain to %s" [$inst getName] [$chosen getName] \
+    [[$next getInst] getName] [$clock getName] [expr {$reach / double($dbu)}] $chain]
+}
+note "clocked [llength $sinks] new flops from [dict size $leaf_use] leaves"
+foreach line $joins {
+  note "new flop $line"
+}
+
+
 
 # Drop the wires of every data net whose pins changed, and route the edits
 # globally. Clock leaves that gained a sink keep their wires, and the
@@ -549,10 +685,10 @@ set dropped [drop_wires [dict keys $touched]]
 global_route -end_incremental
 note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
 
-# Route in detail
+
+# Route in detail, and stop a route that has not closed within 20 minutes
 proc route {stage} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
