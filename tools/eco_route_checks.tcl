@@ -1,11 +1,5 @@
 # ECO route checks
 
-# Route a copy of the ECO's placed design globally and list its crowded
-# places, worst first; returns 1 when the router expects a clean route
-proc eco_routability {report} {
-  return [check_routability -report_file $report]
-}
-
 # Route in detail, giving up after a wall-time limit so that a route that
 # does not converge ends with its violations left for the caller to judge
 proc eco_detailed_route {report seconds} {

@@ -43,8 +43,7 @@ PNR_ROUTED_REPAIR_TCL := $(abspath $(TOOLS_DIR)post_route_repair.tcl)
 # again ahead of their neighbours on the routed design
 PNR_CLOCK_REROUTE_TCL := $(abspath $(TOOLS_DIR)clock_layer_reroute.tcl)
 
-# Routability judgement, time-limited detailed routing and the wiring check
-# of the top's ECO stage
+# Time-limited detailed routing and the wiring check of the top's ECO stage
 PNR_ECO_CHECKS_TCL := $(abspath $(TOOLS_DIR)eco_route_checks.tcl)
 
 SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
