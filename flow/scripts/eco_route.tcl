@@ -621,8 +621,18 @@ proc leaf_is_free {net} {
 
 # Clock each new flop from the leaf of the nearest start register of its
 # clock whose leaf is no gate's, and chain the flop in front of that
-# register's successor. A leaf takes at most four new sinks, so that no
-# tree's last stage takes on much more load than the tree was built for.
+# register's successor. A leaf takes new sinks up to 28 in all, the load of
+# the start tree's largest leaves, which meet the clock transition limit.
+set leaf_limit 28
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 set sinks {}
 set joins {}
 set leaf_use [dict create]
@@ -641,7 +651,7 @@ foreach entry $registers {
   foreach pair [lsort -integer -index 1 $ranked] {
     set peer [lindex $pair 0]
     set clock [[$peer findITerm CLK] getNet]
-    if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= 4} continue
+    if {[leaf_sinks $clock] >= $leaf_limit} continue
     set next [successor $peer]
     if {$next eq ""} continue
     set chosen $peer
