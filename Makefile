@@ -431,6 +431,7 @@ include tools/equivalence.mk
 -include scripts/checks.mk
 include scripts/eco_checks.mk
 -include flow/flat.mk
+include flow/eco.mk
 include tests/tests.mk
 
 # Sign-off of both levels

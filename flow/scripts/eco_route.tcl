@@ -1,0 +1,864 @@
+# Top functional ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(MPRE_ECO_CHECKS_TCL)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set prefix $::env(ECO_PREFIX)
+set ::summary [open $::env(ECO_REPORT) w]
+
+# Print a progress line and keep it in the report
+proc note {line} {
+  puts "eco: $line"
+  puts $::summary $line
+  flush $::summary
+}
+
+# Time the start layout as the repairs will judge it, for the record
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(MPRE_SDC_FUNC)
+source $::env(MPRE_SDC_AFTER_SWAP)
+set_propagated_clock [all_clocks]
+source $::env(MPRE_TEST_NETS_TCL)
+free_test_ports
+with_output_to_variable start_setup { report_worst_slack -max -digits 1 }
+with_output_to_variable start_hold { report_worst_slack -min -digits 1 }
+regexp {(-?[\d.]+)\s*$} [string trim $start_setup] -> start_setup
+regexp {(-?[\d.]+)\s*$} [string trim $start_hold] -> start_hold
+note "start layout: worst setup $start_setup ps, worst hold $start_hold ps"
+
+# Take out the fillers, which come back at the end
+remove_fillers
+
+# Record every start cell with its place, status and master
+set start_status [dict create]
+set start_place [dict create]
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set start_status $name [$inst getPlacementStatus]
+  dict set start_place $name [$inst getLocation]
+  dict set start_master $name [[$inst getMaster] getName]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+note "start: [dict size $start_status] cells without fillers, [dict size $start_nets] nets"
+
+# Open a session of edits, whose routes the router updates at its end
+global_route -start_incremental
+
+# Read the cones that differ
+set channel [open $::env(ECO_CONES)]
+set records [lmap line [split [read $channel] \n] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  set line
+}]
+close $channel
+
+# Keep every net whose pins change, for the router
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Find or make a net that the patch names
+proc patch_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# Find the layout's net for a reference of the patch. An input port's
+# loads hang on its port buffer, so new loads join them behind it.
+proc resolve {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      return [patch_net $name]
+    }
+    pin {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $name/$pin is unconnected in the layout"
+      }
+      return $net
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+          }
+        }
+      }
+      return $net
+    }
+  }
+  error "eco: unread reference $reference"
+}
+
+# Connect a pin to a net, and mark both nets
+proc rewire {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Copy the gates of the changed cones
+set added {}
+foreach record $records {
+  if {[lindex $record 0] ne "cell"} continue
+  lassign $record - name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach pair $pins {
+    rewire [$inst findITerm [lindex $pair 0]] [resolve [lrange $pair 1 end]]
+  }
+  lappend added $inst
+}
+note "copied [llength $added] gates of the changed cones"
+
+# Make the new registers the flow's scan flop of the same drive and flavour
+set registers {}
+set clock_groups [dict create]
+foreach record $records {
+  if {[lindex $record 0] eq "clock"} {
+    dict set clock_groups [lindex $record 1] [lindex $record 2]
+  }
+}
+foreach record $records {
+  if {[lindex $record 0] ne "register"} continue
+  lassign $record - name master_name output data group
+  set peers [dict get $clock_groups $group]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    error "eco: $name is a $master_name, which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  rewire [$inst findITerm QN] [patch_net $output]
+  rewire [$inst findITerm D] [resolve $data]
+  lappend added $inst
+  lappend registers [list $inst $peers]
+}
+note "made [llength $registers] new scan flops"
+
+# Reconnect the endpoints to their new cones. An output port keeps its port
+# buffer, whose input takes the new cone.
+set endpoints 0
+set losers {}
+foreach record $records {
+  if {[lindex $record 0] ne "endpoint"} continue
+  set target [resolve [lrange $record 4 end]]
+  if {[lindex $record 1] eq "pin"} {
+    set iterm [[$block findInst [lindex $record 2]] findITerm [lindex $record 3]]
+  } else {
+    set port [$block findBTerm [lindex $record 2]]
+    set iterm ""
+    foreach candidate [[$port getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        set iterm [[$candidate getInst] findITerm A]
+      }
+    }
+    if {$iterm eq ""} {
+      touch [$port getNet]
+      $port disconnect
+      $port connect $target
+      touch $target
+      incr endpoints
+      continue
+    }
+  }
+  lappend losers [$iterm getNet]
+  rewire $iterm $target
+  incr endpoints
+}
+note "reconnected $endpoints endpoints"
+
+# Remove the cells that drive nothing any more, from the nets that lost
+# loads back to the registers
+set removed {}
+proc is_kept {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master getType] ne "CORE" ||
+    [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]}]
+}
+proc drivers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return $names
+}
+proc sweep {nets} {
+  set work {}
+  foreach net $nets {
+    lappend work {*}[drivers $net]
+  }
+  while {[llength $work]} {
+    set name [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [is_kept $inst]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+    }
+    if {$loaded} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      touch $net
+      if {![$iterm isOutputSignal]} {
+        lappend inputs $net
+      }
+    }
+    lappend ::removed $name
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+      lappend work {*}[drivers $net]
+    }
+  }
+}
+sweep $losers
+
+# Bridge the chain over each removed register and take it out with its cone
+set bridged {}
+foreach record $records {
+  if {[lindex $record 0] ne "removed"} continue
+  set inst [$block findInst [lindex $record 1]]
+  set shift_in [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  set cone [list [[$inst findITerm D] getNet]]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      rewire $iterm $shift_in
+    }
+  }
+  lappend removed [$inst getName]
+  lappend bridged [$inst getName]
+  odb::dbInst_destroy $inst
+  sweep $cone
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+note "removed [llength $removed] cells that drive nothing, with [llength $bridged] registers bridged in their chains"
+
+# Find where a module's start cells lie, for the new cells to keep within
+proc module_of {name} {
+  if {[string first $::prefix $name] == 0} {
+    set name [string range $name [string length $::prefix] end]
+  }
+  return [expr {[string first . $name] < 0 ? "" : [lindex [split $name .] 0]}]
+}
+set module_boxes [dict create]
+foreach inst [$block getInsts] {
+  set module [module_of "$prefix[$inst getName]"]
+  if {$module eq "" || [[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $module_boxes $module]} {
+    dict set module_boxes $module [list $x $y $x $y]
+    continue
+  }
+  lassign [dict get $module_boxes $module] x0 y0 x1 y1
+  dict set module_boxes $module [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+proc clamp {name point} {
+  set module [module_of $name]
+  if {![dict exists $::module_boxes $module]} {
+    return $point
+  }
+  lassign [dict get $::module_boxes $module] x0 y0 x1 y1
+  lassign $point x y
+  return [list [expr {max($x0, min($x1, $x))}] [expr {max($y0, min($y1, $y))}]]
+}
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc centre {points} {
+  return [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+}
+
+# Chain walks
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc successor {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && ![$iterm isOutputSignal]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+proc chain_end {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        set master [[$load getMaster] getName]
+        if {[[$load getMaster] isBlock] || [string match DLL* $master]} {
+          return "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![regexp {^(BUF|INV)} $master]} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return "an unknown end"
+}
+proc chain_of {iterm} {
+  set inst [$iterm getInst]
+  for {set step 0} {$step < 20000} {incr step} {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$output getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next [successor $inst]
+    if {$next eq ""} {
+      return [chain_end $net]
+    }
+    set inst [$next getInst]
+  }
+  return "?"
+}
+# Find the free area of the rows in bins of 2.16 by 1.08 um, less the start
+# cells and macros. Bins under a blockage take nothing, because the spine's
+# east mouth is kept free for the nets into the east block by a soft
+# blockage that the detailed placer does not see.
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set bin_width [expr {round(2.16 * $dbu)}]
+set bin_height [expr {round(1.08 * $dbu)}]
+array set capacity {}
+array set room {}
+proc bins_over {box} {
+  set keys {}
+  set i0 [expr {[$box xMin] / $::bin_width}]
+  set i1 [expr {([$box xMax] - 1) / $::bin_width}]
+  set j0 [expr {[$box yMin] / $::bin_height}]
+  set j1 [expr {([$box yMax] - 1) / $::bin_height}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      set x0 [expr {max([$box xMin], $i * $::bin_width)}]
+      set x1 [expr {min([$box xMax], ($i + 1) * $::bin_width)}]
+      set y0 [expr {max([$box yMin], $j * $::bin_height)}]
+      set y1 [expr {min([$box yMax], ($j + 1) * $::bin_height)}]
+      lappend keys "$i,$j" [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  return $keys
+}
+foreach row [$block getRows] {
+  foreach {key area} [bins_over [$row getBBox]] {
+    set capacity($key) [expr {[info exists capacity($key)] ? $capacity($key) + $area : $area}]
+  }
+}
+array set room [array get capacity]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  foreach {key area} [bins_over [$inst getBBox]] {
+    if {[info exists room($key)]} {
+      set room($key) [expr {$room($key) - $area}]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  foreach {key area} [bins_over [$blockage getBBox]] {
+    if {[info exists room($key)]} {
+      set room($key) 0.0
+    }
+  }
+}
+
+# Fill a bin to at most 60% of its rows, and a bin on the spine, whose
+# stage fences run full, to at most 45%
+set spine_y0 [expr {[[$block getCoreArea] yMin] + round($::env(TOP_PARTITION_HEIGHT) * $dbu)}]
+set spine_y1 [expr {$spine_y0 + round($::env(TOP_SPINE) * $dbu)}]
+proc bin_fits {key area} {
+  if {![info exists ::room($key)]} {
+    return 0
+  }
+  set y [expr {([lindex [split $key ,] 1] + 0.5) * $::bin_height}]
+  set share [expr {$y > $::spine_y0 && $y < $::spine_y1 ? 0.45 : 0.6}]
+  return [expr {$::capacity($key) - $::room($key) + $area <= $share * $::capacity($key)}]
+}
+
+# Find the nearest bin with room for an area, ring by ring round a point
+proc free_bin {point area} {
+  lassign $point x y
+  set i0 [expr {$x / $::bin_width}]
+  set j0 [expr {$y / $::bin_height}]
+  for {set ring 0} {$ring < 200} {incr ring} {
+    set best ""
+    set best_distance 0
+    for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+      for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+        if {max(abs($i - $i0), abs($j - $j0)) != $ring || ![bin_fits "$i,$j" $area]} continue
+        set distance [expr {abs(($i + 0.5) * $::bin_width - $x) + abs(($j + 0.5) * $::bin_height - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best "$i,$j"
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "eco: no free bin within 200 bins of $point"
+}
+
+# Find the median of the placed cells that a new cell connects to. Nets of
+# over 30 pins pull no cell.
+proc pull {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+        lappend points [$neighbour getLocation]
+      }
+    }
+  }
+  return $points
+}
+proc anchors {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $::start_status [[$other getInst] getName]]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Place each new cell in the free bin nearest the median of its placed
+# neighbours, within its module's extent. Cells with the most start
+# neighbours go first, so that cells among new cells follow placed ones, and
+# each cell takes its bin's room, so that a cone spreads round its median
+# rather than stacking on it.
+set pending [lmap inst $added {list $inst [anchors $inst]}]
+set pending [lsort -integer -decreasing -index 1 $pending]
+set floating 0
+while {[llength $pending]} {
+  set progress 0
+  set later {}
+  foreach pair $pending {
+    set inst [lindex $pair 0]
+    set points [pull $inst]
+    if {![llength $points]} {
+      lappend later $pair
+      continue
+    }
+    set target [clamp [$inst getName] [centre $points]]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set key [free_bin $target $area]
+    lassign [split $key ,] i j
+    set room($key) [expr {$room($key) - $area}]
+    lassign $target x y
+    set x [expr {max($i * $bin_width, min(($i + 1) * $bin_width - [$master getWidth], $x))}]
+    set y [expr {$j * $bin_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr progress
+  }
+  if {!$progress} {
+    foreach pair $later {
+      set inst [lindex $pair 0]
+      set module [module_of [$inst getName]]
+      if {![dict exists $module_boxes $module]} {
+        error "eco: [$inst getName] connects to nothing placed and has no module"
+      }
+      lassign [dict get $module_boxes $module] x0 y0 x1 y1
+      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $inst setPlacementStatus PLACED
+      incr floating
+    }
+    break
+  }
+  set pending $later
+}
+if {$floating} {
+  note "placed $floating new cells with no placed neighbour at their module's centre"
+}
+
+# Legalize the new cells with every start cell locked, then give the start
+# cells back their own status. The repairs move cells to make room, start
+# cells too, so those go back to their places first.
+proc legalize {} {
+  set locked {}
+  set returned 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_status $name]} continue
+    if {[$inst getLocation] ne [dict get $::start_place $name]} {
+      $inst setLocation {*}[dict get $::start_place $name]
+      incr returned
+    }
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$returned} {
+    note "legalize: $returned start cells that the repair moved put back"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus [dict get $::start_status [$inst getName]]
+  }
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_place $name] && [$inst getLocation] ne [dict get $::start_place $name]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "eco: legalizing moved [llength $moved] start cells: [lrange $moved 0 9]"
+  }
+}
+legalize
+note "placed [llength $added] new cells, no start cell moved"
+
+# Find the registers of a clock whose leaf is no gate's output, tracing each
+# leaf up through the tree's buffers and inverters
+set ungated [dict create]
+proc leaf_is_free {net} {
+  if {[dict exists $::ungated [$net getName]]} {
+    return [dict get $::ungated [$net getName]]
+  }
+  set free 0
+  set current $net
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$current getBTerms]]} {
+      set free 1
+      break
+    }
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
+    set current [[$driver findITerm A] getNet]
+    if {$current eq "NULL"} break
+  }
+  dict set ::ungated [$net getName] $free
+  return $free
+}
+
+# Clock each new flop from the leaf of the nearest start register of its
+# clock whose leaf is no gate's, and chain the flop in front of that
+# register's successor. A leaf takes new sinks up to 28 in all, the load of
+# the start tree's largest leaves, which meet the clock transition limit.
+set leaf_limit 28
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set sinks {}
+set joins {}
+set leaf_use [dict create]
+foreach entry $registers {
+  lassign $entry inst peers
+  set here [$inst getLocation]
+  set ranked {}
+  foreach peer $peers {
+    set other [$block findInst $peer]
+    if {$other eq "NULL" || ![dict exists $start_status $peer]} continue
+    set clock [[$other findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![leaf_is_free $clock]} continue
+    lappend ranked [list $other [distance $here [$other getLocation]]]
+  }
+  set chosen ""
+  foreach pair [lsort -integer -index 1 $ranked] {
+    set peer [lindex $pair 0]
+    set clock [[$peer findITerm CLK] getNet]
+    if {[leaf_sinks $clock] >= $leaf_limit} continue
+    set next [successor $peer]
+    if {$next eq ""} continue
+    set chosen $peer
+    set reach [lindex $pair 1]
+    break
+  }
+  if {$chosen eq ""} {
+    error "eco: no free register of [$inst getName]'s clock with room on its leaf and a successor"
+  }
+  dict incr leaf_use [$clock getName]
+  rewire [$inst findITerm CLK] $clock
+  rewire [$inst findITerm SE] [[$chosen findITerm SE] getNet]
+  rewire [$inst findITerm SI] [$next getNet]
+  rewire $next [[$inst findITerm QN] getNet]
+  lappend sinks [$inst getName]
+  set chain [chain_of $next]
+  lappend joins [format "%s after %s before %s on %s, %.1f um away, chain to %s" [$inst getName] [$chosen getName] \
+    [[$next getInst] getName] [$clock getName] [expr {$reach / double($dbu)}] $chain]
+}
+note "clocked [llength $sinks] new flops from [dict size $leaf_use] leaves"
+foreach line $joins {
+  note "new flop $line"
+}
+
+
+
+# Drop the wires of every data net whose pins changed, and route the edits
+# globally. Clock leaves that gained a sink keep their wires, and the
+# detailed router joins the new pin to them.
+proc drop_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+set dropped [drop_wires [dict keys $touched]]
+global_route -end_incremental
+note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
+
+
+# Route in detail, and stop a route that has not closed within 20 minutes
+proc route {stage} {
+  eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
+  set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  note "$stage: detailed route leaves $violations violations"
+  return $violations
+}
+# Stop where the route does not close, rather than repair on broken wires
+if {[route "first route"]} {
+  error "eco: the first detailed route leaves violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+}
+
+# Report the worst slacks and limit misses on extracted parasitics, with
+# the worst paths kept in the reports. A layout is clean when it meets
+# every limit and misses setup and hold by no more than the start layout.
+proc worst {kind} {
+  with_output_to_variable text { report_worst_slack -$kind -digits 1 }
+  if {![regexp {worst slack (?:max |min )?(-?[\d.]+)} $text -> value]} {
+    error "eco: unread slack: $text"
+  }
+  return $value
+}
+proc report_slack {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set misses [regexp -all -line {VIOLATED} $limits]
+  note "$stage: worst setup [worst max] ps, worst hold [worst min] ps, $misses limit misses"
+  set name [string map {{ } _ , {}} $stage]
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/eco_${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/eco_${name}_hold.rpt
+  return [expr {$misses == 0 && [worst max] >= min(0.0, $::start_setup) && [worst min] >= min(0.0, $::start_hold)}]
+}
+
+# Repair limits, setup and hold on the extracted routes with the margins of
+# the base flow's repair after routing, and route what the repair changed.
+# The global routes' estimates misjudge the unchanged layout (424 limit
+# misses and paths a nanosecond short that the release meets), so the
+# repairs wait for extracted parasitics.
+set repairs {}
+set known [dict create]
+foreach inst $added {
+  dict set known [$inst getName] 1
+}
+proc repair {stage} {
+  set before [llength [$::block getInsts]]
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+  legalize
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name] || [dict exists $::known $name]} continue
+    dict set ::known $name 1
+    lappend ::repairs $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend names [[$iterm getNet] getName]
+        dict set ::touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  drop_wires [lsort -unique $names]
+  global_route -end_incremental
+  note "$stage: repair added [expr {[llength [$::block getInsts]] - $before}] cells"
+  route $stage
+}
+# Hold every start cell, every clock net and every start net that the ECO
+# left alone, so that the repairs size only the ECO's own cells and buffer
+# only its nets. The unchanged layout reads some picoseconds short of hold
+# in this timer where sign-off passed it, and repairing it there cost setup.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK" || ([dict exists $start_nets $name] && ![dict exists $touched $name])} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+note "held [llength $held] start cells and [llength $held_nets] nets for the repairs"
+set clean [report_slack "first route"]
+for {set round 1} {!$clean && $round <= 3} {incr round} {
+  repair "repair round $round"
+  set clean [report_slack "repair round $round"]
+}
+
+# Repair antennas, and route again while that adds cells
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  incr rounds
+  global_route -start_incremental
+  repair_antennas
+  legalize
+  global_route -end_incremental
+  route "antenna round $rounds"
+}
+set antennas [check_antennas]
+note "antennas: $antennas nets after $rounds repair rounds"
+report_slack "final"
+
+# Give the held cells and nets back, and hold the test ports again
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+hold_test_ports
+
+# Fill the rows and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Count what changed against the start
+set removed_cells {}
+set resized {}
+set moved {}
+dict for {name status} $start_status {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed_cells $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $start_master $name]} {
+    lappend resized $name
+  }
+  if {[$inst getLocation] ne [dict get $start_place $name]} {
+    lappend moved $name
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    incr new_cells
+  }
+}
+note "summary: $new_cells cells added ([llength $added] from the patch, [llength $repairs] by repair), [llength $removed_cells] removed,\
+  [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets rerouted, [llength $sinks] new flops"
+
+# Write the cells that the frozen placement and clock tree must except
+set channel [open $::env(ECO_EXCEPT) w]
+puts $channel "# removed"
+foreach name [lsort $removed_cells] {
+  puts $channel $name
+}
+puts $channel "# new sinks"
+foreach name [lsort $sinks] {
+  puts $channel $name
+}
+close $channel
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+note "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+close $::summary
