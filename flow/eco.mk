@@ -29,6 +29,7 @@ eco-source:
 	@if [ -f $(ECO_TESTS_PATCH) ]; then \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) -i $(abspath $(ECO_TESTS_PATCH)); \
 	else echo "eco-source: no test patch, tests as in the release"; fi
+	$(PYTHON) flow/scripts/eco_design.py $(ECO_SOURCE_DIR) --out build/$(ECO_NAME)/design.json
 	@echo "eco-source: patched sources in $(ECO_SOURCE_DIR)"
 
 # Patched top synthesis

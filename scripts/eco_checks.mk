@@ -4,25 +4,23 @@
 # Each check is the base one, run on the ECO's layout, netlist, sign-off
 # parasitics or patched RTL, with its outputs in folders of their own. Like
 # the base checks, they name their inputs without making them.
-ECO_TOP_DIR := build/inlet_mpre_eco1
 ECO_SIGNOFF_DIR := build/signoff/inlet_mpre_eco1
-ECO_SOURCE_DIR := build/eco1/src
 ECO_CHECKS := eco-frozen-current eco-frozen-current-fails check-floorplan-top-eco1 clock-layers-top-eco1 slvt-share-eco1 \
   ir-sum-eco1 scan-shift-top-eco1 four-state-top-eco1 flat-timing-eco1 flat-clock-eco1 clock-transition-eco1
 
 .PHONY: $(ECO_CHECKS) release-layouts release-layouts-fails
 
 check-floorplan-top-eco1:
-	$(PYTHON) scripts/floorplan_check.py --def $(ECO_TOP_DIR)/final.def $(TOP_CHECK_ARGS)
+	$(PYTHON) scripts/floorplan_check.py --def $(ECO_DIR)/final.def $(TOP_CHECK_ARGS)
 
 clock-layers-top-eco1:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/clock_layers.py --def $(ECO_TOP_DIR)/final.def --grade $(GRADE_DIR)/inlet_mpre.mk \
+	$(PYTHON) scripts/clock_layers.py --def $(ECO_DIR)/final.def --grade $(GRADE_DIR)/inlet_mpre.mk \
 	  --clock-ports clk clk_lite --lef $(TOP_CLOCK_LEFS) --json $(CHECKS_DIR)/clock_layers_top_eco1.json
 
 slvt-share-eco1:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/slvt_share.py --partition $(PASS_DIR)/final.def --top $(ECO_TOP_DIR)/final.def \
+	$(PYTHON) scripts/slvt_share.py --partition $(PASS_DIR)/final.def --top $(ECO_DIR)/final.def \
 	  --limit $(MPRE_MAX_SLVT_SHARE) --json $(CHECKS_DIR)/slvt_share_eco1.json
 
 ir-sum-eco1:
@@ -31,16 +29,12 @@ ir-sum-eco1:
 	  --json $(CHECKS_DIR)/ir_sum_eco1.json
 
 scan-shift-top-eco1:
-	@$(MAKE) --no-print-directory scan-shift-top SCAN_DIR=build/scan-eco1 SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/final.v
-
-# The patched RTL in the order of the base sources, the package first
-ECO_RTL_FILES = $(ECO_SOURCE_DIR)/rtl/mpre_pkg.sv \
-  $(filter-out $(ECO_SOURCE_DIR)/rtl/mpre_pkg.sv,$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv)))
+	@$(MAKE) --no-print-directory scan-shift-top SCAN_DIR=build/scan-eco1 SCAN_TOP_NETLIST=$(ECO_DIR)/final.v
 
 four-state-top-eco1:
 	@test -s $(ECO_SOURCE_DIR)/rtl/mpre_pkg.sv || { echo "four-state-top-eco1: no patched RTL in $(ECO_SOURCE_DIR)"; exit 1; }
 	@$(MAKE) --no-print-directory four-state-top SCAN_DIR=build/scan-eco1 \
-	  SCAN_RTL_FILES='$(ECO_RTL_FILES) rtl/models/*.sv $(ECO_SOURCE_DIR)/tb/four_state_tb.sv'
+	  SCAN_RTL_FILES='$(ECO_SOURCES) rtl/models/*.sv $(ECO_SOURCE_DIR)/tb/four_state_tb.sv'
 
 # $(call eco_flat,TARGET): one flat check on the ECO's top with the partition's sign-off views
 eco_flat = $(MAKE) --no-print-directory $(1) FLAT_DIR=build/flat-eco1 FLAT_TOP_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
@@ -94,7 +88,7 @@ ECO_FROZEN_ARGS = --start $(TOP_DIR)/final.def
 .PHONY: eco-frozen eco-frozen-current eco-frozen-current-fails
 
 eco-frozen:
-	$(PYTHON) flow/scripts/eco_frozen.py $(ECO_TOP_DIR)/frozen_except.txt $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+	$(PYTHON) flow/scripts/eco_frozen.py $(ECO_DIR)/frozen_except.txt $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
 
 # $(call frozen_compare,LISTING): write the table from LISTING and compare it with the committed one
 frozen_compare = $(PYTHON) flow/scripts/eco_frozen.py $(1) $(ECO_FROZEN_ARGS) --out $(CHECKS_DIR)/eco_frozen.toml && \
@@ -103,12 +97,12 @@ frozen_compare = $(PYTHON) flow/scripts/eco_frozen.py $(1) $(ECO_FROZEN_ARGS) --
 
 eco-frozen-current:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call frozen_compare,$(ECO_TOP_DIR)/frozen_except.txt)
+	@$(call frozen_compare,$(ECO_DIR)/frozen_except.txt)
 
 # Compare with a listing that lacks its last name, which must fail
 eco-frozen-current-fails:
 	@mkdir -p $(CHECKS_DIR)
-	sed '$$d' $(ECO_TOP_DIR)/frozen_except.txt > $(CHECKS_DIR)/frozen_except_short.txt
+	sed '$$d' $(ECO_DIR)/frozen_except.txt > $(CHECKS_DIR)/frozen_except_short.txt
 	@if ($(call frozen_compare,$(CHECKS_DIR)/frozen_except_short.txt)); then \
 	  echo "eco-frozen-current-fails: the check passed a shorter listing"; exit 1; \
 	else echo "eco-frozen-current-fails: the check refused the shorter listing, as it must"; fi
