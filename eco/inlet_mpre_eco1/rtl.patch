@@ -11,7 +11,7 @@ index 538a181..1fbc2f4 100644
      "rtl/mpre_sram_256x256.sv",
      "rtl/inlet_mpre.sv"
 diff --git a/rtl/inlet_mpre.sv b/rtl/inlet_mpre.sv
-index fbcfd66..bb12cde 100644
+index fbcfd66..3d84fda 100644
 --- a/rtl/inlet_mpre.sv
 +++ b/rtl/inlet_mpre.sv
 @@ -114,6 +114,10 @@ module inlet_mpre
@@ -21,34 +21,21 @@ index fbcfd66..bb12cde 100644
 +  logic             verdict_valid;
 +  logic             verdict_rejected;
 +  logic             head_rejected;
-+  logic             info_load;
++  logic             verdict_pop;
  
    mpre_ingress u_ingress (
      .clk(clk),
-@@ -134,10 +138,15 @@ module inlet_mpre
+@@ -134,6 +138,10 @@ module inlet_mpre
      .closed(store_closed),
      .last_half(store_last_half),
      .release_store(store_release),
 +    .verdict_valid(verdict_valid),
 +    .verdict_rejected(verdict_rejected),
-+    .commit_done(info_load),
++    .commit_done(verdict_pop),
 +    .head_rejected(head_rejected),
      .slice_in(slice_in),
      .record_error(ingress_error)
    );
- 
-+
-   logic [1:0]        store_enable;
-   logic [1:0]        store_write;
-   logic [1:0][7:0]   store_address;
-@@ -381,7 +390,6 @@ module inlet_mpre
-   logic [7:0]  cmd_drain;
-   logic [7:0]  cmd_buffer;
-   logic        first_pull;
--  logic        info_load;
-   logic [1:0]  info_status;
-   logic [2:0]  info_pass;
-   logic [2:0]  info_offset;
 @@ -407,6 +415,7 @@ module inlet_mpre
      .target_valid(res_valid[0]),
      .target_buffer(pass0_result.buffer),
@@ -57,7 +44,17 @@ index fbcfd66..bb12cde 100644
      .slice_ready(slice_ready),
      .commit(commit),
      .cmd_valid(cmd_valid),
-@@ -789,6 +798,31 @@ module inlet_mpre
+@@ -420,7 +429,8 @@ module inlet_mpre
+     .info_entries(info_entries),
+     .info_size(info_size),
+     .info_target(info_target),
+-    .info_error(info_error)
++    .info_error(info_error),
++    .verdict_pop(verdict_pop)
+   );
+ 
+   // Send drain commands west
+@@ -789,6 +799,31 @@ module inlet_mpre
    assert property (descriptor_in_budget);
    assert property (drained_word_in_budget);
  
@@ -339,7 +336,7 @@ index 08588d7..822c1c2 100644
        PHASE_ENTRY: begin
          chunk_bytes <= {32'd0, entry_word};
 diff --git a/rtl/mpre_selector.sv b/rtl/mpre_selector.sv
-index 41a3dc2..e2fe9a8 100644
+index 41a3dc2..fa2e5d0 100644
 --- a/rtl/mpre_selector.sv
 +++ b/rtl/mpre_selector.sv
 @@ -20,6 +20,9 @@ module mpre_selector (
@@ -352,7 +349,17 @@ index 41a3dc2..e2fe9a8 100644
    // Output path ready for a slice
    input  logic             slice_ready,
  
-@@ -44,6 +47,7 @@ module mpre_selector (
+@@ -38,12 +41,16 @@ module mpre_selector (
+   output logic [3:0]       info_entries,
+   output logic [11:0]      info_size,
+   output logic [15:0]      info_target,
+-  output logic             info_error
++  output logic             info_error,
++
++  // Commit, a second cycle later, to take the verdict off the queue across the die
++  output logic             verdict_pop
+ );
+ 
    localparam logic [1:0] STATUS_WITHIN = 2'd0;
    localparam logic [1:0] STATUS_OVER = 2'd1;
    localparam logic [1:0] STATUS_FAILED = 2'd2;
@@ -360,7 +367,7 @@ index 41a3dc2..e2fe9a8 100644
  
    // Hold one slot per pass and buffer
    logic [7:0][1:0]       slot_valid;
-@@ -119,12 +123,23 @@ module mpre_selector (
+@@ -119,12 +126,23 @@ module mpre_selector (
    assign any_eligible = |head_eligible;
    assign any_fit = ~&head_overflow;
    assign chosen = any_eligible ? lowest_eligible : highest_fit;
@@ -387,7 +394,18 @@ index 41a3dc2..e2fe9a8 100644
    assign cmd_buffer = head_buffer;
  
    always_comb begin
-@@ -218,9 +233,9 @@ module mpre_selector (
+@@ -202,8 +220,10 @@ module mpre_selector (
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       info_load <= 1'b0;
++      verdict_pop <= 1'b0;
+     end else begin
+       info_load <= commit;
++      verdict_pop <= info_load;
+     end
+   end
+ 
+@@ -218,9 +238,9 @@ module mpre_selector (
  
    always_ff @(posedge info_clk) begin
      info_status <= status;

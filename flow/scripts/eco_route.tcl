@@ -767,10 +767,11 @@ proc repair {stage} {
   note "$stage: repair added [expr {[llength [$::block getInsts]] - $before}] cells"
   route $stage
 }
-# Hold every start cell, every clock net and every start net that the ECO
-# left alone, so that the repairs size only the ECO's own cells and buffer
-# only its nets. The unchanged layout reads some picoseconds short of hold
-# in this timer where sign-off passed it, and repairing it there cost setup.
+# Hold every start cell, every clock net and every start net, so that the
+# repairs size only the ECO's own cells and buffer only its new nets. The
+# unchanged layout reads some picoseconds short of hold in this timer where
+# sign-off passed it, on input paths too, and hold buffers there cost setup
+# on start nets that the ECO had only rerouted.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -782,7 +783,7 @@ set held_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getSigType] eq "CLOCK" || ([dict exists $start_nets $name] && ![dict exists $touched $name])} {
+  if {[$net getSigType] eq "CLOCK" || [dict exists $start_nets $name]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
