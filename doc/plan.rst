@@ -605,8 +605,8 @@ A transform block cut off before its groups is coded with the missing groups as 
 
 **Verdict.**
 The ingress registers each slice's verdict and writes it, in slice order, into a 64-entry queue beside it in the west column.
-The queue holds its head entry in a register, which the selector in the east column reads across the die, and it takes the head off when the selector's registered commit comes back across the die in the next cycle.
-The next commit comes at least 4 cycles later, because the output sequencer takes a new slice only after the descriptor of the last one, so the new head is ready in time.
+The queue holds its head entry in a register, which the selector in the east column reads across the die, and it takes the head off when the commit comes back across the die from a register two cycles after the commit, so that the new head is ready three cycles after the commit.
+The next commit comes at least 5 cycles later, because the output sequencer takes a new slice only after the descriptor of the last one, which needs 4 cycles to form.
 The queue stands in the west because the east column's clock leaves and the spine's east end have no room for its 78 flip-flops and their wiring.
 A rejection is sent in the cycle after the closing word is written, so the commit never waits for the dropped records.
 A good verdict is sent in the cycle after the slice's last record is taken, which is also the cycle after its last store word is written.
