@@ -419,10 +419,10 @@ index 41a3dc2..fa2e5d0 100644
        info_entries <= head_entries[chosen];
 diff --git a/rtl/mpre_verdict_queue.sv b/rtl/mpre_verdict_queue.sv
 new file mode 100644
-index 0000000..291fd23
+index 0000000..b142bb2
 --- /dev/null
 +++ b/rtl/mpre_verdict_queue.sv
-@@ -0,0 +1,59 @@
+@@ -0,0 +1,69 @@
 +// Slice verdict queue
 +
 +module mpre_verdict_queue #(
@@ -446,9 +446,19 @@ index 0000000..291fd23
 +  logic [INDEX_BITS:0] read_pointer;
 +
 +  logic [INDEX_BITS:0] next_read_pointer;
++  logic                pop_taken;
++
++  // Register the pop as it arrives from across the die, ahead of the entry select
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      pop_taken <= 1'b0;
++    end else begin
++      pop_taken <= pop;
++    end
++  end
 +
 +  assign head_valid = write_pointer != read_pointer;
-+  assign next_read_pointer = read_pointer + (INDEX_BITS + 1)'(pop && head_valid);
++  assign next_read_pointer = read_pointer + (INDEX_BITS + 1)'(pop_taken && head_valid);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin

@@ -28,7 +28,11 @@ def read_lists(path):
 
 
 def toml_list(names):
-    return "[\n" + "".join(f'  "{name}",\n' for name in names) + "]"
+    # Literal strings, because the names carry backslashes
+    for name in names:
+        if "'" in name:
+            sys.exit(f"eco_frozen: a name with a quote cannot stand in a literal string: {name}")
+    return "[\n" + "".join(f"  '{name}',\n" for name in names) + "]"
 
 
 def main():

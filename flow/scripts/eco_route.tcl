@@ -745,7 +745,13 @@ foreach inst $added {
 proc repair {stage} {
   set before [llength [$::block getInsts]]
   global_route -start_incremental
+  foreach net $::loaded_nets {
+    $net setDoNotTouch 0
+  }
   repair_design -slew_margin 15 -cap_margin 10
+  foreach net $::loaded_nets {
+    $net setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
   repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
   legalize
@@ -789,6 +795,17 @@ foreach net [$block getNets] {
   }
 }
 note "held [llength $held] start cells and [llength $held_nets] nets for the repairs"
+
+# Let the slew repair buffer the start nets whose pins the ECO changed, since
+# a copied cone takes its inputs from the drivers themselves, ahead of their
+# buffers, and can add a long wire to a small register's output
+set loaded_nets {}
+foreach net $held_nets {
+  if {[$net getSigType] ne "CLOCK" && [dict exists $touched [$net getName]]} {
+    lappend loaded_nets $net
+  }
+}
+note "[llength $loaded_nets] start nets with changed pins open to the slew repair"
 set clean [report_slack "first route"]
 for {set round 1} {!$clean && $round <= 3} {incr round} {
   repair "repair round $round"
