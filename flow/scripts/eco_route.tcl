@@ -699,10 +699,29 @@ note "routed [dict size $touched] changed nets globally, [llength $sinks] new si
 # Route in detail, and stop a route that has not closed within 20 minutes
 proc route {stage} {
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
+  set violations [route_violations]
+  note "$stage: detailed route leaves $violations violations"
+
+  # Route the nets of the last few violations afresh, up to twice: the router
+  # can stall on a short between two kept wires that it will not move
+  for {set try 1} {$violations && $violations <= 20 && $try <= 2} {incr try} {
+    set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    set names [lmap name $names {string range $name 4 end}]
+    global_route -start_incremental
+    set dropped [drop_wires $names]
+    global_route -end_incremental
+    eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
+    set violations [route_violations]
+    note "$stage: $dropped nets of the violations routed again, $violations violations left"
+  }
+  return $violations
+}
+proc route_violations {} {
   set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
-  note "$stage: detailed route leaves $violations violations"
   return $violations
 }
 # Stop where the route does not close, rather than repair on broken wires
