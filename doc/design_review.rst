@@ -3,6 +3,7 @@ INLET-MPRE design review
 
 Before design work, concrete cases were worked through the plan against the requirements, and each row below is a case that failed.
 A second reading of the plan added the cases S1 to S6, and a reading of release 1.0 against the requirements added R14 to R21.
+A reading of release 1.1 against malformed input added E1 to E5, and the review of the change that answers them, by reading the requirements and the changed specification alone, added F1 to F13.
 Each row gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it.
 Testbench results at commit c322641 come from the sign-off command's bench in runs 002 and 005, and every testbench run named here passes again in the sign-off of closure run 013.
 
@@ -150,3 +151,93 @@ Testbench results at commit c322641 come from the sign-off command's bench in ru
      - low
      - The codes are named in the tools' make include, both repairs source one proc, and the reroute reads the grade's clock layers.
      - the top's routed layout of runs 017 and 018, whose clock-layer check passes with the reroute reading the grade's layers
+   * - E1
+     - Release 1.1 gave a pass's parser error to whichever slice closed next. A good slice followed at once by a slice whose record 1 has type 0 was blamed for its follower, because the follower's record is parsed before the good slice's last bin reaches the packer.
+     - high
+     - The verdict is formed at the top's ingress, which sees each slice's end at ``rec_tlast``, and travels in slice order through a queue to the selector. No faulty record reaches a pass.
+     - testbench case E1 fails on release 1.1 and passes with the ECO (runs 019 and 020)
+   * - E2
+     - A slice of more than 512 records was cut at 512 and sent as coded data with status 0, and only RECORD_ERROR showed the cut.
+     - high
+     - More than 512 records is a fault, so the slice leaves as a rejected descriptor.
+     - testbench case E2 (513 and 600 records), runs 019 and 020
+   * - E3
+     - A slice that lost its end of slice was never closed in the passes. The next slice's bytes followed it in the same buffer, every later result carried the previous slice's target, and the last descriptor waited for another slice, until a core reset.
+     - high
+     - The ingress closes every faulty slice with an end-of-slice record of its own and drops the rest to ``rec_tlast``, so every stored slice is whole and the unchanged passes keep every boundary. The passes needed no ECO.
+     - testbench case E3 (a 600-record slice and a slice without its end, each followed by two good slices), runs 019 and 020
+   * - E4
+     - A slice whose first record was not a header wrote over the good slice before it while that slice waited to be drained, and reported a second result for its buffer.
+     - high
+     - A first record that is not a header is a fault. The ingress stores a header of zero fields in its place, so each pass opens the slice in a free buffer.
+     - testbench case E4 (a good slice held by ``bs_tready``, then a slice without a header), runs 019 and 020
+   * - E5
+     - The ECO's [frozen] table kept placement and the clock tree outright, while the change needs new flip-flops and replaces the cones of changed registers.
+     - low
+     - Ports, pins, pin order and outline are kept outright. Placement and the clock tree are kept with each removed cell and each new sink listed under ``except``, and skew, insertion delay and chain lengths are measured again.
+     - the frozen check of the ECO's sign-off, run 020
+   * - F1
+     - A slice cut at record 1 with 598 dropped records behind it sent its verdict at ``rec_tlast``, so the rejected descriptor left about 540 cycles after the last result, against a commit budget of 16.
+     - high
+     - A rejection is sent with the closing word. Only a good verdict waits for ``rec_tlast``.
+     - the RTL's commit-budget assertions in every testbench run, and the rejected cases with long dropped tails
+   * - F2
+     - The closing word can leave a transform block without the group that holds its last position, and the specification gave no outcome for it.
+     - medium
+     - No change to the design. An unchanged pass codes a missing group as all zero and drops a late group, so it still ends the block and closes the slice. The specification now says so.
+     - testbench cases cut right after a transform block record and after a middle group
+   * - F3
+     - An end of slice whose element also marks a row end would code end_of_subset_one_bit after the slice closes, which writes into the next slice's buffer.
+     - medium
+     - Such an element is a fault. Bit 2 with the end of slice stays legal, because the front end sends it on a slice that ends on the second CTU of a row.
+     - testbench case of that fault
+   * - F4
+     - A slice of 512 sparse records (one element each) needs 960 cycles of broadcast against a coding bound of 551.
+     - medium
+     - No change to the design, which predates the ECO. The specification states the broadcast bound of 2N + 40 cycles for N records and takes the larger of the two.
+     - none: the sustained workloads hold more than 2 steps a record
+   * - F5
+     - The verdict's latency from the west column to the queue was not given, so "the verdict always arrives first" could not be checked.
+     - low
+     - The specification gives 2 cycles from the last store word to the queue against at least 19 to the slice's last result.
+     - the assertion at every commit that its verdict is queued, in every testbench run of run 020
+   * - F6
+     - The high half of the last store word of a slice that ends in a low half was left unspecified.
+     - low
+     - Replay sends only the low half of such a word, and the specification now says so.
+     - every testbench run with a slice of an odd record count
+   * - F7
+     - Read literally, an end of slice followed by padding slots was a fault.
+     - low
+     - The rule names elements of nonzero identifier.
+     - every good slice of the testbench
+   * - F8
+     - The cycle in which RECORD_ERROR is set and the rejected beat's ``bs_tkeep`` were not given.
+     - low
+     - RECORD_ERROR is set when the ingress finds the fault, and the beat has ``bs_tkeep`` all ones.
+     - register checks of the malformed-slice testbench runs
+   * - F9
+     - Whether a pass's own error flag can still decide a verdict was not stated.
+     - low
+     - It only sets RECORD_ERROR, and it stays clear, because no faulty record reaches a pass.
+     - case E1, where the good slice leaves unchanged
+   * - F10
+     - The interface named three of the faults only.
+     - low
+     - The interface now refers to the whole list of faults.
+     - none needed
+   * - F11
+     - The verdict queue's depth count left out the broadcast spine and slices that lie partly in a record FIFO.
+     - low
+     - Recounted with both: at most 52 of 64.
+     - the RTL's queue assertion in every testbench run
+   * - F12
+     - What follows a core reset in the middle of a slice was not written down: the rest of that slice arrives without its header.
+     - low
+     - The rest leaves as a rejected slice, and the specification and the interface say so.
+     - testbench reset runs in the middle of a slice
+   * - F13
+     - "Judges each record in the cycle in which it writes it" did not match the store write, which takes two records.
+     - low
+     - Reworded: the ingress judges each record when it takes it from its skid buffer.
+     - none needed

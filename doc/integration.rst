@@ -42,6 +42,24 @@ The header writer builds each slice header from the descriptor beat that precede
 
 A descriptor with status 1 (over target) carries a valid slice that is larger than its target.
 A descriptor with status 2 (failed) carries no slice data: every pass overflowed its 2 KiB buffer, and the header writer must re-send that slice by other means, for example at a coarser base quantizer.
+A descriptor with status 3 (rejected) carries no slice data either, and its other fields are zero (the beat is 0x0000_0000_00C0_0000).
+
+Malformed slices
+----------------
+
+From release 1.2 on (the top's ECO), the block judges every slice's records as they arrive, and a slice that breaks a record rule leaves in its turn as a rejected descriptor, with ``bs_tlast`` and nothing else.
+The rules are those of the specification (INLET-MPRE specification, Malformed slices): a header first and nowhere else, known record types and element identifiers, whole wide groups, one end of slice as the last element of the last record and without a row end, and at most 512 records.
+All other slices leave exactly as they would without the rejected one, so you need no reset after a damaged record stream.
+
+When you see status 3:
+
+* Do not write a slice header or NAL unit for it. The slice has no coded data.
+* Read STATUS. RECORD_ERROR (bit 2) is set from the cycle in which the block found the fault, and stays set until you write 1 to it. FAILED and OVER_TARGET keep their values.
+* Re-send the slice from the front end after the stream that made it is mended, or drop it as your error concealment decides. SLICES_IN and SLICES_OUT count it like any other slice, and LAST_DESCRIPTOR reads 0x00C0_0000 after it.
+* A slice cut at more than 512 records is accepted to its ``rec_tlast`` and rejected whole. Its descriptor can leave before its last record is accepted.
+* After a core reset in the middle of a slice, any rest of that slice that the front end still sends arrives without its header and is rejected.
+
+Release 1.1 did not judge slices this way: a malformed slice there could be sent as coded data, could take the next slice's bytes into its buffer, or could hold back the last descriptor until a core reset (run 019).
 
 Outline and pins
 ----------------

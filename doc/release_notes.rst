@@ -1,6 +1,30 @@
 INLET-MPRE release notes
 ========================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 is not made yet.
+Its change is a functional ECO of the top that makes a malformed slice leave as a rejected descriptor (status 3) and disturb no other slice (INLET-MPRE specification, Malformed slices).
+The RTL and the tests are done and pass on the patched RTL, but the ECO's layout does not yet pass sign-off (run 020), so release 1.1 stays the signed-off release.
+
+Changes so far
+~~~~~~~~~~~~~~
+
+* The top's ingress judges every record, closes a faulty slice itself with an end-of-slice record made by rewriting 31 bits of the store word, drops the rest to ``rec_tlast`` and sends the slice's verdict into a 64-entry queue beside it. The selector sends a rejected slice as its descriptor alone and releases every pass's buffer. The passes are not changed, because no faulty record reaches them. Release 1.1 sent such slices as coded data, could merge a slice into the next one's buffer and could hold the last descriptor back until a core reset (E1 to E4, run 019).
+* The change is a patch in ``eco/inlet_mpre_eco1`` that make applies to a copy (``make eco-source``), and the frozen design's RTL, testbench and scripts are as they were: ``make route-top`` rebuilds release 1.1's routed DEFs byte for byte (``release-layouts``).
+* The ECO stage (``make route-top-eco``) copies the changed cones into release 1.1's routed top, with no start cell moved and the clock tree kept but for new sinks (frozen check passed on trial 4 of run 020).
+* The patched testbench adds cases for every fault kind, E1 to E4, back-to-back rejections, faults at record 511, each reset in the middle of a rejected slice and a mixed sustained run. On the patched RTL it passes 16 of 16 items, coverage is 99.78% of lines and 99.36% of branches, and mutants are caught 30 of 30 and 18 of 20 (run 020). slice_overrun_cycles is 0 over the good slices of the mixed run.
+* The design review has rows E1 to E5 and F1 to F13 from the review of the mechanism.
+* The top's sign-off configuration shares its settings with the ECO's (``signoff/inlet_mpre_common.toml``).
+
+What is open
+~~~~~~~~~~~~
+
+* The ECO's layout: trial 4 of run 020 routed clean but failed setup by 46.4 ps on the queue's pop across the die and the slew limit on 875 pins. Trial 5 fixes both causes in the RTL and the stage, and its first detailed route left one short. ``signoff/pending`` lists the three items.
+* No whole sign-off of ``signoff/inlet_mpre_eco1.toml``, none of the ECO's own checks, no record run and no release run have been made, and ``make handoff`` still writes release 1.1's views.
+* The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
+
 Release 1.1
 -----------
 

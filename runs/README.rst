@@ -228,3 +228,23 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - worst clock pin 49.8 ps at SS; flat clk 576.0 ps, skew 38.9 ps; 233,130 cells in all
+   * - `019 <019-malformed-release-1.1.rst>`_
+     - f6e0f3c
+     - inlet_mpre
+     - RTL testbench, malformed-slice cases on release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 of 11 new runs pass; E1 to E4 shown
+   * - `020 <020-eco-trials.rst>`_
+     - a16eb2d to 2dcabad
+     - inlet_mpre_eco1
+     - ECO stage trials; trial 4 routed, partial sign-off
+     - -46.4
+     - -77
+     - +17.9
+     - 0 (trial 4)
+     - 0 router (trial 4), 1 (trial 5)
+     - +877 gates, +84 flops, 694 cells swept, 411 repair cells; 875 slew misses

@@ -709,8 +709,22 @@ proc route {stage} {
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
     close $channel
     set names [lmap name $names {string range $name 4 end}]
+    if {$try == 1} {
+      set retry_names $names
+    } else {
+      set names [lsort -unique [concat $retry_names $names]]
+    }
     global_route -start_incremental
     set dropped [drop_wires $names]
+
+    # Reconnect one pin of each net, which marks it for the incremental global route
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
     global_route -end_incremental
     eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
     set violations [route_violations]

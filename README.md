@@ -9,6 +9,13 @@ It is built in ASAP7 at 800 MHz at the SS corner with a long-life grade, as two 
 The picture shows the routed top of release 1.1 with the grid above M4 left out: the eight partitions (named, hatched), the two record stores in the west column, the spine between the rows, and the clock trunk (red) from the clock pins at the southwest corner along the spine to the east block, with the feed to the store channel's roots.
 `make pictures` draws it and the partition (`doc/images/mpre_pass_routed.png`).
 
+## Release 1.2, in progress
+
+Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
+Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
+The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, but the ECO's layout does not pass sign-off yet (run 020, at commits a16eb2d to 2dcabad), so **the signed-off product is still release 1.1** and release 1.2 has no release run.
+The release notes give what is done and what is open, and `signoff/pending` lists the ECO's three open items.
+
 ## Release 1.1
 
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
@@ -58,7 +65,8 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-`signoff/pending` holds one row, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
+For release 1.2, `signoff/pending` also holds the ECO's slack and electrical misses on its trial layout and the ECO stage's unclosed route (`eco_layout`), all from run 020.
+`signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
 These also remain, each with its reason in the release notes:
 
@@ -78,9 +86,11 @@ OpenROAD-flow-scripts is expected in `$FLOW_HOME` with its ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model self-test, testbench, coverage and mutants through `signoff`, the bounded checks of two surviving mutants, the partition's flow through global placement with its checks, the top through placement, equivalence of the placed partition, and `signoff run --early` on both levels |
+| `make test` | the CI checks: model self-test, testbench, coverage and mutants through `signoff` for the release design and the ECO's patched copy, the bounded checks of two surviving mutants, the partition's flow through global placement with its checks, the top through placement, equivalence of the placed partition, and `signoff run --early` on both levels |
 | `make route-pass`, `make route-top` | each level from synthesis to GDS, stage by stage, each stage keyed on the content of its inputs |
-| `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the project's own checks; fails if any of them fails. `SIGNOFF_RELEASE=--release` applies the release bars, and `SIGNOFF_RECORD=--record`, in a run of its own, writes the figures that later runs are compared with to `runs/signoff.csv` |
+| `make eco-source`, `make route-top-eco` | the patched copy of the sources in `build/eco1`, and the top's ECO on release 1.1's routed top into `build/inlet_mpre_eco1` |
+| `make release-layouts` | checks that the rebuilt routed DEFs of both levels equal release 1.1's (run 018) |
+| `make signoff` | both levels to GDS and the top's ECO, `signoff run` on the partition, the top and the ECO, and the project's own checks on the release design and the ECO design; fails if any of them fails. `SIGNOFF_RELEASE=--release` applies the release bars, and `SIGNOFF_RECORD=--record`, in a run of its own, writes the figures that later runs are compared with to `runs/signoff.csv` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts, which it never builds. `RUN=NAME` names the run in the manifest |
 | `make pictures` | the layout pictures of both levels |
 | `make mutant-miters` | the two-copy checks of the buffer mutants, kept out of `make test` because the two take about 7 minutes |
@@ -117,5 +127,6 @@ Build output goes to `build/`, which can be a link to a larger disk.
 | `flow/` | floorplan, grid, placement, clock, routing and check scripts, flat timing, and the flow guide |
 | `scripts/` | long-life grade, floorplan, clock layer, SLVT and IR checks, hand-off checks and manifest, design descriptions |
 | `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | the RTL and test patches of the top's ECO, which make applies to a copy |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table and run records |
