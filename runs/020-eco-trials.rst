@@ -3,7 +3,7 @@ Run 020: the top's ECO stage on release 1.1's routed top
 
 The ECO of release 1.2 changes only the top.
 Its stage (``make route-top-eco``) synthesizes the patched RTL, copies the fan-in cones of the registers and endpoints that differ into release 1.1's routed database, places the new cells with every start cell locked, clocks and chains the new flip-flops from the existing tree, routes incrementally, repairs, fills and writes the views.
-This record covers the trials on commits a16eb2d to 2dcabad, all on the base layouts that ``make route-top`` rebuilt byte for byte (``release-layouts`` passed: both routed DEFs equal run 018's).
+This record covers the trials on commits a16eb2d to bfe6b43, all on the base layouts that ``make route-top`` rebuilt byte for byte (``release-layouts`` passed: both routed DEFs equal run 018's).
 No trial reached a layout that passes sign-off, so release 1.2 is not made.
 
 Trials
@@ -40,7 +40,7 @@ Trials
    * - 5
      - pop registered in the west, slew repair on loaded start nets
      - 162 endpoints reconnected, 840 gates, 85 flops, 692 swept
-     - 1 short on M6 at x 633 um, y 93 um; routing its two nets again left them open
+     - 1 short on M6 at x 633 um, y 93 um; routing its two nets again left them open, also after a pin of each was reconnected to mark them for the incremental global route
      - not reached
 
 Sign-off of trial 4

@@ -13,7 +13,7 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 
 Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
 Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
-The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, but the ECO's layout does not pass sign-off yet (run 020, at commits a16eb2d to 2dcabad), so **the signed-off product is still release 1.1** and release 1.2 has no release run.
+The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, but the ECO's layout does not pass sign-off yet (run 020, at commits a16eb2d to bfe6b43), so **the signed-off product is still release 1.1** and release 1.2 has no release run.
 The release notes give what is done and what is open, and `signoff/pending` lists the ECO's three open items.
 
 ## Release 1.1
@@ -113,7 +113,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `mutant-miters` | the same two mutants, each in a copy of the packer and buffers set beside the RTL's, with every output compared in every cycle over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of bfe6b43 from a clean clone with an empty HOME passed in 26 minutes.
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
