@@ -488,6 +488,9 @@ check-floorplan-top-final: $(TOP_DIR)/final.def
 # is missing. It never builds a layout, so that the views are those that the
 # sign-off judged.
 HANDOFF_DIR := build/handoff
+# The top's views come from the ECO's layout, the product since release 1.2
+HANDOFF_TOP_DB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_LAYOUT = $(ECO_DIR)
 HANDOFF_LOGS := build/handoff_logs
 HANDOFF_THREADS := 4
 RUN ?= unrecorded
@@ -496,7 +499,7 @@ HANDOFF_TOP := $(HANDOFF_DIR)/inlet_mpre
 SIGNED_PASS_VIEWS := $(PASS_DIR)/views-final
 HANDOFF_INPUTS := $(PASS_RESULTS)/6_final.odb $(PASS_DIR)/final.gds $(PASS_DIR)/final.spef $(SIGNED_PASS_VIEWS)/mpre_pass.lef \
   $(SIGNED_PASS_VIEWS)/mpre_pass_clock.mk $(foreach corner,$(VIEW_CORNERS),$(SIGNED_PASS_VIEWS)/mpre_pass_$(corner).lib) \
-  $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef \
+  $(HANDOFF_TOP_DB) $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_LAYOUT)/final.spef \
   $(GRADE_DIR)/mpre_pass.sdc $(GRADE_DIR)/inlet_mpre.sdc $(GRADE_DIR)/mpre_pass.mk $(GRADE_DIR)/inlet_mpre.mk
 
 HANDOFF_VIEWS := $(foreach level,mpre_pass inlet_mpre,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
@@ -514,8 +517,8 @@ handoff_layout = env HANDOFF_DESIGN=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF
 # $(call top_model,CORNER): the top's graded model of one corner, with the
 # partition's signed-off model of the same corner, and its abstract with the
 # slow one
-top_model = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP) VIEW_DESIGN=inlet_mpre VIEW_DB=$(TOP_RESULTS)/6_final.odb \
-  VIEW_SPEF=$(TOP_DIR)/final.spef VIEW_SDC=constraints/inlet_mpre/views.sdc VIEW_GRADE_SDC=$(GRADE_DIR)/inlet_mpre.sdc \
+top_model = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP) VIEW_DESIGN=inlet_mpre VIEW_DB=$(HANDOFF_TOP_DB) \
+  VIEW_SPEF=$(HANDOFF_TOP_LAYOUT)/final.spef VIEW_SDC=constraints/inlet_mpre/views.sdc VIEW_GRADE_SDC=$(GRADE_DIR)/inlet_mpre.sdc \
   VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEFS='$(TOP_HANDOFF_LEFS)' \
   VIEW_LIBS='$(view_libs_$(1)) $(call macro_libs,$(TOP_MACROS)) $(SIGNED_PASS_VIEWS)/mpre_pass_$(1).lib' \
   $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/timing_views.tcl \
@@ -533,7 +536,7 @@ handoff:
 	mkdir -p $(HANDOFF_PASS) $(HANDOFF_TOP) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/grade $(HANDOFF_LOGS); \
 	echo "handoff: netlists of both levels"; \
 	$(call handoff_layout,mpre_pass,$(PASS_RESULTS)/6_final.odb,$(PASS_HANDOFF_LEFS)) && \
-	$(call handoff_layout,inlet_mpre,$(TOP_RESULTS)/6_final.odb,$(TOP_HANDOFF_LEFS)) && \
+	$(call handoff_layout,inlet_mpre,$(HANDOFF_TOP_DB),$(TOP_HANDOFF_LEFS)) && \
 	echo "handoff: graded models and abstract of the top, one session a corner" && \
 	$(foreach corner,$(VIEW_CORNERS),$(call top_model,$(corner)) &&) \
 	grep -h "^handoff:" $(HANDOFF_LOGS)/layout_*.log && \
@@ -541,10 +544,10 @@ handoff:
 	grep -H "$(PNR_UNANNOTATED_SUMMARY)" $(HANDOFF_LOGS)/model_*_slow.log && \
 	echo "handoff: layouts, parasitics, the partition's signed-off views, and the constraints" && \
 	cp $(PASS_DIR)/final.gds $(HANDOFF_PASS)/mpre_pass.gds && \
-	cp $(TOP_DIR)/final.gds $(HANDOFF_TOP)/inlet_mpre.gds && \
+	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP)/inlet_mpre.gds && \
 	cp $(PASS_DIR)/final.spef $(HANDOFF_PASS)/mpre_pass.spef && \
-	cp $(TOP_DIR)/final.spef $(HANDOFF_TOP)/inlet_mpre.spef && \
-	cp $(TOP_DIR)/final.def $(HANDOFF_TOP)/inlet_mpre.def && \
+	cp $(HANDOFF_TOP_LAYOUT)/final.spef $(HANDOFF_TOP)/inlet_mpre.spef && \
+	cp $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP)/inlet_mpre.def && \
 	cp $(SIGNED_PASS_VIEWS)/mpre_pass.lef $(SIGNED_PASS_VIEWS)/mpre_pass_clock.mk \
 	  $(foreach corner,$(VIEW_CORNERS),$(SIGNED_PASS_VIEWS)/mpre_pass_$(corner).lib) $(HANDOFF_PASS)/ && \
 	cp -r constraints/mpre_pass constraints/inlet_mpre $(HANDOFF_DIR)/constraints/ && \
@@ -560,7 +563,7 @@ handoff:
 # the top's pins and supply in its abstract, and each level's models
 handoff_checks = $(PYTHON_EXE) scripts/handoff_check.py gds $(HANDOFF_TOP)/inlet_mpre.gds --top inlet_mpre \
     --block mpre_pass --block-gds $(HANDOFF_PASS)/mpre_pass.gds --copies 8 --allow-empty 'fake.*' && \
-  $(PYTHON) scripts/handoff_check.py lef $(HANDOFF_TOP)/inlet_mpre.lef --def $(TOP_DIR)/final.def \
+  $(PYTHON) scripts/handoff_check.py lef $(HANDOFF_TOP)/inlet_mpre.lef --def $(HANDOFF_TOP_LAYOUT)/final.def \
     --edges west east --clocks clk clk_lite --clock-edge south --supply-layers M8 M9 --strap-layer M9 && \
   $(PYTHON) scripts/handoff_check.py liberty $(foreach corner,$(VIEW_CORNERS),--$(corner) $(HANDOFF_PASS)/mpre_pass_$(corner).lib) \
     --sdc constraints/mpre_pass/views.sdc $(GRADE_DIR)/mpre_pass.sdc --pin bc_room && \
@@ -594,7 +597,7 @@ handoff-checks-fails:
 	@$(call must_fail,models' drivers,$(PYTHON) scripts/handoff_check.py liberty $(foreach corner,$(VIEW_CORNERS),--$(corner) \
 	  $(HANDOFF_TOP)/inlet_mpre_$(corner).lib) --sdc constraints/inlet_mpre/func.sdc)
 	awk '/^  PIN clk$$/ {skip = 1} !skip {print} /^  END clk$$/ {skip = 0}' $(HANDOFF_TOP)/inlet_mpre.lef > $(HANDOFF_FAILS)/inlet_mpre.lef
-	@$(call must_fail,abstract,$(PYTHON) scripts/handoff_check.py lef $(HANDOFF_FAILS)/inlet_mpre.lef --def $(TOP_DIR)/final.def \
+	@$(call must_fail,abstract,$(PYTHON) scripts/handoff_check.py lef $(HANDOFF_FAILS)/inlet_mpre.lef --def $(HANDOFF_TOP_LAYOUT)/final.def \
 	  --edges west east --clocks clk clk_lite --clock-edge south --supply-layers M8 M9 --strap-layer M9)
 	$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF_TOP)/inlet_mpre.gds'); \
 	  layout.cell('mpre_pass').clear(); layout.write('$(HANDOFF_FAILS)/inlet_mpre.gds')"

@@ -98,3 +98,13 @@ $(ECO_FINAL) &: $(ECO_DIR)/route.key $(PASS_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/final.spef
 
 route-top-eco: $(ECO_FINAL)
+
+# Layout picture
+# --------------
+
+# The ECO's top, with the cells that the ECO added marked
+doc/images/inlet_mpre_eco1_routed.png: $(ECO_DIR)/final.def $(TOP_DIR)/final.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(ECO_DIR)/final.def --out $@ --trunk 'clock_(trunk_net|column|root_feed)' --label mpre_pass \
+	  --new-since $(TOP_DIR)/final.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(call block_lefs,$(TOP_BLOCKS))
+
+pictures: doc/images/inlet_mpre_eco1_routed.png

@@ -16,7 +16,7 @@ proc note {line} {
 }
 
 # Time the start layout as the repairs will judge it, for the record
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(MPRE_SDC_FUNC)
@@ -696,43 +696,34 @@ global_route -end_incremental
 note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
 
 
-# Route in detail, and stop a route that has not closed within 20 minutes
+# Route in detail, and stop a route that has not closed within 20 minutes.
+# The router's last markers, where it finds more nets than tracks, go to its
+# mending step, and then to a further call that goes on from these wires;
+# each is counted again by a check of the wiring that routes nothing.
 proc route {stage} {
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set violations [route_violations]
   note "$stage: detailed route leaves $violations violations"
-
-  # Route the nets of the last few violations afresh, up to twice: the router
-  # can stall on a short between two kept wires that it will not move
   for {set try 1} {$violations && $violations <= 20 && $try <= 2} {incr try} {
-    set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-    close $channel
-    set names [lmap name $names {string range $name 4 end}]
-    if {$try == 1} {
-      set retry_names $names
-    } else {
-      set names [lsort -unique [concat $retry_names $names]]
-    }
-    global_route -start_incremental
-    set dropped [drop_wires $names]
-
-    # Reconnect one pin of each net, which marks it for the incremental global route
-    foreach name $names {
-      set net [$::block findNet $name]
-      if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
-    eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
+    eco_finish_route
+    eco_check_route $::env(REPORTS_DIR)/eco_drc.rpt
     set violations [route_violations]
-    note "$stage: $dropped nets of the violations routed again, $violations violations left"
+    note "$stage: mending the last markers leaves $violations violations"
+    if {!$violations} break
+    eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
+    set violations [route_violations]
+    note "$stage: a further detailed route leaves $violations violations"
+  }
+  if {$violations} {
+    write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+    note "$stage: wrote the unclosed route to $::env(RESULTS_DIR)/eco_unrouted.odb"
   }
   return $violations
 }
 proc route_violations {} {
+  if {![file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
+    error "eco: the router wrote no report $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
   set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
@@ -754,7 +745,7 @@ proc worst {kind} {
   return $value
 }
 proc report_slack {stage} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
   set misses [regexp -all -line {VIOLATED} $limits]
   note "$stage: worst setup [worst max] ps, worst hold [worst min] ps, $misses limit misses"
@@ -803,8 +794,15 @@ proc repair {stage} {
   }
   drop_wires [lsort -unique $names]
   global_route -end_incremental
-  note "$stage: repair added [expr {[llength [$::block getInsts]] - $before}] cells"
-  route $stage
+  set added [expr {[llength [$::block getInsts]] - $before}]
+  note "$stage: repair added $added cells"
+  if {!$added && ![llength $names]} {
+    return 0
+  }
+  if {[route $stage]} {
+    error "eco: $stage leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
+  return 1
 }
 # Hold every start cell, every clock net and every start net, so that the
 # repairs size only the ECO's own cells and buffer only its new nets. The
@@ -840,8 +838,12 @@ foreach net $held_nets {
 }
 note "[llength $loaded_nets] start nets with changed pins open to the slew repair"
 set clean [report_slack "first route"]
+# A round that changes nothing ends the repairs, since the next would repeat it
 for {set round 1} {!$clean && $round <= 3} {incr round} {
-  repair "repair round $round"
+  if {![repair "repair round $round"]} {
+    note "repair round $round changed nothing, so the repairs end"
+    break
+  }
   set clean [report_slack "repair round $round"]
 }
 
@@ -853,7 +855,9 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas
   legalize
   global_route -end_incremental
-  route "antenna round $rounds"
+  if {[route "antenna round $rounds"]} {
+    error "eco: antenna round $rounds leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
 }
 set antennas [check_antennas]
 note "antennas: $antennas nets after $rounds repair rounds"

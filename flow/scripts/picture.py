@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--trunk", help="pattern of the clock trunk nets to draw over the layout")
     parser.add_argument("--label", help="pattern of the masters whose instances get their names")
+    parser.add_argument("--new-since", help="start DEF: mark each cell that the layout has and the start lacks, fillers aside")
     args = parser.parse_args()
 
     # Read the layout with its views
@@ -94,6 +95,23 @@ def main():
             count += 1
         if not count:
             raise SystemExit(f"picture: no instance of a master matching {args.label}")
+    # Mark the cells that an ECO added, each by a square round its place
+    if args.new_since:
+        start_text = open(args.new_since).read()
+        pattern = r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS"
+        place = r"-\s+(\S+)\s+(\S+)[^;]*?(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+        start_names = set(re.findall(r"^\s*-\s+(\S+)\s", re.search(pattern, start_text, re.S | re.M).group(1), re.M))
+        marks = layout.layer(db.LayerInfo(1002, 0, "new cells"))
+        count = 0
+        for name, master, x, y in re.findall(place, re.search(pattern, text, re.S | re.M).group(1)):
+            if name in start_names or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                continue
+            centre = db.DPoint(float(x) / scale, float(y) / scale)
+            top.shapes(marks).insert(db.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5))
+            count += 1
+        if not count:
+            raise SystemExit(f"picture: the layout has no cell that {args.new_since} lacks")
+        print(f"picture: {count} cells marked that {args.new_since} lacks")
     view.add_missing_layers()
     view.zoom_fit()
 
@@ -108,6 +126,10 @@ def main():
             layer.frame_color = 0xff2020
             layer.dither_pattern = 0
             layer.width = 2
+        if layer.source_layer == 1002:
+            layer.fill_color = 0xffd700
+            layer.frame_color = 0xffd700
+            layer.dither_pattern = 0
 
     # Size the picture to the die
     box = view.active_cellview().layout().top_cell().dbbox()
