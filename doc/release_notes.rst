@@ -6,7 +6,7 @@ Release 1.2, in progress
 
 Release 1.2 is not made yet.
 Its change is a functional ECO of the top that makes a malformed slice leave as a rejected descriptor (status 3) and disturb no other slice (INLET-MPRE specification, Malformed slices).
-The RTL and the tests are done and pass on the patched RTL, but the ECO's layout does not yet pass sign-off (run 020), so release 1.1 stays the signed-off release.
+The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO stage ends with a clean route (run 021), but the ECO's layout does not yet pass sign-off, so release 1.1 stays the signed-off release.
 
 Changes so far
 ~~~~~~~~~~~~~~
@@ -16,13 +16,17 @@ Changes so far
 * The ECO stage (``make route-top-eco``) copies the changed cones into release 1.1's routed top, with no start cell moved and the clock tree kept but for new sinks (frozen check passed on trial 4 of run 020).
 * The patched testbench adds cases for every fault kind, E1 to E4, back-to-back rejections, faults at record 511, each reset in the middle of a rejected slice and a mixed sustained run. On the patched RTL it passes 16 of 16 items, coverage is 99.78% of lines and 99.36% of branches, and mutants are caught 30 of 30 and 18 of 20 (run 020). slice_overrun_cycles is 0 over the good slices of the mixed run.
 * The design review has rows E1 to E5 and F1 to F13 from the review of the mechanism.
+* The ECO stage's timer now reads the routed wires (the extraction is handed to it), where it had read pin loads only; with that its repairs see the copied cones' long new wires (run 021).
+* The stage closes its route: the router's mending step and further calls take its last markers, new cells fill the spine's last 32.4 um before the east mouth to at most 25%, the four new nets that cross the die keep to M4 and M5, and a later repair round whose route does not close is taken back (run 021, trials 6 to 12).
+* On trial 12 the sign-off command's frozen, routing, parasitics and slack checks pass: setup +20.3 ps at SS, hold +17.9 ps at FF, so the pop across the die meets. Flat timing gives +16.4 ps and +11.6 ps, insertion delay 578.1 ps, skew 40.6 ps, and the worst clock pin 49.4 ps (run 021).
+* ``make handoff`` writes the top's views from the ECO's layout, and ``make pictures`` draws the ECO's top with its new cells marked.
 * The top's sign-off configuration shares its settings with the ECO's (``signoff/inlet_mpre_common.toml``).
 
 What is open
 ~~~~~~~~~~~~
 
-* The ECO's layout: trial 4 of run 020 routed clean but failed setup by 46.4 ps on the queue's pop across the die and the slew limit on 875 pins. Trial 5 fixes both causes in the RTL and the stage, and its first detailed route left one short. ``signoff/pending`` lists the three items.
-* No whole sign-off of ``signoff/inlet_mpre_eco1.toml``, none of the ECO's own checks, no record run and no release run have been made, and ``make handoff`` still writes release 1.1's views.
+* The ECO's layout (trial 12 of run 021): 12 pins over the slew limit at SS, on start buffers whose input nets took the copied cones' new loads, and the chains out of balance (461 to 514 own flops a chain against the project's 2 apart), because each new flop joins the chain of the nearest free register of its clock. ``signoff/pending`` lists both.
+* No whole sign-off of ``signoff/inlet_mpre_eco1.toml``, no [[goal]] bounds on cells added (2,313 on trial 12: 925 of the patch, 1,388 of repair) and nets rerouted (6,240), no record run and no release run have been made, and ``ir-sum-eco1`` has not run.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
 
 Release 1.1

@@ -248,3 +248,13 @@ A dash means the stage was not reached.
      - 0 (trial 4)
      - 0 router (trial 4), 1 (trial 5)
      - +877 gates, +84 flops, 694 cells swept, 411 repair cells; 875 slew misses
+   * - `021 <021-eco-closure.rst>`_
+     - e8140bf and the stage's script after it
+     - inlet_mpre_eco1
+     - ECO stage trials 6 to 12; trial 12 routed, partial sign-off and own checks
+     - +20.3 (flat +16.4)
+     - 0
+     - +17.9 (flat +11.6)
+     - 
+     - 0 router (trial 12)
+     - +925 patch cells, 1,388 repair cells, 692 swept; 12 slew misses; chains 461 to 514 own flops; flat clk 578.1 ps, skew 40.6 ps

@@ -395,17 +395,20 @@ set bin_height [expr {round(1.08 * $dbu)}]
 array set capacity {}
 array set room {}
 proc bins_over {box} {
+  return [bins_in [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc bins_in {x_min y_min x_max y_max} {
   set keys {}
-  set i0 [expr {[$box xMin] / $::bin_width}]
-  set i1 [expr {([$box xMax] - 1) / $::bin_width}]
-  set j0 [expr {[$box yMin] / $::bin_height}]
-  set j1 [expr {([$box yMax] - 1) / $::bin_height}]
+  set i0 [expr {$x_min / $::bin_width}]
+  set i1 [expr {($x_max - 1) / $::bin_width}]
+  set j0 [expr {$y_min / $::bin_height}]
+  set j1 [expr {($y_max - 1) / $::bin_height}]
   for {set i $i0} {$i <= $i1} {incr i} {
     for {set j $j0} {$j <= $j1} {incr j} {
-      set x0 [expr {max([$box xMin], $i * $::bin_width)}]
-      set x1 [expr {min([$box xMax], ($i + 1) * $::bin_width)}]
-      set y0 [expr {max([$box yMin], $j * $::bin_height)}]
-      set y1 [expr {min([$box yMax], ($j + 1) * $::bin_height)}]
+      set x0 [expr {max($x_min, $i * $::bin_width)}]
+      set x1 [expr {min($x_max, ($i + 1) * $::bin_width)}]
+      set y0 [expr {max($y_min, $j * $::bin_height)}]
+      set y1 [expr {min($y_max, ($j + 1) * $::bin_height)}]
       lappend keys "$i,$j" [expr {double($x1 - $x0) * ($y1 - $y0)}]
     }
   }
@@ -433,16 +436,41 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Fill a bin to at most 60% of its rows, and a bin on the spine, whose
-# stage fences run full, to at most 45%
+# Fill the spine's last 32.4 um before its east mouth to at most 25% of its
+# rows. Every net between the columns and the east block has come together
+# there. At the spine's 45% the router found more nets than tracks at x 633
+# um (run 021, trials 6 and 7); with no new cell there the selector's new
+# cells stood east of the mouth and their inputs from the result stage
+# crossed it, which left 71 violations (trial 8).
 set spine_y0 [expr {[[$block getCoreArea] yMin] + round($::env(TOP_PARTITION_HEIGHT) * $dbu)}]
 set spine_y1 [expr {$spine_y0 + round($::env(TOP_SPINE) * $dbu)}]
+set approach [expr {round(32.4 * $dbu)}]
+set approaches 0
+array set approach_bins {}
+set approach_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] < $spine_y0 - $dbu || [$box yMax] > $spine_y1 + $dbu} continue
+  lappend approach_boxes [list [expr {[$box xMin] - $approach}] [$box yMin] [$box xMin] [$box yMax]]
+  foreach {key area} [bins_in [expr {[$box xMin] - $approach}] [$box yMin] [$box xMin] [$box yMax]] {
+    set approach_bins($key) 1
+  }
+  incr approaches
+  note [format "new cells fill the spine from x %.3f to %.3f um, before its east mouth, to at most 25%%" \
+    [expr {([$box xMin] - $approach) / double($dbu)}] [expr {[$box xMin] / double($dbu)}]]
+}
+if {$approaches != 1} {
+  error "eco: found $approaches blockages in the spine, not its one east mouth"
+}
+
+# Fill a bin to at most 60% of its rows, and a bin on the spine, whose
+# stage fences run full, to at most 45%
 proc bin_fits {key area} {
   if {![info exists ::room($key)]} {
     return 0
   }
   set y [expr {([lindex [split $key ,] 1] + 0.5) * $::bin_height}]
-  set share [expr {$y > $::spine_y0 && $y < $::spine_y1 ? 0.45 : 0.6}]
+  set share [expr {[info exists ::approach_bins($key)] ? 0.25 : $y > $::spine_y0 && $y < $::spine_y1 ? 0.45 : 0.6}]
   return [expr {$::capacity($key) - $::room($key) + $area <= $share * $::capacity($key)}]
 }
 
@@ -555,11 +583,17 @@ if {$floating} {
 # Legalize the new cells with every start cell locked, then give the start
 # cells back their own status. The repairs move cells to make room, start
 # cells too, so those go back to their places first.
-proc legalize {} {
+proc legalize {{keep_out 0}} {
   set locked {}
   set returned 0
+  set held_new {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    if {$keep_out && [info exists ::known] && [dict exists $::known $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_new $inst
+      continue
+    }
     if {![dict exists $::start_status $name]} continue
     if {[$inst getLocation] ne [dict get $::start_place $name]} {
       $inst setLocation {*}[dict get $::start_place $name]
@@ -573,7 +607,19 @@ proc legalize {} {
   if {$returned} {
     note "legalize: $returned start cells that the repair moved put back"
   }
+  set blockages {}
+  if {$keep_out} {
+    foreach box $::approach_boxes {
+      lappend blockages [odb::dbBlockage_create $::block {*}$box]
+    }
+  }
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held_new {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst $locked {
     $inst setPlacementStatus [dict get $::start_status [$inst getName]]
   }
@@ -692,6 +738,27 @@ proc drop_wires {names} {
   return $count
 }
 set dropped [drop_wires [dict keys $touched]]
+
+# Keep the ECO's new nets that cross the die (the verdicts, the queue's head
+# and its pop) on M4 and M5, off the clock's layers M6 and M7. Each mouth of
+# the spine has its M6 tracks full with the start's nets, and two more wires
+# there left a short that no further route mended (run 021, trial 9, x 102 um).
+set crossing {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $start_nets $name] || [$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lappend xs [lindex [[$iterm getInst] getLocation] 0]
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 200 * $dbu} {
+    lappend crossing $name
+  }
+}
+if {[llength $crossing]} {
+  set_net_routing -layers M4-M5 [get_nets $crossing]
+}
+note "[llength $crossing] new nets across more than 200 um kept to M4 and M5: [lsort $crossing]"
 global_route -end_incremental
 note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
 
@@ -700,11 +767,11 @@ note "routed [dict size $touched] changed nets globally, [llength $sinks] new si
 # The router's last markers, where it finds more nets than tracks, go to its
 # mending step, and then to a further call that goes on from these wires;
 # each is counted again by a check of the wiring that routes nothing.
-proc route {stage} {
+proc route {stage {tries 2}} {
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set violations [route_violations]
   note "$stage: detailed route leaves $violations violations"
-  for {set try 1} {$violations && $violations <= 20 && $try <= 2} {incr try} {
+  for {set try 1} {$violations && $violations <= 60 && $try <= $tries} {incr try} {
     eco_finish_route
     eco_check_route $::env(REPORTS_DIR)/eco_drc.rpt
     set violations [route_violations]
@@ -766,7 +833,7 @@ set known [dict create]
 foreach inst $added {
   dict set known [$inst getName] 1
 }
-proc repair {stage} {
+proc repair {stage {keep_out 0} {tries 2}} {
   set before [llength [$::block getInsts]]
   global_route -start_incremental
   foreach net $::loaded_nets {
@@ -778,7 +845,7 @@ proc repair {stage} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
   repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
-  legalize
+  legalize $keep_out
   set names {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -799,8 +866,8 @@ proc repair {stage} {
   if {!$added && ![llength $names]} {
     return 0
   }
-  if {[route $stage]} {
-    error "eco: $stage leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+  if {[route $stage $tries]} {
+    return -1
   }
   return 1
 }
@@ -838,9 +905,45 @@ foreach net $held_nets {
 }
 note "[llength $loaded_nets] start nets with changed pins open to the slew repair"
 set clean [report_slack "first route"]
-# A round that changes nothing ends the repairs, since the next would repeat it
+# A round that changes nothing ends the repairs, since the next would repeat
+# it. A later round is a trial: where its route does not close at once, it
+# is taken back and tried again with its new cells kept out of the spine's
+# approach to its east mouth, and taken back for good if that fails too.
+# (Run 021, trial 10: the third round's 24 cells left 29 violations there
+# that two further routes did not mend. Trial 11: keeping the first round's
+# 1,212 cells out of it moved 148 of them over 12 rows and left 662.)
 for {set round 1} {!$clean && $round <= 3} {incr round} {
-  if {![repair "repair round $round"]} {
+  if {$round == 1} {
+    set result [repair "repair round 1"]
+    if {$result < 0} {
+      error "eco: repair round 1 leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+    }
+  } else {
+    set known_before $known
+    set repairs_before $repairs
+    set touched_before $touched
+    begin_trial
+    set result [repair "repair round $round" 0 0]
+    if {$result < 0} {
+      end_trial -undo
+      set known $known_before
+      set repairs $repairs_before
+      set touched $touched_before
+      note "repair round $round taken back"
+      begin_trial
+      set result [repair "repair round $round, new cells kept out of the spine's approach" 1 0]
+      if {$result < 0} {
+        end_trial -undo
+        set known $known_before
+        set repairs $repairs_before
+        set touched $touched_before
+        note "repair round $round taken back again, so the repairs end with round [expr {$round - 1}]'s layout"
+        break
+      }
+    }
+    end_trial -keep
+  }
+  if {!$result} {
     note "repair round $round changed nothing, so the repairs end"
     break
   }

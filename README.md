@@ -13,15 +13,20 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 
 Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
 Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
-The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, but the ECO's layout does not pass sign-off yet (run 020, at commits a16eb2d to bfe6b43), so **the signed-off product is still release 1.1** and release 1.2 has no release run.
-The release notes give what is done and what is open, and `signoff/pending` lists the ECO's three open items.
+The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL (run 020).
+The ECO stage now ends with a clean route (run 021, trial 12, at e8140bf and the stage's script of the commit after it): the sign-off command's frozen, routing, parasitics and slack checks pass on it (setup +20.3 ps, hold +17.9 ps), but 12 pins miss the slew limit at SS, the project's floorplan check fails the chain balance (461 to 514 own flops a chain, at most 2 apart), and no whole sign-off, record run or release run has been made.
+So **the signed-off product is still release 1.1**.
+`make handoff` now writes the top's views from the ECO's layout, and so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
+The release notes give what is done and what is open, and `signoff/pending` lists the ECO's two open items.
+
+![Routed top of the ECO, trial 12 of run 021: the cells that the ECO added in yellow, in the west column, along the spine and in the east block](doc/images/inlet_mpre_eco1_routed.png)
 
 ## Release 1.1
 
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd change only documents, pictures and run records, but for 8692067, which merges two recipes of the bounded mutant checks into one with the same verdicts; no layout or sign-off run reads that file.
+Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 021); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
 The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
@@ -65,7 +70,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` also holds the ECO's slack and electrical misses on its trial layout and the ECO stage's unclosed route (`eco_layout`), all from run 020.
+For release 1.2, `signoff/pending` also holds the ECO's slew misses on its trial 12 layout and the ECO's unfinished sign-off and chain balance (`eco_layout`), both from run 021.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
 These also remain, each with its reason in the release notes:
@@ -91,8 +96,8 @@ OpenROAD-flow-scripts is expected in `$FLOW_HOME` with its ASAP7 platform.
 | `make eco-source`, `make route-top-eco` | the patched copy of the sources in `build/eco1`, and the top's ECO on release 1.1's routed top into `build/inlet_mpre_eco1` |
 | `make release-layouts` | checks that the rebuilt routed DEFs of both levels equal release 1.1's (run 018) |
 | `make signoff` | both levels to GDS and the top's ECO, `signoff run` on the partition, the top and the ECO, and the project's own checks on the release design and the ECO design; fails if any of them fails. `SIGNOFF_RELEASE=--release` applies the release bars, and `SIGNOFF_RECORD=--record`, in a run of its own, writes the figures that later runs are compared with to `runs/signoff.csv` |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts, which it never builds. `RUN=NAME` names the run in the manifest |
-| `make pictures` | the layout pictures of both levels |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and the grade script) in `build/handoff`, with their checks and a manifest, from the signed-off layouts (the partition's, and the top's ECO), which it never builds. `RUN=NAME` names the run in the manifest |
+| `make pictures` | the layout pictures of both levels, and of the ECO's top with its new cells marked |
 | `make mutant-miters` | the two-copy checks of the buffer mutants, kept out of `make test` because the two take about 7 minutes |
 | `python3 -m model.trace --case basic --slice 0 --pass 0 --what steps` | the reference model's intermediate streams for one slice and pass |
 
