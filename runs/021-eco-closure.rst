@@ -1,7 +1,7 @@
 Run 021: closing the top's ECO stage
 ====================================
 
-This record covers the trials of the ECO stage (``make route-top-eco``, 8 threads) on commit e8140bf and the stage's script that the commit after it holds, all on the base layouts of run 018 rebuilt byte for byte in the same build folder.
+This record covers the trials of the ECO stage (``make route-top-eco``, 8 threads) on commits e8140bf to 0caab77 (trial 12 ran the stage of 0caab77), all on the base layouts of run 018 rebuilt byte for byte in the same build folder.
 Trial 12 is the first whose stage ends with a clean route; the sign-off command and the project's own checks were run on it in part (below). No whole sign-off, no record run and no release run were made.
 Each trial reads the same patches (commit 2dcabad's ``eco/inlet_mpre_eco1``), copies the same cones (840 gates, 85 new flops, 162 endpoints reconnected, 692 cells swept) and places them with every start cell locked; the trials differ only in the stage's script.
 

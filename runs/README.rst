@@ -249,7 +249,7 @@ A dash means the stage was not reached.
      - 0 router (trial 4), 1 (trial 5)
      - +877 gates, +84 flops, 694 cells swept, 411 repair cells; 875 slew misses
    * - `021 <021-eco-closure.rst>`_
-     - e8140bf and the stage's script after it
+     - e8140bf to 0caab77
      - inlet_mpre_eco1
      - ECO stage trials 6 to 12; trial 12 routed, partial sign-off and own checks
      - +20.3 (flat +16.4)

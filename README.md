@@ -14,7 +14,7 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
 Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
 The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL (run 020).
-The ECO stage now ends with a clean route (run 021, trial 12, at e8140bf and the stage's script of the commit after it): the sign-off command's frozen, routing, parasitics and slack checks pass on it (setup +20.3 ps, hold +17.9 ps), but 12 pins miss the slew limit at SS, the project's floorplan check fails the chain balance (461 to 514 own flops a chain, at most 2 apart), and no whole sign-off, record run or release run has been made.
+The ECO stage now ends with a clean route (run 021, trial 12, with the stage of commit 0caab77): the sign-off command's frozen, routing, parasitics and slack checks pass on it (setup +20.3 ps, hold +17.9 ps), but 12 pins miss the slew limit at SS, the project's floorplan check fails the chain balance (461 to 514 own flops a chain, at most 2 apart), and no whole sign-off, record run or release run has been made.
 So **the signed-off product is still release 1.1**.
 `make handoff` now writes the top's views from the ECO's layout, and so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
 The release notes give what is done and what is open, and `signoff/pending` lists the ECO's two open items.
