@@ -125,6 +125,18 @@ The top's scan chains carry 5,829 to 5,866 bits each, 47,663 in all (release 1.1
 
 The picture (``make pictures``) marks in yellow each cell that the ECO added: the ingress's and the queue's cones in the west column, the selector's in the east block and the spine's east end, and the repair buffers along the spine.
 
+The sign-off command's version 1.6d on release 1.1
+---------------------------------------------------
+
+``signoff run signoff/inlet_mpre.toml --only electrical -j 4`` on release 1.1's top, rebuilt byte for byte in this build folder (``build/signoff/tool-retry``), to try the ``tool:`` row ``clock_pin_transition`` again:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst load_slew13145/A 0.08555 ns (at most 0.09)
+
+Each mode and corner still has one slew item against the 0.09 ns data limit and none at the grade's 0.055 ns clock limit, so the row stays, with this retry named in it; ``clock-transition`` still stands in.
+
 What is next
 ------------
 

@@ -912,6 +912,11 @@ set clean [report_slack "first route"]
 # (Run 021, trial 10: the third round's 24 cells left 29 violations there
 # that two further routes did not mend. Trial 11: keeping the first round's
 # 1,212 cells out of it moved 148 of them over 12 rows and left 662.)
+# Take a trial round back, with the lists of the cells and nets that it added
+proc take_back {saved} {
+  end_trial -undo
+  lassign $saved ::known ::repairs ::touched
+}
 for {set round 1} {!$clean && $round <= 3} {incr round} {
   if {$round == 1} {
     set result [repair "repair round 1"]
@@ -919,24 +924,16 @@ for {set round 1} {!$clean && $round <= 3} {incr round} {
       error "eco: repair round 1 leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
     }
   } else {
-    set known_before $known
-    set repairs_before $repairs
-    set touched_before $touched
+    set saved [list $known $repairs $touched]
     begin_trial
     set result [repair "repair round $round" 0 0]
     if {$result < 0} {
-      end_trial -undo
-      set known $known_before
-      set repairs $repairs_before
-      set touched $touched_before
+      take_back $saved
       note "repair round $round taken back"
       begin_trial
       set result [repair "repair round $round, new cells kept out of the spine's approach" 1 0]
       if {$result < 0} {
-        end_trial -undo
-        set known $known_before
-        set repairs $repairs_before
-        set touched $touched_before
+        take_back $saved
         note "repair round $round taken back again, so the repairs end with round [expr {$round - 1}]'s layout"
         break
       }
