@@ -74,6 +74,7 @@ The stage of trial 12 took 21 minutes on 8 threads. Its listing (``build/inlet_m
    summary: 2313 cells added (925 from the patch, 1388 by repair), 692 removed, 0 resized, 0 moved, 3532 nets rerouted, 85 new flops
 
 ``make eco-frozen`` wrote the [frozen] table from this listing (692 removed cells, 85 new clock sinks).
+The stage of 9c60b9a, whose only change folds the two take-back blocks into one procedure, ran again and wrote the same routed DEF (sha256 034b166c...).
 
 Sign-off of trial 12
 --------------------
