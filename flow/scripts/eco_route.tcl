@@ -339,51 +339,68 @@ proc successor {inst} {
   }
   return ""
 }
-proc chain_end {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-      }
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isOutputSignal]} continue
-        set master [[$load getMaster] getName]
-        if {[[$load getMaster] isBlock] || [string match DLL* $master]} {
-          return "[$load getName]/[[$iterm getMTerm] getName]"
-        }
-        if {![regexp {^(BUF|INV)} $master]} continue
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend next [$output getNet]
-          }
-        }
-      }
+# Trace each scan chain from its scan_in port, through port buffers,
+# flops, lockup latches and partitions, to its scan_out port. Each own flop
+# gets its chain and its place in it.
+proc chain_loads {net seen} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName] ""]
     }
-    set nets $next
   }
-  return "an unknown end"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend found [list flop $inst QN]
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
+      lappend found [list latch $inst Q]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend found [list partition $inst "scan_out\[$index\]"]
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && ![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      lappend found {*}[chain_loads [[$inst findITerm Y] getNet] $seen]
+    }
+  }
+  return $found
 }
-proc chain_of {iterm} {
-  set inst [$iterm getInst]
-  for {set step 0} {$step < 20000} {incr step} {
-    set output [$inst findITerm QN]
-    if {$output eq "NULL"} {
-      return [$inst getName]
+proc trace_chains {} {
+  set ::chain_flops [dict create]
+  set ::chain_lists [dict create]
+  set index 0
+  while {[set port [$::block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+    set net [$port getNet]
+    set flops {}
+    set end ""
+    for {set step 0} {$step < 100000} {incr step} {
+      set hops [chain_loads $net [dict create]]
+      if {[llength $hops] != 1} {
+        error "eco: scan chain $index forks or stops after [llength $flops] own flops ([llength $hops] next elements on [$net getName])"
+      }
+      lassign [lindex $hops 0] kind element output
+      if {$kind eq "port"} {
+        set end $element
+        break
+      }
+      if {$kind eq "flop"} {
+        dict set ::chain_flops [$element getName] $index
+        lappend flops [$element getName]
+      }
+      set net [[$element findITerm $output] getNet]
     }
-    set net [$output getNet]
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+    if {$end ne "scan_out\[$index\]"} {
+      error "eco: scan chain $index ends at '$end'"
     }
-    set next [successor $inst]
-    if {$next eq ""} {
-      return [chain_end $net]
-    }
-    set inst [$next getInst]
+    dict set ::chain_lists $index $flops
+    incr index
   }
-  return "?"
+  if {!$index} {
+    error "eco: no scan_in port"
+  }
+  return $index
 }
 # Find the free area of the rows in bins of 2.16 by 1.08 um, less the start
 # cells and macros. Bins under a blockage take nothing, because the spine's
@@ -447,11 +464,9 @@ set spine_y1 [expr {$spine_y0 + round($::env(TOP_SPINE) * $dbu)}]
 set approach [expr {round(32.4 * $dbu)}]
 set approaches 0
 array set approach_bins {}
-set approach_boxes {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box yMin] < $spine_y0 - $dbu || [$box yMax] > $spine_y1 + $dbu} continue
-  lappend approach_boxes [list [expr {[$box xMin] - $approach}] [$box yMin] [$box xMin] [$box yMax]]
   foreach {key area} [bins_in [expr {[$box xMin] - $approach}] [$box yMin] [$box xMin] [$box yMax]] {
     set approach_bins($key) 1
   }
@@ -583,17 +598,11 @@ if {$floating} {
 # Legalize the new cells with every start cell locked, then give the start
 # cells back their own status. The repairs move cells to make room, start
 # cells too, so those go back to their places first.
-proc legalize {{keep_out 0}} {
+proc legalize {} {
   set locked {}
   set returned 0
-  set held_new {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {$keep_out && [info exists ::known] && [dict exists $::known $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held_new $inst
-      continue
-    }
     if {![dict exists $::start_status $name]} continue
     if {[$inst getLocation] ne [dict get $::start_place $name]} {
       $inst setLocation {*}[dict get $::start_place $name]
@@ -607,19 +616,7 @@ proc legalize {{keep_out 0}} {
   if {$returned} {
     note "legalize: $returned start cells that the repair moved put back"
   }
-  set blockages {}
-  if {$keep_out} {
-    foreach box $::approach_boxes {
-      lappend blockages [odb::dbBlockage_create $::block {*}$box]
-    }
-  }
   detailed_placement
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $held_new {
-    $inst setPlacementStatus PLACED
-  }
   foreach inst $locked {
     $inst setPlacementStatus [dict get $::start_status [$inst getName]]
   }
@@ -666,10 +663,21 @@ proc leaf_is_free {net} {
 }
 
 # Clock each new flop from the leaf of the nearest start register of its
-# clock whose leaf is no gate's, and chain the flop in front of that
-# register's successor. A leaf takes new sinks up to 28 in all, the load of
-# the start tree's largest leaves, which meet the clock transition limit.
+# clock whose leaf is no gate's. A leaf takes new sinks up to 28 in all, the
+# load of the start tree's largest leaves, which meet the clock transition
+# limit.
+#
+# Chain each new flop in front of the successor of the nearest own flop
+# whose clock comes from the same clock port, so that no chain changes
+# clock without a lockup latch. The chains keep their own flops within one
+# of each other: a chain takes a new flop only while it holds fewer than the
+# even share of all own flops (the remainder's chains one more). Each chain
+# runs west to east, and a new flop stands at most 30 um west of the
+# furthest flop ahead of it and of every flop after it, inside the
+# floorplan check's 35 um. (Run 021, trial 12: chaining each new flop
+# behind the register whose leaf it took left 461 to 514 own flops a chain.)
 set leaf_limit 28
+set chain_back [expr {round(30.0 * $dbu)}]
 proc leaf_sinks {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -679,12 +687,95 @@ proc leaf_sinks {net} {
   }
   return $count
 }
+# The clock port behind a clock net, up through the tree's buffers,
+# inverters and clock gates
+set clock_roots [dict create]
+proc clock_root {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_roots $name]} {
+    return [dict get $::clock_roots $name]
+  }
+  set root ""
+  set current $net
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set ports [$current getBTerms]
+    if {[llength $ports]} {
+      set root [[lindex $ports 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set current [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set current [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+    if {$current eq "NULL"} break
+  }
+  dict set ::clock_roots $name $root
+  return $root
+}
+proc centre_x {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+# Each flop's place in its chain, with the furthest x up to it and the
+# least x from it on
+proc chain_marks {index} {
+  set names [dict get $::chain_lists $index]
+  set xs [lmap name $names {centre_x $name}]
+  set ahead {}
+  set furthest -1
+  foreach x $xs {
+    set furthest [expr {max($furthest, $x)}]
+    lappend ahead $furthest
+  }
+  set behind {}
+  set least [expr {1 << 40}]
+  foreach x [lreverse $xs] {
+    set least [expr {min($least, $x)}]
+    lappend behind $least
+  }
+  set behind [lreverse $behind]
+  set position 0
+  foreach name $names {
+    dict set ::chain_place $name [list $position [lindex $ahead $position] [lindex $behind $position]]
+    incr position
+  }
+}
+set chains [trace_chains]
+set chain_place [dict create]
+set chain_count [dict create]
+dict for {index names} $chain_lists {
+  chain_marks $index
+  dict set chain_count $index [llength $names]
+}
+set own_total [expr {[dict size $chain_flops] + [llength $registers]}]
+set chain_share [expr {$own_total / $chains}]
+set chain_extra [expr {$own_total % $chains}]
+note "[dict size $chain_flops] own flops in $chains chains ([lsort -integer -unique [dict values $chain_count]] a chain);\
+  with the new flops each chain holds $chain_share, and $chain_extra chains one more"
+proc chain_has_room {index} {
+  set count [dict get $::chain_count $index]
+  return [expr {$count < $::chain_share || ($count == $::chain_share && $::chain_extra > 0)}]
+}
 set sinks {}
 set joins {}
 set leaf_use [dict create]
 foreach entry $registers {
   lassign $entry inst peers
   set here [$inst getLocation]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  # The leaf
   set ranked {}
   foreach peer $peers {
     set other [$block findInst $peer]
@@ -693,36 +784,160 @@ foreach entry $registers {
     if {$clock eq "NULL" || ![leaf_is_free $clock]} continue
     lappend ranked [list $other [distance $here [$other getLocation]]]
   }
-  set chosen ""
+  set leaf ""
   foreach pair [lsort -integer -index 1 $ranked] {
-    set peer [lindex $pair 0]
-    set clock [[$peer findITerm CLK] getNet]
-    if {[leaf_sinks $clock] >= $leaf_limit} continue
+    set clock [[[lindex $pair 0] findITerm CLK] getNet]
+    if {[leaf_sinks $clock] < $leaf_limit} {
+      set leaf $clock
+      set leaf_reach [lindex $pair 1]
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco: no free leaf of [$inst getName]'s clock with room among [llength $ranked] registers"
+  }
+  set root [clock_root $leaf]
+  # The place in a chain
+  set ranked {}
+  dict for {name chain} $chain_flops {
+    if {![chain_has_room $chain]} continue
+    set other [$block findInst $name]
+    lappend ranked [list $other [distance $here [$other getLocation]] $chain]
+  }
+  set chosen ""
+  set refused [dict create clock 0 successor 0 order 0]
+  foreach triple [lsort -integer -index 1 $ranked] {
+    lassign $triple peer reach chain
+    if {[clock_root [[$peer findITerm CLK] getNet]] ne $root} {
+      dict incr refused clock
+      continue
+    }
     set next [successor $peer]
-    if {$next eq ""} continue
+    lassign [dict get $chain_place [$peer getName]] position ahead
+    set names [dict get $chain_lists $chain]
+    if {$next eq "" || [[$next getInst] getName] ne [lindex $names [expr {$position + 1}]]} {
+      dict incr refused successor
+      continue
+    }
+    set behind [lindex [dict get $chain_place [lindex $names [expr {$position + 1}]]] 2]
+    if {$x < $ahead - $chain_back || $behind < $x - $chain_back} {
+      dict incr refused order
+      continue
+    }
     set chosen $peer
-    set reach [lindex $pair 1]
     break
   }
   if {$chosen eq ""} {
-    error "eco: no free register of [$inst getName]'s clock with room on its leaf and a successor"
+    error "eco: no own flop of a chain with room takes [$inst getName]; of [llength $ranked],\
+      refused for another clock port, no successor or the chain's order: $refused"
   }
-  dict incr leaf_use [$clock getName]
-  rewire [$inst findITerm CLK] $clock
+  dict incr leaf_use [$leaf getName]
+  rewire [$inst findITerm CLK] $leaf
   rewire [$inst findITerm SE] [[$chosen findITerm SE] getNet]
   rewire [$inst findITerm SI] [$next getNet]
   rewire $next [[$inst findITerm QN] getNet]
   lappend sinks [$inst getName]
-  set chain [chain_of $next]
-  lappend joins [format "%s after %s before %s on %s, %.1f um away, chain to %s" [$inst getName] [$chosen getName] \
-    [[$next getInst] getName] [$clock getName] [expr {$reach / double($dbu)}] $chain]
+  if {[dict get $chain_count $chain] == $chain_share} {
+    incr chain_extra -1
+  }
+  dict incr chain_count $chain
+  dict set chain_flops [$inst getName] $chain
+  dict set chain_lists $chain [linsert [dict get $chain_lists $chain] [expr {$position + 1}] [$inst getName]]
+  chain_marks $chain
+  lappend joins [format "%s on %s, %.1f um away; chain %d after %s before %s, %.1f um away" [$inst getName] \
+    [$leaf getName] [expr {$leaf_reach / double($dbu)}] $chain [$chosen getName] [[$next getInst] getName] \
+    [expr {$reach / double($dbu)}]]
 }
-note "clocked [llength $sinks] new flops from [dict size $leaf_use] leaves"
+set counts [lmap index [lsort -integer [dict keys $chain_count]] {dict get $chain_count $index}]
+note "clocked [llength $sinks] new flops from [dict size $leaf_use] leaves; own flops a chain: $counts"
 foreach line $joins {
   note "new flop $line"
 }
 
-
+# Repeat each new net whose loads lie over 200 um from its driver: a
+# BUFx6f beside the driver, then one every 100 um along the wire's way (x
+# first, along the spine, then y), up to 150 um from the far loads' centre.
+# The last repeater drives the far loads; the near ones stay on the driver.
+# (Run 022: left to the repairs, the verdict from the ingress to the event
+# stage, about 550 um, took a chain of 20 BUFx2, BUFx3 and HB1 cells, 1.2 ns,
+# and four rounds left setup between -127 and -204 ps.)
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_R]
+if {$repeater_master eq "NULL"} {
+  error "eco: no master BUFx6f_ASAP7_75t_R"
+}
+set repeater_area [expr {double([$repeater_master getWidth]) * [$repeater_master getHeight]}]
+set repeater_pitch [expr {round(100.0 * $dbu)}]
+set repeater_reach [expr {round(200.0 * $dbu)}]
+set repeaters {}
+set repeated {}
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc place_repeater {point} {
+  set key [free_bin $point $::repeater_area]
+  lassign [split $key ,] i j
+  set ::room($key) [expr {$::room($key) - $::repeater_area}]
+  lassign $point x y
+  set x [expr {max($i * $::bin_width, min(($i + 1) * $::bin_width - [$::repeater_master getWidth], $x))}]
+  return [list $x [expr {$j * $::bin_height}]]
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $start_nets $name] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set point [pin_point $driver]
+  set far {}
+  foreach load $loads {
+    if {[distance $point [pin_point $load]] > $repeater_reach} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} continue
+  set target [centre [lmap load $far {pin_point $load}]]
+  lappend repeated $name
+  set current $net
+  set first 1
+  while {$first || [distance $point $target] > 1.5 * $repeater_pitch} {
+    if {!$first} {
+      lassign $point x y
+      lassign $target tx ty
+      set step $repeater_pitch
+      if {abs($tx - $x) >= $step} {
+        set x [expr {$x + ($tx > $x ? $step : -$step)}]
+      } else {
+        set step [expr {$step - abs($tx - $x)}]
+        set x $tx
+        set y [expr {abs($ty - $y) <= $step ? $ty : $y + ($ty > $y ? $step : -$step)}]
+      }
+      set point [list $x $y]
+    }
+    set first 0
+    set inst [odb::dbInst_create $block $repeater_master "${prefix}repeater_[llength $repeaters]"]
+    set out [odb::dbNet_create $block "${prefix}repeater_net_[llength $repeaters]"]
+    rewire [$inst findITerm A] $current
+    rewire [$inst findITerm Y] $out
+    foreach load $far {
+      rewire $load $out
+    }
+    $inst setLocation {*}[place_repeater $point]
+    $inst setPlacementStatus PLACED
+    lappend repeaters $inst
+    lappend repeated [$out getName]
+    set current $out
+  }
+}
+legalize
+note "[llength $repeaters] repeaters on the new nets whose loads lie over 200 um from their drivers"
 
 # Drop the wires of every data net whose pins changed, and route the edits
 # globally. Clock leaves that gained a sink keep their wires, and the
@@ -755,10 +970,11 @@ foreach name [dict keys $touched] {
     lappend crossing $name
   }
 }
+set crossing [lsort -unique [concat $crossing $repeated]]
 if {[llength $crossing]} {
   set_net_routing -layers M4-M5 [get_nets $crossing]
 }
-note "[llength $crossing] new nets across more than 200 um kept to M4 and M5: [lsort $crossing]"
+note "[llength $crossing] new nets across more than 200 um or between repeaters kept to M4 and M5: [lsort $crossing]"
 global_route -end_incremental
 note "routed [dict size $touched] changed nets globally, [llength $sinks] new sinks on clock leaves, $dropped wires dropped"
 
@@ -811,11 +1027,50 @@ proc worst {kind} {
   }
   return $value
 }
+# Open the start nets of the pins that miss a limit to the repairs. The
+# router detours start nets whose pins the ECO did not change round its new
+# wires, and a long start net near its limit then misses it: net6410, from
+# a BUFx4 to two buffers 42 and 52 um away, went from 63.7 to 94.4 um and
+# read 123 ps at its far end against the limit of 90 (run 021, trial 12).
+# The repair buffers such a net; its start cells stay as they are.
+proc open_limit_nets {limits} {
+  set opened 0
+  foreach line [split $limits \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
+    set cut [string last / $pin]
+    if {$cut < 0} {
+      set bterm [$::block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "eco: unread limit miss at $pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: unread limit miss at $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![dict exists $::start_nets [$net getName]]} continue
+    if {[lsearch -exact $::loaded_nets $net] < 0} {
+      lappend ::loaded_nets $net
+      incr opened
+    }
+  }
+  return $opened
+}
 proc report_slack {stage} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
   set misses [regexp -all -line {VIOLATED} $limits]
+  set ::last_limits $limits
   note "$stage: worst setup [worst max] ps, worst hold [worst min] ps, $misses limit misses"
+  set opened [open_limit_nets $limits]
+  if {$opened} {
+    note "$stage: $opened start nets with a limit miss opened to the next repair"
+  }
+  set ::setup_met [expr {[worst max] >= 0.0}]
+  set ::hold_met [expr {[worst min] >= 0.0}]
   set name [string map {{ } _ , {}} $stage]
   report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
     > $::env(REPORTS_DIR)/eco_${name}_setup.rpt
@@ -830,22 +1085,32 @@ proc report_slack {stage} {
 # repairs wait for extracted parasitics.
 set repairs {}
 set known [dict create]
-foreach inst $added {
+foreach inst [concat $added $repeaters] {
   dict set known [$inst getName] 1
 }
-proc repair {stage {keep_out 0} {tries 2}} {
+# A round repairs setup or hold only while the last extraction misses it,
+# so that a round after timing is met buffers the limit misses alone. (Run
+# 021, trials 10 to 12: a third round's setup margin repair put cells in
+# the spine's approach to its east mouth, and its route did not close.)
+proc repair {stage {tries 2}} {
   set before [llength [$::block getInsts]]
   global_route -start_incremental
   foreach net $::loaded_nets {
     $net setDoNotTouch 0
   }
   repair_design -slew_margin 15 -cap_margin 10
+  if {!$::setup_met} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+  }
+  if {!$::hold_met} {
+    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+  }
   foreach net $::loaded_nets {
     $net setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
-  legalize $keep_out
+  note "$stage: setup repair [expr {$::setup_met ? "left out, setup met" : "run"}],\
+    hold repair [expr {$::hold_met ? "left out, hold met" : "run"}]"
+  legalize
   set names {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -894,49 +1159,52 @@ foreach net [$block getNets] {
 }
 note "held [llength $held] start cells and [llength $held_nets] nets for the repairs"
 
-# Let the slew repair buffer the start nets whose pins the ECO changed, since
-# a copied cone takes its inputs from the drivers themselves, ahead of their
-# buffers, and can add a long wire to a small register's output
+# Let the repairs buffer the start nets whose pins the ECO changed, since a
+# copied cone takes its inputs from the drivers themselves, ahead of their
+# buffers, and can add a long wire to a small register's output, and a new
+# flop's scan input hangs on the net of a start flop on another leaf, whose
+# hold only a buffer on that net mends. (Run 022: with these nets held, hold
+# stayed at -11.5 ps on main_record[112] to read_pointer[2] through four
+# rounds.)
 set loaded_nets {}
 foreach net $held_nets {
   if {[$net getSigType] ne "CLOCK" && [dict exists $touched [$net getName]]} {
     lappend loaded_nets $net
   }
 }
-note "[llength $loaded_nets] start nets with changed pins open to the slew repair"
+note "[llength $loaded_nets] start nets with changed pins open to the repairs"
 set clean [report_slack "first route"]
 # A round that changes nothing ends the repairs, since the next would repeat
-# it. A later round is a trial: where its route does not close at once, it
-# is taken back and tried again with its new cells kept out of the spine's
-# approach to its east mouth, and taken back for good if that fails too.
-# (Run 021, trial 10: the third round's 24 cells left 29 violations there
-# that two further routes did not mend. Trial 11: keeping the first round's
-# 1,212 cells out of it moved 148 of them over 12 rows and left 662.)
+# it. A later round is a trial: where its route does not close after one
+# call of the mending step, it is taken back, and the repairs end with the
+# round before. (Run 022: a third round of 18 cells left 10 violations,
+# which no mending step was given.) (Run 021,
+# trials 11 and 12: trying such a round again with its new cells kept out of
+# the spine's approach to its east mouth left 662 and 641 violations, and
+# cost a route each time, so the retry is gone.)
 # Take a trial round back, with the lists of the cells and nets that it added
 proc take_back {saved} {
   end_trial -undo
   lassign $saved ::known ::repairs ::touched
 }
-for {set round 1} {!$clean && $round <= 3} {incr round} {
+for {set round 1} {!$clean && $round <= 5} {incr round} {
   if {$round == 1} {
     set result [repair "repair round 1"]
     if {$result < 0} {
       error "eco: repair round 1 leaves routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
     }
   } else {
+    if {$::setup_met && $::hold_met} {
+      note "repair round $round would buffer limit misses alone, which the sizing below takes instead"
+      break
+    }
     set saved [list $known $repairs $touched]
     begin_trial
-    set result [repair "repair round $round" 0 0]
+    set result [repair "repair round $round" 1]
     if {$result < 0} {
       take_back $saved
-      note "repair round $round taken back"
-      begin_trial
-      set result [repair "repair round $round, new cells kept out of the spine's approach" 1 0]
-      if {$result < 0} {
-        take_back $saved
-        note "repair round $round taken back again, so the repairs end with round [expr {$round - 1}]'s layout"
-        break
-      }
+      note "repair round $round taken back, so the repairs end with round [expr {$round - 1}]'s layout"
+      break
     }
     end_trial -keep
   }
@@ -945,6 +1213,132 @@ for {set round 1} {!$clean && $round <= 3} {incr round} {
     break
   }
   set clean [report_slack "repair round $round"]
+}
+
+# Size up the drivers of the last limit misses, where the repairs have
+# ended with some. A limits round that buffers puts its cells where the
+# misses are, and the worst of them lie on the spine's approach to its east
+# mouth, where no new cell has routed since (run 022: 18 buffers there left
+# 54 violations). A larger driver takes the same place, less one or two
+# sites, and its nets keep their ways. Each driver is one of the ECO's own
+# cells; a start cell's net that misses is left to the report.
+proc drive_of {name} {
+  if {![regexp {^(.+?)(xp(\d+)|x(\d+)(p(\d+))?)(f?)_ASAP7_75t_(\w+)$} $name -> base - fraction whole - part fast flavour]} {
+    return ""
+  }
+  if {$fraction ne ""} {
+    set drive [expr {double("0.$fraction")}]
+  } else {
+    set drive [expr {$whole + ($part eq "" ? 0.0 : double("0.$part"))}]
+  }
+  return [list $base $flavour $drive]
+}
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc larger_master {master factor} {
+  set from [drive_of [$master getName]]
+  if {$from eq ""} {
+    return ""
+  }
+  lassign $from base flavour drive
+  set best ""
+  set best_drive 0
+  set largest ""
+  set largest_drive 0
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      set to [drive_of $name]
+      if {$to eq "" || [barred $name]} continue
+      lassign $to other_base other_flavour other_drive
+      if {$other_base ne $base || $other_flavour ne $flavour || $other_drive <= $drive} continue
+      if {$other_drive >= $factor * $drive && ($best eq "" || $other_drive < $best_drive)} {
+        set best $other
+        set best_drive $other_drive
+      }
+      if {$other_drive > $largest_drive} {
+        set largest $other
+        set largest_drive $other_drive
+      }
+    }
+  }
+  return [expr {$best ne "" ? $best : $largest}]
+}
+proc size_limit_drivers {limits} {
+  set sized {}
+  set done [dict create]
+  foreach line [split $limits \n] {
+    if {![regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin limit value]} continue
+    set cut [string last / $pin]
+    if {$cut < 0} continue
+    set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: unread limit miss at $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $done [$driver getName]]} continue
+    dict set done [$driver getName] 1
+    if {[dict exists $::start_status [$driver getName]]} {
+      note "sizing: $pin misses its limit on a net that a start cell drives, [$driver getName]; left as it is"
+      continue
+    }
+    set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
+    if {$master eq ""} {
+      note "sizing: no larger cell for [$driver getName] ([[$driver getMaster] getName])"
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    if {![replace_cell [$driver getName] [$master getName]]} {
+      note "sizing: [$driver getName] could not become [$master getName]"
+      continue
+    }
+    note "sizing: [$driver getName] from $old to [$master getName], for $pin at $value against $limit"
+    lappend sized $driver
+  }
+  return $sized
+}
+if {!$clean} {
+  set saved [list $known $repairs $touched]
+  begin_trial
+  global_route -start_incremental
+  set sized [size_limit_drivers $::last_limits]
+  if {[llength $sized]} {
+    legalize
+    set names {}
+    foreach inst $sized {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend names [[$iterm getNet] getName]
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    drop_wires [lsort -unique $names]
+    global_route -end_incremental
+    if {[route "sizing" 1]} {
+      take_back $saved
+      note "sizing taken back, so the layout is the last repair round's"
+    } else {
+      end_trial -keep
+      set clean [report_slack "sizing"]
+    }
+  } else {
+    global_route -end_incremental
+    end_trial -keep
+  }
 }
 
 # Repair antennas, and route again while that adds cells
@@ -999,7 +1393,8 @@ foreach inst [$block getInsts] {
     incr new_cells
   }
 }
-note "summary: $new_cells cells added ([llength $added] from the patch, [llength $repairs] by repair), [llength $removed_cells] removed,\
+note "summary: $new_cells cells added ([llength $added] from the patch, [llength $repeaters] repeaters, [llength $repairs] by repair),\
+  [llength $removed_cells] removed,\
   [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets rerouted, [llength $sinks] new flops"
 
 # Write the cells that the frozen placement and clock tree must except
