@@ -6,7 +6,7 @@ Release 1.2, in progress
 
 Release 1.2 is not made yet.
 Its change is a functional ECO of the top that makes a malformed slice leave as a rejected descriptor (status 3) and disturb no other slice (INLET-MPRE specification, Malformed slices).
-The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO stage ends with a clean route (run 021), but the ECO's layout does not yet pass sign-off, so release 1.1 stays the signed-off release.
+The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO's layout passes the sign-off command's checks in its record run (run 022) but for ``levels``, whose partition report in that build judged an earlier GDS; one project check, the clock layer check, fails on it, and no release run has been made, so release 1.1 stays the signed-off release.
 
 Changes so far
 ~~~~~~~~~~~~~~
@@ -19,14 +19,21 @@ Changes so far
 * The ECO stage's timer now reads the routed wires (the extraction is handed to it), where it had read pin loads only; with that its repairs see the copied cones' long new wires (run 021).
 * The stage closes its route: the router's mending step and further calls take its last markers, new cells fill the spine's last 32.4 um before the east mouth to at most 25%, the four new nets that cross the die keep to M4 and M5, and a later repair round whose route does not close is taken back (run 021, trials 6 to 12).
 * On trial 12 the sign-off command's frozen, routing, parasitics and slack checks pass: setup +20.3 ps at SS, hold +17.9 ps at FF, so the pop across the die meets. Flat timing gives +16.4 ps and +11.6 ps, insertion delay 578.1 ps, skew 40.6 ps, and the worst clock pin 49.4 ps (run 021).
+* The stage balances the scan chains: each new flop takes the nearest free leaf, and joins, in west-to-east order, the nearest own flop with the same clock pin behind it in a chain under its even share of all own flops, which leaves 472 to 473 own flops a chain (461 to 514 before), and the floorplan check passes (run 022).
+* New nets whose loads lie over 200 um from their drivers get a BUFx6f beside the driver and one every 100 um, on M4 and M5 (26 repeaters on 4 nets); the first route's setup went from -1,319.2 to -749.6 ps in the stage's timer, where the repairs had left the verdict across the die behind 20 small buffers (run 022).
+* Start nets whose pins changed, or that miss a limit after a route, are open to the repairs, which mends the hold of new flops whose scan predecessor is a start flop on another leaf; a round repairs setup or hold only while it misses, a later round gets one mending step, and once timing is met the last limit misses are mended by giving the ECO's own drivers a larger cell in place (run 022).
+* The ECO's configuration has its targets: at most 3,300 cells added and 6,700 nets rerouted, derived from the patch's 925 cells and the nets whose pins the stage changes. The record run (run 022) passes every check of ``signoff/inlet_mpre_eco1.toml`` but ``levels``: setup +25.1 ps at SS, hold +17.9 ps at FF, electrical with no pin over its limit, goals with 2,092 cells added and 5,829 nets rerouted, and equivalence, LVS, DRC, gate-level simulation and IR on the ECO's layout; its figures are in ``runs/signoff.csv``.
+* Own checks on the ECO design in run 022: flat timing +13.9 ps and +11.6 ps, insertion delay 577.7 ps and skew 40.7 ps, worst clock pin 51.7 ps, SLVT share 5.72%, IR 0.80%, scan shift of 47,263 bits, four-state, floorplan and the frozen table pass.
 * ``make handoff`` writes the top's views from the ECO's layout, and ``make pictures`` draws the ECO's top with its new cells marked.
 * The top's sign-off configuration shares its settings with the ECO's (``signoff/inlet_mpre_common.toml``).
 
 What is open
 ~~~~~~~~~~~~
 
-* The ECO's layout (trial 12 of run 021): 12 pins over the slew limit at SS, on start buffers whose input nets took the copied cones' new loads, and the chains out of balance (461 to 514 own flops a chain against the project's 2 apart), because each new flop joins the chain of the nearest free register of its clock. ``signoff/pending`` lists both.
-* No whole sign-off of ``signoff/inlet_mpre_eco1.toml``, no [[goal]] bounds on cells added (2,313 on trial 12: 925 of the patch, 1,388 of repair) and nets rerouted (6,240), no record run and no release run have been made, and ``ir-sum-eco1`` has not run.
+* The clock layer check fails on the ECO design: the ECO's routes pushed 0.176 um of ``clock_trunk_net_9`` off M6 and M7 at the spine's east mouth (x 630 um). Routing it again ahead of its 104 neighbours there left 37 violations, so the stage does not do it yet (run 022, trial 18). ``signoff/pending`` row ``eco_layout``.
+* ``levels`` failed in the record run only because the build's partition report judged an earlier GDS; the release run signs the partition off in the same build first.
+* No release run has been made.
+* The stage's own timer reads setup about 32 ps worse than the sign-off command on the same layout (-7.0 ps against +25.1 ps in run 022), so the stage does not stop on its own reading, and its repairs are sensitive to small changes: trial 14's new chaining and repair rules took round 2 from +6.2 to -204.3 ps.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
 
 Release 1.1

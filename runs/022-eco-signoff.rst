@@ -1,7 +1,7 @@
 Run 022: the top's ECO to sign-off
 ===================================
 
-This record covers trials 13 to 17 of the ECO stage (``make route-top-eco``, 8 threads) on the way to commit c80adba, and the record run of the ECO's sign-off configuration at c80adba.
+This record covers trials 13 to 18 of the ECO stage (trial 18 only as a session on trial 17's layout) (``make route-top-eco``, 8 threads) on the way to commit c80adba, and the record run of the ECO's sign-off configuration at c80adba.
 All trials ran in the same build folder on the base layouts of run 018, rebuilt byte for byte, with the same patches and cones as run 021 (840 gates, 85 new flops, 162 endpoints reconnected, 692 cells swept); they differ only in the stage's script.
 
 What trial 12 left open
@@ -163,3 +163,42 @@ The run wrote the ECO's 16 main figures to ``runs/signoff.csv`` for the release 
 The goals check passes its 6 items; the frozen figures are cells_added 2,092 (bound 3,300), cells_removed 692, cells_resized 0, cells_moved 0 and nets_rerouted 5,829 (bound 6,700).
 The sign-off command counts 5,829 nets rerouted against the 3,339 whose pins the stage changed (1.75 times), since the router also moved neighbours' wires: the bound of 6,700 allows one moved neighbour for each changed net.
 The sign-off command's DRC of the ECO's GDS took 37 minutes of the run's 38.
+
+Own checks in the record run
+----------------------------
+
+The same ``make signoff`` then ran every project check, on the base design and on the ECO's (``build/record022.log``); every one passed but ``clock-layers-top-eco1``:
+
+.. code-block:: text
+
+   release-layouts: build/mpre_pass/final.def equals run 018's
+   release-layouts: build/inlet_mpre/final.def equals run 018's
+   eco-frozen-current: signoff/inlet_mpre_eco1_frozen.toml matches the stage's listing
+   eco-frozen-current-fails: the check refused the shorter listing, as it must
+   floorplan_check: pass: scan chain lengths: 472 to 473 own flops a chain, at most 2 apart
+   floorplan_check: all checks pass
+   clock_layers: FAIL: 0.176 um of non-leaf clock wire outside M6-M7, worst clock_trunk_net_9 (6791.809 um of non-leaf clock wire in 360 nets, 6607.526 um on M6-M7, 184.107 um landing, 0.176 um outside)
+   slvt_share: PASS: partition 5.90%, top 5.72%, block 5.88%, each at most 28%
+   ir_sum: PASS: worst rail VDD at 0.8024 % over both levels, at most 2 %
+   scan_shift: PASS inlet_mpre: 47263 bits through 8 chains without a mismatch
+   four_state: PASS inlet_mpre: 2344 samples of control outputs, none X or Z
+   flat-timing: worst setup +13.9 ps in func at slow at u_ingress.u_verdicts.head_rejected$_DFF_P_/D, worst hold +11.6 ps in func at fast at u_pass0/u_rec_fifo.u_words.u_macro/wdata_in[10], over func and shift at fast and slow
+   flat_timing: clk insertion delay 577.7 ps (limit 600), skew 40.7 ps (limit 100), 46575 registers
+   clock-transition: worst 51.7 ps at SS at clock_gate_root_east/A (clk gate root, limit 55 ps); over the limit SS 0, TT 0, FF 0
+
+Against trial 12 (run 021): flat setup +13.9 ps for +16.4 (worst now at ``u_ingress.u_verdicts.head_rejected``, the queue's head behind the repeaters), flat hold +11.6 ps for +11.6, insertion delay 577.7 ps for 578.1, skew 40.7 ps for 40.6, the worst clock pin 51.7 ps for 49.4 (now ``clock_gate_root_east/A``), SLVT share of the top 5.72% for 7.58%, and 47,263 scan bits for 47,663.
+``ir-sum-eco1`` ran for the first time and passes (0.80% on VDD over both levels).
+
+The clock layer check fails on 0.176 um of ``clock_trunk_net_9`` outside M6 and M7: the ECO's routes pushed the trunk down a layer at the spine's east mouth (x 630 um, y 80 to 99 um), the same stretch where every later repair round failed to route.
+The base flow's route stage mends such a net by routing it again ahead of its neighbours on M6 and M7.
+Trial 18 added that to the stage and was tried on trial 17's layout in a session of its own (4 threads), not in a whole stage run: taking up the neighbours along the trunk net's whole extent, as the base flow does, took 1,204 nets and left 1,193 violations; taking up only the 104 nets within a micron of the wire off its layers left 37 violations round x 630 um, which the mending step did not take.
+So trial 18 is not in the stage, and ``signoff/pending`` row ``eco_layout`` keeps the ECO open on this check.
+
+A release run was started at 7eb75b2 from a clean checkout and stopped after 10 minutes, in its base layouts, once this check had failed in the record run; it is not a run of the table.
+The ECO's routed DEF of this run has sha256 399a576e... (``build/inlet_mpre_eco1/final.def``).
+
+What is next
+------------
+
+* Keep the trunk on its layers at the spine's east mouth: fewer new wires on M6 there (the new nets that cross the mouth kept to M4 and M5 like the repeaters' nets), or new cells kept further from the mouth, judged by ``report_net_routing`` and the clock layer check after the first route, before any repair round.
+* Then the release run: ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout and ``make handoff``, which must give SIGNOFF PASS on all three configurations with the recorded figures of this run.

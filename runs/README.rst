@@ -258,3 +258,13 @@ A dash means the stage was not reached.
      - 
      - 0 router (trial 12)
      - +925 patch cells, 1,388 repair cells, 692 swept; 12 slew misses; chains 461 to 514 own flops; flat clk 578.1 ps, skew 40.6 ps
+   * - `022 <022-eco-signoff.rst>`_
+     - c80adba, 7eb75b2
+     - inlet_mpre_eco1
+     - ECO stage trials 13 to 18; record run of the ECO's sign-off and own checks
+     - +25.1 (flat +13.9)
+     - 0
+     - +17.9 (flat +11.6)
+     - 
+     - 0 (sign-off)
+     - every ECO check but levels (stale partition report in the build); goals: 2,092 cells added, 5,829 nets rerouted; chains 472 to 473; clock layers fail (0.176 um of clock_trunk_net_9 off M6-M7); flat clk 577.7 ps, skew 40.7 ps

@@ -14,19 +14,21 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
 Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
 The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL (run 020).
-The ECO stage now ends with a clean route (run 021, trial 12, with the stage of commit 0caab77): the sign-off command's frozen, routing, parasitics and slack checks pass on it (setup +20.3 ps, hold +17.9 ps), but 12 pins miss the slew limit at SS, the project's floorplan check fails the chain balance (461 to 514 own flops a chain, at most 2 apart), and no whole sign-off, record run or release run has been made.
+The ECO stage (commit c80adba) now balances the scan chains (472 to 473 own flops each), puts repeaters on the new nets across the die and sizes the last slew misses in place, and its layout passes every check of the sign-off command in the record run, run 022 (setup +25.1 ps at SS, hold +17.9 ps at FF, 2,092 cells added and 5,829 nets rerouted within the ECO's own bounds of 3,300 and 6,700), except `levels`, whose partition report in that build folder judged an earlier GDS of the partition.
+Every project check passes on the ECO design but one: the clock layer check finds 0.176 um of the clock trunk pushed off M6 and M7 at the spine's east mouth by the ECO's routes.
+No release run has been made.
 So **the signed-off product is still release 1.1**.
 `make handoff` now writes the top's views from the ECO's layout, and so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
-The release notes give what is done and what is open, and `signoff/pending` lists the ECO's two open items.
+The release notes give what is done and what is open, and `signoff/pending` lists the ECO's open item (`eco_layout`).
 
-![Routed top of the ECO, trial 12 of run 021: the cells that the ECO added in yellow, in the west column, along the spine and in the east block](doc/images/inlet_mpre_eco1_routed.png)
+![Routed top of the ECO, run 022: the cells that the ECO added in yellow, in the west column, the repeaters along the spine, and in the east block](doc/images/inlet_mpre_eco1_routed.png)
 
 ## Release 1.1
 
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 021); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
+Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
 The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
@@ -70,7 +72,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` also holds the ECO's slew misses on its trial 12 layout and the ECO's unfinished sign-off and chain balance (`eco_layout`), both from run 021.
+For release 1.2, `signoff/pending` also holds the ECO's open item (`eco_layout`, run 022): the clock trunk off its layers at the spine's east mouth after the ECO's routes, and no release run.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
 These also remain, each with its reason in the release notes:
