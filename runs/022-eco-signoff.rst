@@ -200,5 +200,5 @@ The ECO's routed DEF of this run has sha256 399a576e... (``build/inlet_mpre_eco1
 What is next
 ------------
 
-* Keep the trunk on its layers at the spine's east mouth: fewer new wires on M6 there (the new nets that cross the mouth kept to M4 and M5 like the repeaters' nets), or new cells kept further from the mouth, judged by ``report_net_routing`` and the clock layer check after the first route, before any repair round.
+* Keep the trunk on its layers at the spine's east mouth. On trial 17's layout the wire off its layers is one M5 jog of 0.18 um at x 626.35 um, y 97.14 to 97.32 um, inside the spine's last 32.4 um before the mouth; the other wire of the net below M6 is its landing on the buffers at x 598, 677 and 683 um. Of the 104 nets with M6 or M7 wire within a micron of the net's wire below M6, 30 are the ECO's (6 of the copied cones, 24 of its repairs). Keeping every new net with a pin in that stretch to M2 to M5, as the repeaters' nets are kept to M4 and M5, is the next trial, judged by ``report_net_routing`` after the first route, and the reroute of trial 18 then needs only the jog's neighbours.
 * Then the release run: ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout and ``make handoff``, which must give SIGNOFF PASS on all three configurations with the recorded figures of this run.
