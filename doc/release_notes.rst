@@ -30,7 +30,7 @@ Changes so far
 What is open
 ~~~~~~~~~~~~
 
-* The clock layer check fails on the ECO design: the ECO's routes pushed 0.176 um of ``clock_trunk_net_9`` off M6 and M7 at the spine's east mouth (x 630 um). Routing it again ahead of its 104 neighbours there left 37 violations, so the stage does not do it yet (run 022, trial 18). ``signoff/pending`` row ``eco_layout``.
+* The clock layer check fails on the ECO design: the ECO's routes pushed 0.176 um of ``clock_trunk_net_9`` off M6 and M7 at the spine's east mouth (x 630 um). Routing it again ahead of its 104 neighbours there left 37 violations, so the stage does not do it yet (run 022, trial 18); keeping the ECO's new nets at the mouth off M6 and M7 left a short between two start nets on M6 there (trial 19). ``signoff/pending`` row ``eco_layout``.
 * ``levels`` failed in the record run only because the build's partition report judged an earlier GDS; the release run signs the partition off in the same build first.
 * No release run has been made.
 * The stage's own timer reads setup about 32 ps worse than the sign-off command on the same layout (-7.0 ps against +25.1 ps in run 022), so the stage does not stop on its own reading, and its repairs are sensitive to small changes: trial 14's new chaining and repair rules took round 2 from +6.2 to -204.3 ps.

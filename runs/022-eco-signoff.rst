@@ -1,7 +1,7 @@
 Run 022: the top's ECO to sign-off
 ===================================
 
-This record covers trials 13 to 18 of the ECO stage (trial 18 only as a session on trial 17's layout) (``make route-top-eco``, 8 threads) on the way to commit c80adba, and the record run of the ECO's sign-off configuration at c80adba.
+This record covers trials 13 to 19 of the ECO stage (trial 18 only as a session on trial 17's layout, trial 19 not committed) (``make route-top-eco``, 8 threads) on the way to commit c80adba, and the record run of the ECO's sign-off configuration at c80adba.
 All trials ran in the same build folder on the base layouts of run 018, rebuilt byte for byte, with the same patches and cones as run 021 (840 gates, 85 new flops, 162 endpoints reconnected, 692 cells swept); they differ only in the stage's script.
 
 What trial 12 left open
@@ -194,11 +194,15 @@ The base flow's route stage mends such a net by routing it again ahead of its ne
 Trial 18 added that to the stage and was tried on trial 17's layout in a session of its own (4 threads), not in a whole stage run: taking up the neighbours along the trunk net's whole extent, as the base flow does, took 1,204 nets and left 1,193 violations; taking up only the 104 nets within a micron of the wire off its layers left 37 violations round x 630 um, which the mending step did not take.
 So trial 18 is not in the stage, and ``signoff/pending`` row ``eco_layout`` keeps the ECO open on this check.
 
+Trial 19 ran the whole stage (uncommitted script, after 3243f2b) with every new net that has a pin in the spine's last 32.4 um before the east mouth kept to M2 to M5 (42 nets at the first route, and the repairs' new nets there too).
+Its first route closed, but repair round 1's route left one short on M6 at x 633.3 um, y 89.1 um, between two start nets (``_3409_`` and ``net10743``), which the mending step and a further call did not clear, so the stage stopped there as the first round must route clean.
+Taking M6 from the ECO's nets at the mouth moves the crowding onto the start nets' M6 wires; the trial is not in the stage.
+
 A release run was started at 7eb75b2 from a clean checkout and stopped after 10 minutes, in its base layouts, once this check had failed in the record run; it is not a run of the table.
 The ECO's routed DEF of this run has sha256 399a576e... (``build/inlet_mpre_eco1/final.def``).
 
 What is next
 ------------
 
-* Keep the trunk on its layers at the spine's east mouth. On trial 17's layout the wire off its layers is one M5 jog of 0.18 um at x 626.35 um, y 97.14 to 97.32 um, inside the spine's last 32.4 um before the mouth; the other wire of the net below M6 is its landing on the buffers at x 598, 677 and 683 um. Of the 104 nets with M6 or M7 wire within a micron of the net's wire below M6, 30 are the ECO's (6 of the copied cones, 24 of its repairs). Keeping every new net with a pin in that stretch to M2 to M5, as the repeaters' nets are kept to M4 and M5, is the next trial, judged by ``report_net_routing`` after the first route, and the reroute of trial 18 then needs only the jog's neighbours.
+* Keep the trunk on its layers at the spine's east mouth. On trial 17's layout the wire off its layers is one M5 jog of 0.18 um at x 626.35 um, y 97.14 to 97.32 um, inside the spine's last 32.4 um before the mouth; the other wire of the net below M6 is its landing on the buffers at x 598, 677 and 683 um. Of the 104 nets with M6 or M7 wire within a micron of the net's wire below M6, 30 are the ECO's (6 of the copied cones, 24 of its repairs). Trial 19 kept every new net with a pin in that stretch to M2 to M5 and left an M6 short between two start nets there. Still to try: the reroute of trial 18 with only the jog's neighbours taken up (its 104 nets came mostly from the landing stacks at x 598, 677 and 683 um), and fewer new cells in the stretch than its 25%.
 * Then the release run: ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout and ``make handoff``, which must give SIGNOFF PASS on all three configurations with the recorded figures of this run.

@@ -120,7 +120,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `mutant-miters` | the same two mutants, each in a copy of the packer and buffers set beside the RTL's, with every output compared in every cycle over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 0caab77 from a clean clone with an empty HOME passed in 28 minutes.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of e14edfc from a clean clone with an empty HOME passed in 27 minutes.
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
