@@ -723,15 +723,16 @@ proc clock_root {net} {
   dict set ::clock_roots $name $root
   return $root
 }
-proc centre_x {name} {
-  set box [[$::block findInst $name] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
+# The centre of a cell's box
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 # Each flop's place in its chain, with the furthest x up to it and the
 # least x from it on
 proc chain_marks {index} {
   set names [dict get $::chain_lists $index]
-  set xs [lmap name $names {centre_x $name}]
+  set xs [lmap name $names {lindex [centre_of [$::block findInst $name]] 0}]
   set ahead {}
   set furthest -1
   foreach x $xs {
@@ -773,8 +774,7 @@ set leaf_use [dict create]
 foreach entry $registers {
   lassign $entry inst peers
   set here [$inst getLocation]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [lindex [centre_of $inst] 0]
   # The leaf
   set ranked {}
   foreach peer $peers {
@@ -870,10 +870,6 @@ set repeater_pitch [expr {round(100.0 * $dbu)}]
 set repeater_reach [expr {round(200.0 * $dbu)}]
 set repeaters {}
 set repeated {}
-proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc place_repeater {point} {
   set key [free_bin $point $::repeater_area]
   lassign [split $key ,] i j
@@ -895,15 +891,15 @@ foreach name [lsort [dict keys $touched]] {
     }
   }
   if {$driver eq ""} continue
-  set point [pin_point $driver]
+  set point [centre_of [$driver getInst]]
   set far {}
   foreach load $loads {
-    if {[distance $point [pin_point $load]] > $repeater_reach} {
+    if {[distance $point [centre_of [$load getInst]]] > $repeater_reach} {
       lappend far $load
     }
   }
   if {![llength $far]} continue
-  set target [centre [lmap load $far {pin_point $load}]]
+  set target [centre [lmap load $far {centre_of [$load getInst]}]]
   lappend repeated $name
   set current $net
   set first 1
@@ -1033,10 +1029,15 @@ proc worst {kind} {
 # a BUFx4 to two buffers 42 and 52 um away, went from 63.7 to 94.4 um and
 # read 123 ps at its far end against the limit of 90 (run 021, trial 12).
 # The repair buffers such a net; its start cells stay as they are.
-proc open_limit_nets {limits} {
-  set opened 0
+# Read the pins that miss a limit, each with its limit, its value and its
+# net; a line that says VIOLATED and does not read so stops the stage
+proc limit_misses {limits} {
+  set misses {}
   foreach line [split $limits \n] {
-    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
+    if {![string match *(VIOLATED)* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin limit value]} {
+      error "eco: unread limit miss: $line"
+    }
     set cut [string last / $pin]
     if {$cut < 0} {
       set bterm [$::block findBTerm $pin]
@@ -1051,6 +1052,14 @@ proc open_limit_nets {limits} {
       }
       set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
     }
+    lappend misses [list $pin $limit $value $net]
+  }
+  return $misses
+}
+proc open_limit_nets {limits} {
+  set opened 0
+  foreach miss [limit_misses $limits] {
+    set net [lindex $miss 3]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![dict exists $::start_nets [$net getName]]} continue
     if {[lsearch -exact $::loaded_nets $net] < 0} {
       lappend ::loaded_nets $net
@@ -1273,16 +1282,9 @@ proc larger_master {master factor} {
 proc size_limit_drivers {limits} {
   set sized {}
   set done [dict create]
-  foreach line [split $limits \n] {
-    if {![regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin limit value]} continue
-    set cut [string last / $pin]
-    if {$cut < 0} continue
-    set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: unread limit miss at $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach miss [limit_misses $limits] {
+    lassign $miss pin limit value net
+    if {[string first / $pin] < 0 || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
