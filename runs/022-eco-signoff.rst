@@ -95,6 +95,7 @@ The stage's own timer ends at setup -7.0 ps, where the sign-off command reads +2
 The stage therefore does not stop on its own reading, and sign-off and the flat timing check judge the layout.
 The one limit miss that the stage's timer still reads (``rebuffer11027/A``, 90.3 ps) is on a start net that a start cell drives, and sign-off finds it under the limit.
 ``make eco-frozen`` wrote the same [frozen] table as from trial 12 (692 removed cells, 85 new clock sinks).
+The stage of fabbbee, whose only change merges two readers of the limit report and three copies of a cell's centre into one procedure each, ran again and wrote the same routed DEF (sha256 399a576e...); eco-frozen-current and the ECO's floorplan check pass on it.
 
 Partial sign-off of trial 17
 ----------------------------
