@@ -49,6 +49,14 @@ foreach net [$block getNets] {
 }
 note "start: [dict size $start_status] cells without fillers, [dict size $start_nets] nets"
 
+# Record the wires of the clock nets, so that the summary can count those
+# that the routes moved and the clock layer step can find the ways that
+# other nets took from them
+source [file dirname [info script]]/eco_wires.tcl
+set start_clock_wires [clock_wire_prints]
+write_wire_prints $start_clock_wires $::env(RESULTS_DIR)/eco_start_clock_wires.txt
+note "start: [dict size $start_clock_wires] clock nets with wires"
+
 # Open a session of edits, whose routes the router updates at its end
 global_route -start_incremental
 
@@ -968,7 +976,7 @@ foreach name [dict keys $touched] {
 }
 set crossing [lsort -unique [concat $crossing $repeated]]
 if {[llength $crossing]} {
-  set_net_routing -layers M4-M5 [get_nets $crossing]
+  eco_keep_layers $crossing M4-M5
 }
 note "[llength $crossing] new nets across more than 200 um or between repeaters kept to M4 and M5: [lsort $crossing]"
 global_route -end_incremental
@@ -1000,13 +1008,7 @@ proc route {stage {tries 2}} {
   return $violations
 }
 proc route_violations {} {
-  if {![file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
-    error "eco: the router wrote no report $::env(REPORTS_DIR)/eco_drc.rpt"
-  }
-  set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
-  set violations [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $violations
+  return [eco_route_violations $::env(REPORTS_DIR)/eco_drc.rpt]
 }
 # Stop where the route does not close, rather than repair on broken wires
 if {[route "first route"]} {
@@ -1193,7 +1195,7 @@ set clean [report_slack "first route"]
 # cost a route each time, so the retry is gone.)
 # Take a trial round back, with the lists of the cells and nets that it added
 proc take_back {saved} {
-  end_trial -undo
+  eco_undo_trial
   lassign $saved ::known ::repairs ::touched
 }
 for {set round 1} {!$clean && $round <= 5} {incr round} {
@@ -1208,14 +1210,14 @@ for {set round 1} {!$clean && $round <= 5} {incr round} {
       break
     }
     set saved [list $known $repairs $touched]
-    begin_trial
+    eco_begin_trial
     set result [repair "repair round $round" 1]
     if {$result < 0} {
       take_back $saved
       note "repair round $round taken back, so the repairs end with round [expr {$round - 1}]'s layout"
       break
     }
-    end_trial -keep
+    eco_keep_trial
   }
   if {!$result} {
     note "repair round $round changed nothing, so the repairs end"
@@ -1314,7 +1316,7 @@ proc size_limit_drivers {limits} {
 }
 if {!$clean} {
   set saved [list $known $repairs $touched]
-  begin_trial
+  eco_begin_trial
   global_route -start_incremental
   set sized [size_limit_drivers $::last_limits]
   if {[llength $sized]} {
@@ -1334,12 +1336,12 @@ if {!$clean} {
       take_back $saved
       note "sizing taken back, so the layout is the last repair round's"
     } else {
-      end_trial -keep
+      eco_keep_trial
       set clean [report_slack "sizing"]
     }
   } else {
     global_route -end_incremental
-    end_trial -keep
+    eco_keep_trial
   }
 }
 
@@ -1358,6 +1360,8 @@ while {[check_antennas] && $rounds < 3} {
 set antennas [check_antennas]
 note "antennas: $antennas nets after $rounds repair rounds"
 report_slack "final"
+set misses [eco_routing_misses]
+note "routing rules: [llength $misses] nets miss theirs[expr {[llength $misses] ? ": $misses" : ""}]"
 
 # Give the held cells and nets back, and hold the test ports again
 foreach inst $held {
@@ -1395,6 +1399,14 @@ foreach inst [$block getInsts] {
     incr new_cells
   }
 }
+set moved_clock {}
+dict for {name print} $start_clock_wires {
+  if {[wire_print [$block findNet $name]] ne $print} {
+    lappend moved_clock $name
+  }
+}
+note "clock wires: [llength $moved_clock] of [dict size $start_clock_wires] clock nets with wires changed\
+  (new sinks join [dict size $leaf_use] of them): [lsort $moved_clock]"
 note "summary: $new_cells cells added ([llength $added] from the patch, [llength $repeaters] repeaters, [llength $repairs] by repair),\
   [llength $removed_cells] removed,\
   [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets rerouted, [llength $sinks] new flops"
