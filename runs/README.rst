@@ -268,3 +268,13 @@ A dash means the stage was not reached.
      - 
      - 0 (sign-off)
      - every ECO check but levels (stale partition report in the build); goals: 2,092 cells added, 5,829 nets rerouted; chains 472 to 473; clock layers fail (0.176 um of clock_trunk_net_9 off M6-M7); flat clk 577.7 ps, skew 40.7 ps
+   * - `023 <023-eco-clock-layers.rst>`_
+     - 679462d (trial 20), e93309b
+     - inlet_mpre_eco1
+     - ECO stage trial 20 (clock nets routed first: same layout); sessions on the clock layer reroute at the spine's east mouth
+     - 
+     - 
+     - 
+     - 
+     - 0 router (the step's route)
+     - clock layers pass on the step's output (0.000 um outside M6-M7); 67 of 593 clock nets' wires moved by the ECO's routes
