@@ -67,7 +67,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # $(call eco_step,TARGETS,LOG): one flow call of the ECO, its output kept in the log
 eco_step = $(ECO_ORFS) $(1) > $(ECO_DIR)/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/$(2).log; exit 1; }
 
-ECO_SCRIPTS := flow/scripts/eco_cones.py flow/scripts/eco_route.tcl flow/scripts/eco_clock_layers.tcl flow/scripts/top_test_nets.tcl flow/eco.mk
+ECO_SCRIPTS := flow/scripts/eco_cones.py flow/scripts/eco_route.tcl flow/scripts/eco_wires.tcl flow/scripts/top_test_nets.tcl flow/eco.mk
 
 $(ECO_DIR)/route.key: FORCE $(TOP_FINAL) $(ECO_DIR)/synth.v
 	@$(STAGE_KEY) $@ --value "$(PNR_VERSION) $(ECO_THREADS)" $(ECO_START).odb $(ECO_START).sdc $(TOP_DIR)/synth.v \
@@ -89,9 +89,6 @@ $(ECO_FINAL) &: $(ECO_DIR)/route.key $(PASS_DIR)/final.gds
 	@cat $(ECO_DIR)/eco_report.txt
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_final.sdc
-	@echo "route-top-eco: clock nets off their layers routed again"
-	@$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_layers.tcl RUN_LOG_NAME_STEM=eco_clock_layers,clock_layers)
-	@grep "^eco clock layers:" $(ECO_DIR)/clock_layers.log | cut -c1-300
 	@echo "route-top-eco: extraction, final netlist and GDS"
 	@$(call eco_step,do-6_report,final)
 	@$(call eco_step,do-gds,gds)

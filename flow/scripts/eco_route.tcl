@@ -50,8 +50,8 @@ foreach net [$block getNets] {
 note "start: [dict size $start_status] cells without fillers, [dict size $start_nets] nets"
 
 # Record the wires of the clock nets, so that the summary can count those
-# that the routes moved and the clock layer step can find the ways that
-# other nets took from them
+# that the routes moved; the prints are written out beside the layout for
+# any later step that compares them
 source [file dirname [info script]]/eco_wires.tcl
 set start_clock_wires [clock_wire_prints]
 write_wire_prints $start_clock_wires $::env(RESULTS_DIR)/eco_start_clock_wires.txt
