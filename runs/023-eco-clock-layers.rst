@@ -3,7 +3,7 @@ Run 023: the ECO's clock trunk back on its layers
 
 This record covers trial 20 of the ECO stage (``make route-top-eco``, 8 threads, uncommitted script on 679462d) and the sessions on trial 20's layout that led to the clock layer step of commit e93309b (``flow/scripts/eco_clock_layers.tcl``).
 The base layouts, patches and cones are those of run 022.
-The release run that judges the step is run 024.
+The release run that judged the step is run 024: the step kept the trunk on its layers there, but the nets it took up and moved missed setup and the slew limit, so it left the flow again at b360d7c.
 
 Trial 20
 --------
@@ -79,7 +79,7 @@ No rule drawn from the geometry closed the route: which nets are taken up decide
 So the step takes the neighbours in the fixed box of a and b, routes with timing, and stops with an error where the wire of a net off its layers moved outside that box; where its route does not close or a clock net stays off its layers it takes the route back, and the clock layer check then fails.
 
 On the step's output (8 threads, on trial 20's ``6_1_fill.odb``, written out by the flow's final report step in a scratch folder) the clock layer check passes (6,789.794 um of non-leaf clock wire in 360 nets, 6,605.387 um on M6-M7, 184.407 um landing, 0.000 um outside) and so does the ECO's floorplan check.
-The sign-off command was not run on it; the release run signs it off.
+The sign-off command was not run on it, and the sessions judged router violations, wiring faults and clock layers only, not timing: a miss of this record, which run 024 showed (setup -219 ps and 21 slew misses at SS).
 
 Commits
 -------

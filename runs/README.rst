@@ -278,3 +278,13 @@ A dash means the stage was not reached.
      - 
      - 0 router (the step's route)
      - clock layers pass on the step's output (0.000 um outside M6-M7); 67 of 593 clock nets' wires moved by the ECO's routes
+   * - `024 <024-release-1.2-attempt.rst>`_
+     - 895b196
+     - all three
+     - release run of release 1.2: SIGNOFF PASS at both base levels, SIGNOFF FAIL on the ECO (slack, electrical, record); not a release
+     - -219.0 (flat -225.2), base levels as run 018
+     - 
+     - +17.9 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - clock layers pass on the ECO (0.000 um outside), but the neighbours rerouted by its clock layer step miss setup and 21 slew limits; ECO power recorded in run 022 as 7.6 mW reads 155 mW
