@@ -6,7 +6,8 @@ Release 1.2, in progress
 
 Release 1.2 is not made yet.
 Its change is a functional ECO of the top that makes a malformed slice leave as a rejected descriptor (status 3) and disturb no other slice (INLET-MPRE specification, Malformed slices).
-The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO's layout passes the sign-off command's checks in its record run (run 022) but for ``levels``, whose partition report in that build judged an earlier GDS; one project check, the clock layer check, fails on it, and no release run has been made, so release 1.1 stays the signed-off release.
+The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO's layout passes the sign-off command's checks in its record run (run 022) but for ``levels``, whose partition report in that build judged an earlier GDS; one project check, the clock layer check, fails on it.
+A release run at commit 895b196 (run 024), with a step that routed the clock trunk again at the spine's east mouth, gave SIGNOFF PASS at both base levels and SIGNOFF FAIL on the ECO, so release 1.2 is not made and release 1.1 stays the signed-off release.
 
 Changes so far
 ~~~~~~~~~~~~~~
@@ -26,13 +27,15 @@ Changes so far
 * Own checks on the ECO design in run 022: flat timing +13.9 ps and +11.6 ps, insertion delay 577.7 ps and skew 40.7 ps, worst clock pin 51.7 ps, SLVT share 5.72%, IR 0.80%, scan shift of 47,263 bits, four-state, floorplan and the frozen table pass.
 * ``make handoff`` writes the top's views from the ECO's layout, and ``make pictures`` draws the ECO's top with its new cells marked.
 * The top's sign-off configuration shares its settings with the ECO's (``signoff/inlet_mpre_common.toml``).
+* The router's own commands that the stage called directly (trials, layer rules) go through the route procedures in ``tools/``, and the stage reports the clock nets whose wires its routes moved (67 of 593) and the nets that miss their routing rules (runs 023 and 024).
 
 What is open
 ~~~~~~~~~~~~
 
-* The clock layer check fails on the ECO design: the ECO's routes pushed 0.176 um of ``clock_trunk_net_9`` off M6 and M7 at the spine's east mouth (x 630 um). Routing it again ahead of its 104 neighbours there left 37 violations, so the stage does not do it yet (run 022, trial 18); keeping the ECO's new nets at the mouth off M6 and M7 left a short between two start nets on M6 there (trial 19). ``signoff/pending`` row ``eco_layout``.
-* ``levels`` failed in the record run only because the build's partition report judged an earlier GDS; the release run signs the partition off in the same build first.
-* No release run has been made.
+* The clock layer check fails on the ECO design: the ECO's routes push 0.176 um of ``clock_trunk_net_9`` onto M5 at the spine's east mouth (x 626 um). Routing it again ahead of its 104 neighbours there left 37 violations (run 022, trial 18); keeping the ECO's new nets at the mouth off M6 and M7 left a short between two start nets on M6 there (trial 19). A step after the stage that routed it again ahead of the 140 signal nets in a fixed box at the mouth closed its route and kept the trunk on its layers (run 023), but in the release run those nets' new routes missed setup by 219 ps and the slew limit on 21 pins at SS (run 024), so the step is out of the flow again. ``signoff/pending`` row ``eco_layout``.
+* The ECO's recorded figures must be written again: run 022 recorded 7.6 mW of power for the ECO's top, where run 024 and the base top read about 155 mW, and run 024's record check failed on it.
+* In run 024 ``levels`` passed on the ECO, the partition having been signed off in the same build first.
+* ``make handoff`` writes and checks views from layouts that exist, whether or not they passed sign-off (run 024 wrote views of the failed ECO layout, which were not kept).
 * The stage's own timer reads setup about 32 ps worse than the sign-off command on the same layout (-7.0 ps against +25.1 ps in run 022), so the stage does not stop on its own reading, and its repairs are sensitive to small changes: trial 14's new chaining and repair rules took round 2 from +6.2 to -204.3 ps.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
 

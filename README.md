@@ -11,12 +11,13 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 
 ## Release 1.2, in progress
 
-Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (doc/plan.rst, Malformed slices).
+Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
 Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
 The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL (run 020).
 The ECO stage (commit c80adba) now balances the scan chains (472 to 473 own flops each), puts repeaters on the new nets across the die and sizes the last slew misses in place, and its layout passes every check of the sign-off command in the record run, run 022 (setup +25.1 ps at SS, hold +17.9 ps at FF, 2,092 cells added and 5,829 nets rerouted within the ECO's own bounds of 3,300 and 6,700), except `levels`, whose partition report in that build folder judged an earlier GDS of the partition.
-Every project check passes on the ECO design but one: the clock layer check finds 0.176 um of the clock trunk pushed off M6 and M7 at the spine's east mouth by the ECO's routes.
-No release run has been made.
+Every project check passes on the ECO design but one: the clock layer check finds 0.176 um of the clock trunk pushed onto M5 at the spine's east mouth by the ECO's routes.
+A release run at 895b196 (run 024) had a step that routed the trunk again there: it kept the trunk on M6 and M7, but the nets it moved missed setup by 219 ps and the slew limit on 21 pins at SS, so the ECO got SIGNOFF FAIL (slack, electrical, record) while both base levels gave SIGNOFF PASS; the step is out of the flow again (b360d7c), and `make route-top-eco` gives run 022's layout.
+Run 024's record check also found the ECO's power recorded in run 022 at 7.6 mW against 155 mW measured, so the ECO's figures must be recorded again.
 So **the signed-off product is still release 1.1**.
 `make handoff` now writes the top's views from the ECO's layout, and so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
 The release notes give what is done and what is open, and `signoff/pending` lists the ECO's open item (`eco_layout`).
@@ -28,7 +29,7 @@ The release notes give what is done and what is open, and `signoff/pending` list
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
+Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022, and the layouts of run 024 had the same checksums); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
 The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
@@ -72,7 +73,8 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` also holds the ECO's open item (`eco_layout`, run 022): the clock trunk off its layers at the spine's east mouth after the ECO's routes, and no release run.
+For release 1.2, `signoff/pending` also holds the ECO's open item (`eco_layout`, runs 022 and 024): the clock trunk off its layers at the spine's east mouth after the ECO's routes, the failed release run, and the ECO's figures to record again.
+`make handoff` checks that its inputs exist, not that they passed sign-off (run 024 wrote views of the failed ECO layout, which were not kept).
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
 These also remain, each with its reason in the release notes:
@@ -120,7 +122,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `mutant-miters` | the same two mutants, each in a copy of the packer and buffers set beside the RTL's, with every output compared in every cycle over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of e14edfc from a clean clone with an empty HOME passed in 27 minutes.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 1a42fc3 from a clean clone with an empty HOME passed in 27 minutes (run 024).
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
