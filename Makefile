@@ -527,11 +527,17 @@ top_model = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP) VIEW_DESIGN=inlet_mpre 
 PASS_HANDOFF_LEFS = $(KIT_CELL_LEFS) $(call macro_lefs,$(PASS_MACROS))
 TOP_HANDOFF_LEFS = $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(SIGNED_PASS_VIEWS)/mpre_pass.lef
 
+# The whole sign-off runs of the two levels whose views are handed off,
+# each of which must have passed (run 024 wrote views of an ECO layout that
+# had failed, when only the inputs' presence was checked)
+HANDOFF_REPORTS = build/signoff/mpre_pass/report.json $(ECO_SIGNOFF_DIR)/report.json
+
 handoff:
 	@start=$$(date +%s); \
 	for input in $(HANDOFF_INPUTS); do \
 	  test -s $$input || { echo "handoff: missing $$input; build and sign off the layouts first"; exit 1; }; \
 	done; \
+	$(PYTHON) scripts/signed_off.py $(HANDOFF_REPORTS) || { echo "handoff: a level is not signed off"; exit 1; }; \
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS); \
 	mkdir -p $(HANDOFF_PASS) $(HANDOFF_TOP) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/grade $(HANDOFF_LOGS); \
 	echo "handoff: netlists of both levels"; \
@@ -585,6 +591,14 @@ HANDOFF_FAILS := build/handoff_fails
 must_fail = if $(2); then echo "handoff-checks-fails: $(1) passed a bad input"; exit 1; \
   else echo "handoff-checks-fails: $(1) refused the bad input, as it must"; fi
 
+# The sign-off gate must refuse a report whose verdict is not PASS
+handoff-gate-fails:
+	mkdir -p $(CHECKS_DIR)
+	echo '{"verdict": "FAIL"}' > $(CHECKS_DIR)/failed_report.json
+	@if $(PYTHON) scripts/signed_off.py $(CHECKS_DIR)/failed_report.json; then \
+	  echo "handoff-gate-fails: the gate passed a failed sign-off"; exit 1; \
+	else echo "handoff-gate-fails: the gate refused the failed sign-off, as it must"; fi
+
 handoff-checks-fails:
 	rm -rf $(HANDOFF_FAILS)
 	mkdir -p $(HANDOFF_FAILS)
@@ -604,4 +618,5 @@ handoff-checks-fails:
 	@$(call must_fail,merged GDS,$(PYTHON_EXE) scripts/handoff_check.py gds $(HANDOFF_FAILS)/inlet_mpre.gds --top inlet_mpre \
 	  --block mpre_pass --block-gds $(HANDOFF_PASS)/mpre_pass.gds --copies 8)
 
-.PHONY: signoff signoff-layouts check-floorplan-pass-final check-floorplan-top-final handoff handoff-checks handoff-checks-fails
+.PHONY: signoff signoff-layouts check-floorplan-pass-final check-floorplan-top-final handoff handoff-checks handoff-checks-fails \
+  handoff-gate-fails

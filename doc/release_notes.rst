@@ -35,7 +35,7 @@ What is open
 * The clock layer check fails on the ECO design: the ECO's routes push 0.176 um of ``clock_trunk_net_9`` onto M5 at the spine's east mouth (x 626 um). Routing it again ahead of its 104 neighbours there left 37 violations (run 022, trial 18); keeping the ECO's new nets at the mouth off M6 and M7 left a short between two start nets on M6 there (trial 19). A step after the stage that routed it again ahead of the 140 signal nets in a fixed box at the mouth closed its route and kept the trunk on its layers (run 023), but in the release run those nets' new routes missed setup by 219 ps and the slew limit on 21 pins at SS (run 024), so the step is out of the flow again. ``signoff/pending`` row ``eco_layout``.
 * The ECO's recorded figures must be written again: run 022 recorded 7.6 mW of power for the ECO's top, where run 024 and the base top read about 155 mW, and run 024's record check failed on it.
 * In run 024 ``levels`` passed on the ECO, the partition having been signed off in the same build first.
-* ``make handoff`` writes and checks views from layouts that exist, whether or not they passed sign-off (run 024 wrote views of the failed ECO layout, which were not kept).
+* In run 024 ``make handoff`` wrote views of the failed ECO layout (not kept), since it checked only that its inputs existed; it now refuses unless the partition's and the ECO's sign-off reports both hold PASS, and ``handoff-gate-fails`` sees it refuse a failed report.
 * The stage's own timer reads setup about 32 ps worse than the sign-off command on the same layout (-7.0 ps against +25.1 ps in run 022), so the stage does not stop on its own reading, and its repairs are sensitive to small changes: trial 14's new chaining and repair rules took round 2 from +6.2 to -204.3 ps.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
 

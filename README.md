@@ -74,7 +74,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 ## What is open
 
 For release 1.2, `signoff/pending` also holds the ECO's open item (`eco_layout`, runs 022 and 024): the clock trunk off its layers at the spine's east mouth after the ECO's routes, the failed release run, and the ECO's figures to record again.
-`make handoff` checks that its inputs exist, not that they passed sign-off (run 024 wrote views of the failed ECO layout, which were not kept).
+In run 024 `make handoff` wrote views of the failed ECO layout, which were not kept, since it checked only that its inputs existed; it now refuses unless both levels' sign-off reports hold PASS (`handoff-gate-fails` sees it refuse a failed report).
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
 These also remain, each with its reason in the release notes:
@@ -121,6 +121,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `mutant-lemmas-buffers` | the two facts on which the surviving mutants of `mpre_bs_buffers.sv` lines 336 and 342 leave the output alone (no write into a finished buffer, a held preload belongs to a finished buffer), on the packer and buffers over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, and not a comparison of the mutants) |
 | `mutant-miters` | the same two mutants, each in a copy of the packer and buffers set beside the RTL's, with every output compared in every cycle over every input sequence of 20 cycles from reset under the encoder's chunk rules (bounded, not a full proof) |
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
+| `handoff-gate-fails` | the sign-off gate of `make handoff`, which refuses unless the whole sign-off runs of the partition and of the ECO's top both hold the verdict PASS |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 1a42fc3 from a clean clone with an empty HOME passed in 27 minutes (run 024).
 Build output goes to `build/`, which can be a link to a larger disk.
