@@ -35,7 +35,7 @@ The step's sessions in run 023 judged router violations, wiring faults and clock
 The clock layer check itself passed on the ECO design (0.000 um outside M6-M7), and so did every other own check on it but ``flat-timing-eco1`` (-225.2 ps at SS, on the same endpoint); hold stayed at +17.9 ps at FF, and the goals passed (2,092 cells added, 5,870 nets rerouted).
 
 The record check's ``power_mw`` item fails apart from the step: run 022 recorded 7.62 mW for the ECO's top, where this run and the base top (154.9 mW, run 018) read about 155 mW, 152 mW of it in the macros and partitions.
-Run 022's figure was recorded in a build whose partition report judged an earlier GDS; why its power read so low was not found.
+Run 022's figure was recorded in a build whose partition report judged an earlier GDS. After this run, ``signoff run signoff/inlet_mpre_eco1.toml --only power --record`` in that same build, on the same ECO layout as run 022's, read 7.6193 mW again, with the note that the partition's power is only what its Liberty states; so the low figure comes from the partition's views in that long-lived build folder, not from the ECO's layout, and a clean build reads 155 mW. Which of the build's partition views lacks the power was not read.
 The ECO's figures are therefore to be recorded again before a release run.
 
 ``make handoff RUN=024`` wrote and checked views of the ECO's layout although its sign-off had failed: the target tests that its inputs exist, not that the layouts were signed off.
