@@ -1,20 +1,11 @@
 # ECO route checks
 
 # Route in detail, giving up after a wall-time limit so that a route that
-# does not converge ends with its violations left for the caller to judge.
-# The nets in first are routed first and give way last; with timing 0 the
-# route weighs no slack, as the base flow's clock layer reroute does.
-proc eco_detailed_route {report seconds {first {}} {timing 1}} {
+# does not converge ends with its violations left for the caller to judge
+proc eco_detailed_route {report seconds} {
   file delete -force $report
-  set options {}
-  if {[llength $first]} {
-    lappend options -first_nets $first
-  }
-  if {!$timing} {
-    lappend options -no_timing
-  }
   detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $seconds -verbose 1 {*}$options
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $seconds -verbose 1
 }
 
 # Count the opens and dead ends of the wiring
