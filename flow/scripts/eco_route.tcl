@@ -50,11 +50,9 @@ foreach net [$block getNets] {
 note "start: [dict size $start_status] cells without fillers, [dict size $start_nets] nets"
 
 # Record the wires of the clock nets, so that the summary can count those
-# that the routes moved; the prints are written out beside the layout for
-# any later step that compares them
+# that the routes moved
 source [file dirname [info script]]/eco_wires.tcl
 set start_clock_wires [clock_wire_prints]
-write_wire_prints $start_clock_wires $::env(RESULTS_DIR)/eco_start_clock_wires.txt
 note "start: [dict size $start_clock_wires] clock nets with wires"
 
 # Open a session of edits, whose routes the router updates at its end

@@ -31,27 +31,3 @@ proc clock_wire_prints {} {
   }
   return $prints
 }
-
-# Write prints to a file, a net a line, and read them back
-proc write_wire_prints {prints file} {
-  set channel [open $file w]
-  dict for {name print} $prints {
-    puts $channel [list $name $print]
-  }
-  close $channel
-}
-proc read_wire_prints {file} {
-  set prints [dict create]
-  set channel [open $file]
-  foreach line [split [string trim [read $channel]] \n] {
-    if {[llength $line] != 2} {
-      error "eco: unread line of $file: $line"
-    }
-    dict set prints {*}$line
-  }
-  close $channel
-  if {![dict size $prints]} {
-    error "eco: no wire prints in $file"
-  }
-  return $prints
-}
