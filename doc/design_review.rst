@@ -194,7 +194,7 @@ Testbench results at commit c322641 come from the sign-off command's bench in ru
    * - F4
      - A slice of 512 sparse records (one element each) needs 960 cycles of broadcast against a coding bound of 551.
      - medium
-     - No change to the design, which predates the ECO. The specification states the broadcast bound of 2N + 40 cycles for N records and takes the larger of the two.
+     - No change to the design, which predates the ECO. A pass takes each record in at least 2 cycles, so the specification bounds the interval by the larger of the coding bound and the sum, over the slice's records, of the larger of 2 and the record's steps at offset 0, plus 40 cycles.
      - none: the sustained workloads hold more than 2 steps a record
    * - F5
      - The verdict's latency from the west column to the queue was not given, so "the verdict always arrives first" could not be checked.

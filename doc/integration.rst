@@ -54,7 +54,7 @@ All other slices leave exactly as they would without the rejected one, so you ne
 When you see status 3:
 
 * Do not write a slice header or NAL unit for it. The slice has no coded data.
-* Read STATUS. RECORD_ERROR (bit 2) is set from the cycle in which the block found the fault, and stays set until you write 1 to it. FAILED and OVER_TARGET keep their values.
+* Read STATUS. RECORD_ERROR (bit 2) is set once the block finds the fault, and stays set until you write 1 to it. FAILED and OVER_TARGET keep their values.
 * Re-send the slice from the front end after the stream that made it is mended, or drop it as your error concealment decides. SLICES_IN and SLICES_OUT count it like any other slice, and LAST_DESCRIPTOR reads 0x00C0_0000 after it.
 * A slice cut at more than 512 records is accepted to its ``rec_tlast`` and rejected whole. Its descriptor can leave before its last record is accepted.
 * After a core reset in the middle of a slice, any rest of that slice that the front end still sends arrives without its header and is rejected.
@@ -172,7 +172,8 @@ Resets
 ------
 
 Both resets are asynchronous at their pins, active low, and synchronized inside by two flip-flops in their own domain, on assertion as well as on release.
-The core reset then passes through a registered tree of equal depth to every part of the die, so every port and all the logic enter and leave reset on one edge, six ``clk`` edges after the pin.
+The core reset then passes through a registered tree of equal depth to every part of the die, so the top's logic and its ports enter and leave reset on the sixth ``clk`` edge after the pin.
+Each partition registers the reset once more and enters and leaves reset one ``clk`` edge later, with its ``bc_room`` low through that edge, so nothing at the ports changes.
 
 .. list-table::
    :header-rows: 1

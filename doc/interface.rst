@@ -158,12 +158,12 @@ Responses are OKAY (0) except where SLVERR (2) is given.
      - CTRL
      - read, write
      - 0x0000_0001
-     - bit 0 ENABLE: while 0, the block accepts no record of a new slice; a slice already started is accepted to its end
+     - bit 0 ENABLE: while 0, the block accepts no record of a new slice; a slice already started is accepted to its end. A write of 0 acts by the edge at which its write response transfers.
    * - 0x08
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed slice was found, set when the ingress finds its first fault
+     - bit 0 OVER_TARGET: a slice was sent over its target; bit 1 FAILED: a slice was sent as a failed descriptor; bit 2 RECORD_ERROR: a malformed slice was found
    * - 0x0C
      - SLICES_IN
      - read
@@ -189,6 +189,9 @@ A write updates only the bytes whose ``lite_wstrb`` bit is set.
 A write to a read-only register has no effect and gets OKAY.
 A read or write of any other address gets SLVERR, and a read then returns 0.
 
+Each core event reaches its register within 12 ``clk_lite`` cycles of its event at the ports: for SLICES_IN the acceptance of ``rec_tlast``, for SLICES_OUT the transfer of the slice's last beat, and for OVER_TARGET, FAILED and LAST_DESCRIPTOR the transfer of the descriptor.
+RECORD_ERROR is set within 12 ``clk_lite`` cycles of the ingress finding the fault, which comes before the rejected descriptor.
+
 Where requests meet
 -------------------
 
@@ -205,6 +208,8 @@ Where requests meet
      - not accepted: ``lite_arready`` stays low until the read data transfers; ``lite_rvalid`` rises in the cycle after the read address is accepted
    * - a read and a write of one register accepted in one cycle
      - the read returns the value from before the write
+   * - a read of a register accepted in a cycle after the one in which a write to it is accepted
+     - the read returns the written value
    * - a write of 1 to a STATUS bit in the cycle in which its event arrives
      - the bit stays set, because the event wins
    * - COUNTER_CLEAR in the cycle in which its counter counts

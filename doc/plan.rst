@@ -125,7 +125,7 @@ An element with identifier 0 is padding and is ignored.
      - LastSignificantCoeffX at offset D
 
 The group records of a transform block follow its transform block record, in decreasing subblock index i, which is the order in which they are coded.
-Only groups with a nonzero level at the base quantizer are sent.
+Only groups with a nonzero level at the base quantizer are sent, apart from that group of a forced block (Requantization, Forced level).
 Any other group is all zero.
 
 .. list-table:: Group records
@@ -211,6 +211,7 @@ An inter coding unit coded as merge 2Nx2N has rqt_root_cbf inferred as 1.
 When its transform tree is not split and both chroma blocks are empty at offset D, cbf_luma is inferred as 1 too.
 If the luma block is then empty at D, the front end sets bit D of the block's forced mask and gives the block's base last position as its last position at D.
 The pass codes that block with a single level of magnitude 1, with the base level's sign, at the last position, so that every pass emits a legal slice.
+If the luma block holds no level at the base quantizer, the front end gives it one last position of its choice at every forced offset, and one group record that holds a level of 1 or -1 at that position.
 
 Per-offset flags
 ----------------
@@ -510,6 +511,7 @@ Selection and output
 
 A pass is eligible when it did not overflow and its escaped size is at most the target.
 The selector takes the lowest eligible offset.
+Passes that share an offset D are taken by K: the lowest eligible K, or with none eligible the highest K that did not overflow.
 With none eligible, it takes the highest offset that did not overflow, sends the slice without padding and sets the sticky flag OVER_TARGET.
 With all eight overflowed, it sends a failed descriptor with no payload and sets the sticky flag FAILED, so that slice order and progress are kept.
 
@@ -567,7 +569,7 @@ The slice is malformed when any of the faults below is seen, with records counte
      - the next record, or the wide group when it carries ``rec_tlast``
    * - end of slice before the slice's last element, in a record before ``rec_tlast`` or ahead of an element of nonzero identifier in its record
      - the record with the end of slice
-   * - end of slice whose element also marks a row end (value bit 1), which would code end_of_subset_one_bit after the slice closes
+   * - end of slice whose element also marks a row end (value bit 1), in any slice, with or without WPP
      - that record
    * - last record holds no end of slice (a slice of a header alone, too)
      - the record with ``rec_tlast``
@@ -632,13 +634,13 @@ The first slice after a reset is not held to it, because the record stores fill 
 
 The output carries 8 bytes a cycle.
 A slice needs 1 + ceil(E / 4) + ceil(B / 8) beats, for E entry points and B bytes of slice data and padding.
-Where that exceeds the coding interval, as for a heavily padded slice, the output sets the interval instead, and it is then at most that beat count plus 4 cycles.
+Where the earlier slice's beat count exceeds the later slice's coding interval, as for a heavily padded slice, the output sets the interval instead, and it is then at most that beat count plus 4 cycles.
 
 Replay starts a slice as soon as the previous slice's replay has ended and the slice's first store word is written, so a long slice behind a short one does not wait for its own input to end.
 The ingress judges each record in the cycle in which it takes it from the skid buffer, so a good slice meets no added delay.
 
 The bound also needs the broadcast to keep ahead of the coding.
-Replay sends a record every 2 cycles, so a slice of N records is bound by the broadcast at 2N + 40 cycles when its records hold fewer than 2 steps each on average, and its interval is then at most the larger of the two bounds.
+A pass takes each record in at least 2 cycles, so the interval is at most the larger of that bound and the sum, over the slice's records, of the larger of 2 and the record's steps at offset 0, plus 40 cycles.
 
 A rejected slice is not held to the bound.
 The passes code it up to its first fault, and its store stays in use until its ``rec_tlast``, however long its dropped records last.
@@ -655,13 +657,14 @@ Resets
 
 Each reset pin is asynchronous.
 Each is synchronized in its own domain by two flip-flops, which synchronize assertion as well as release.
-The synchronizer's output, through registered stages of equal depth, is the reset of its domain's logic and also gates every ready and valid output of that domain, so that ports and logic enter reset on one clock edge and no reset edge reaches any logic untimed.
+The synchronizer's output, through registered stages of equal depth, is the reset of its domain's logic and also gates every ready and valid output of that domain, so that no port accepts a transfer while the logic behind it is in reset and no reset edge reaches any logic untimed.
 All flip-flops use synchronous reset, except data registers that are always written before they are read (the context array).
 
 The core die is about 720 um wide, so no single register can reach both port edges and every partition in one cycle.
 The core synchronizer's output therefore passes through a registered tree of four stages (root, half, column and leaf) to every logic group, to each partition's reset pin and to one leaf register at each port edge.
-Every branch has the same depth, so the ports, the top's logic and the partitions enter and leave reset on the same edge, six ``clk`` edges after the pin.
-While a partition is in reset, its ``bc_room`` is low, so no record is broadcast to it.
+Every branch has the same depth, so the top's logic and its ports enter and leave reset on the sixth ``clk`` edge after the pin.
+Each partition registers its ``rst_n`` pin once more, as it registers every input, so it enters and leaves reset one ``clk`` edge later.
+While a partition is in reset, and at the edge at which it leaves reset, its ``bc_room`` is low, so no record is broadcast to it and nothing at the ports changes.
 
 .. list-table:: Reset lengths
    :header-rows: 1
