@@ -87,7 +87,7 @@ index fbcfd66..3d84fda 100644
    assign scan_chain[0] = scan_in;
  
 diff --git a/rtl/mpre_ingress.sv b/rtl/mpre_ingress.sv
-index 24ab1db..20a37c1 100644
+index 24ab1db..c090d66 100644
 --- a/rtl/mpre_ingress.sv
 +++ b/rtl/mpre_ingress.sv
 @@ -1,6 +1,8 @@
@@ -114,7 +114,39 @@ index 24ab1db..20a37c1 100644
    // Events
    output logic             slice_in,
    output logic             record_error
-@@ -118,36 +127,156 @@ module mpre_ingress (
+@@ -62,19 +71,11 @@ module mpre_ingress (
+     end
+   end
+ 
+-  // Hold off a new slice while CTRL.ENABLE is clear
+-  logic enable;
+-
++  // Hold off a new slice while CTRL.ENABLE is clear. The register is read
++  // directly, because it keeps its value through a core reset and the first
++  // ready out of reset must follow it.
+   assign in_slice_next = accept ? ~rec_tlast : in_slice;
+ 
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      enable <= 1'b1;
+-    end else begin
+-      enable <= ctrl_enable;
+-    end
+-  end
+-
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       ready <= 1'b0;
+@@ -82,7 +83,7 @@ module mpre_ingress (
+       skid_valid <= 1'b0;
+       in_slice <= 1'b0;
+     end else begin
+-      ready <= ~skid_valid_next & (in_slice_next | enable);
++      ready <= ~skid_valid_next & (in_slice_next | ctrl_enable);
+       skid_valid <= skid_valid_next;
+       in_slice <= in_slice_next;
+       if (main_free) begin
+@@ -118,36 +119,178 @@ module mpre_ingress (
      skid_last <= rec_tlast;
    end
  
@@ -218,6 +250,28 @@ index 24ab1db..20a37c1 100644
 +    end
 +  end
 +
++  // Clear value bits 1 and 2 of end of CTU elements in slices without WPP, after
++  // the slice rules have judged them
++  logic         wpp;
++  logic [127:0] main_stored;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      wpp <= 1'b0;
++    end else if (consume && first) begin
++      wpp <= main_record[98];
++    end
++  end
++
++  always_comb begin
++    main_stored = main_record;
++    for (int j = 0; j < 4; j++) begin
++      if (is_syntax && !wpp && (main_record[30 * j + 25 +: 5] == EL_CTU_END)) begin
++        main_stored[30 * j + 7 +: 2] = 2'b00;
++      end
++    end
++  end
++
 +  // Pack records into store words, record 2w in the low half
    assign first = (index == 10'd0);
    assign keep = (index < 10'(RECORDS_MAX));
@@ -230,8 +284,8 @@ index 24ab1db..20a37c1 100644
 -  assign write_data = {main_record, index[0] ? even_record : main_record};
 +
 +  always_comb begin
-+    write_data[255:128] = cut ? closing_record : main_record;
-+    write_data[127:0] = index[0] ? even_record : main_record;
++    write_data[255:128] = cut ? closing_record : main_stored;
++    write_data[127:0] = index[0] ? even_record : main_stored;
 +    if (cut && cut_low) begin
 +      write_data[127:124] = cut_low_type;
 +    end
@@ -276,7 +330,16 @@ index 24ab1db..20a37c1 100644
    logic even_clk;
  
    mpre_clock_gate u_even_gate (
-@@ -182,14 +311,25 @@ module mpre_ingress (
+@@ -158,7 +301,7 @@ module mpre_ingress (
+   );
+ 
+   always_ff @(posedge even_clk) begin
+-    even_record <= main_record;
++    even_record <= main_stored;
+   end
+ 
+   // Track what each store holds
+@@ -182,14 +325,25 @@ module mpre_ingress (
              words[s] <= words[s] + 9'd1;
            end
            closed[s] <= main_last;
