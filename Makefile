@@ -453,7 +453,7 @@ OWN_CHECKS := release-layouts release-layouts-fails check-floorplan-pass-final c
   clock-layers-pass clock-layers-top clock-layers-fails slvt-share slvt-share-fails ir-sum ir-sum-fails \
   scan-shift-pass scan-shift-top scan-shift-fails four-state-pass four-state-top four-state-fails \
   flat-timing flat-timing-fails flat-clock flat-clock-fails clock-transition clock-transition-fails \
-  $(ECO_CHECKS)
+  power-sources-current power-sources-current-fails $(ECO_CHECKS)
 
 signoff-layouts: route-pass views-pass route-top route-top-eco
 

@@ -87,3 +87,31 @@ ir-sum-fails:
 	  report['checks'].pop('ir'); json.dump(report, open(path, 'w'), indent=1)"
 	@$(call ir_sum_fails,raised,VDD drops)
 	@$(call ir_sum_fails,removed,no VDD drop from mpre_pass)
+
+# Bump sources of the top's drop analysis. make power-sources writes the
+# sign-off table from the top floorplan's points; power-sources-current fails
+# when a new floorplan's points differ from the committed table.
+POWER_SOURCES := signoff/inlet_mpre_power.toml
+POWER_POINTS = $(TOP_DIR)/power_sources.txt
+
+.PHONY: power-sources power-sources-current power-sources-current-fails
+
+power-sources:
+	$(PYTHON) flow/scripts/power_sources.py $(POWER_POINTS) --out $(POWER_SOURCES)
+
+# $(call sources_compare,POINTS): write the table from POINTS and compare it with the committed one
+sources_compare = $(PYTHON) flow/scripts/power_sources.py $(1) --out $(CHECKS_DIR)/power_sources.toml && \
+  if cmp -s $(POWER_SOURCES) $(CHECKS_DIR)/power_sources.toml; then echo "power-sources-current: $(POWER_SOURCES) matches $(1)"; \
+  else echo "power-sources-current: $(POWER_SOURCES) differs from $(1)"; exit 1; fi
+
+power-sources-current:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call sources_compare,$(POWER_POINTS))
+
+# Compare with points that lack their last one, which must fail
+power-sources-current-fails:
+	@mkdir -p $(CHECKS_DIR)
+	sed '$$d' $(POWER_POINTS) > $(CHECKS_DIR)/power_points_short.txt
+	@if ($(call sources_compare,$(CHECKS_DIR)/power_points_short.txt)); then \
+	  echo "power-sources-current-fails: the check passed a shorter list of points"; exit 1; \
+	else echo "power-sources-current-fails: the check refused the shorter list of points, as it must"; fi

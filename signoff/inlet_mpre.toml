@@ -1,4 +1,4 @@
-include = ["signoff/inlet_mpre.limits.toml", "signoff/inlet_mpre_common.toml"]
+include = ["signoff/inlet_mpre.limits.toml", "signoff/inlet_mpre_common.toml", "signoff/inlet_mpre_power.toml"]
 design = "design.json"
 
 [files]

@@ -13,6 +13,16 @@ sdc = ["constraints/inlet_mpre/func.sdc"]
 name = "shift"
 sdc = ["constraints/inlet_mpre/shift.sdc"]
 
+# Drop analysis at the specification's macro power. The command adds
+# macro_mw to an SRAM's own Liberty power, so each record store counts at
+# that power plus 3 mW. A partition counts at its logic's power with its four
+# SRAMs at 1.5 mW each: its run 018 workload gave 18.42 mW with 13.43 mW in
+# the SRAMs' Liberty power, so 4.99 + 6.0 = 10.99 mW. The bump sources are in
+# inlet_mpre_power.toml.
+[power]
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.mpre_pass = 11.0
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]

@@ -1,4 +1,4 @@
-include = ["signoff/inlet_mpre.limits.toml", "signoff/inlet_mpre_common.toml", "signoff/inlet_mpre_eco1_frozen.toml"]
+include = ["signoff/inlet_mpre.limits.toml", "signoff/inlet_mpre_common.toml", "signoff/inlet_mpre_power.toml", "signoff/inlet_mpre_eco1_frozen.toml"]
 
 # The patched copy of the design, which make eco-source writes from eco/inlet_mpre_eco1
 design = "build/eco1/design.json"

@@ -26,6 +26,13 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# Drop analysis at the specification's macro power, in place of the SRAM
+# abstracts' own figures
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64 = 1.5
+
 # The record stores lie outside the partition, in the top that its bench runs
 [[macro]]
 name = "fakeram7_256x256"
