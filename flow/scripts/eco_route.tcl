@@ -984,8 +984,13 @@ note "routed [dict size $touched] changed nets globally, [llength $sinks] new si
 # Route in detail, and stop a route that has not closed within 20 minutes.
 # The router's last markers, where it finds more nets than tracks, go to its
 # mending step, and then to a further call that goes on from these wires;
-# each is counted again by a check of the wiring that routes nothing.
+# each is counted again by a check of the wiring that routes nothing. The
+# clock nets above the leaves are held as drawn while the router runs,
+# because it moves any regular wire that is in the way of new ones, and can
+# push the trunk off its layers.
 proc route {stage {tries 2}} {
+  set held [hold_wires [upper_clock_nets]]
+  note "$stage: [llength $held] clock nets above the leaves held as drawn"
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set violations [route_violations]
   note "$stage: detailed route leaves $violations violations"
@@ -999,6 +1004,7 @@ proc route {stage {tries 2}} {
     set violations [route_violations]
     note "$stage: a further detailed route leaves $violations violations"
   }
+  release_wires $held
   if {$violations} {
     write_db $::env(RESULTS_DIR)/eco_unrouted.odb
     note "$stage: wrote the unclosed route to $::env(RESULTS_DIR)/eco_unrouted.odb"
@@ -1119,6 +1125,11 @@ proc repair {stage {tries 2}} {
   }
   note "$stage: setup repair [expr {$::setup_met ? "left out, setup met" : "run"}],\
     hold repair [expr {$::hold_met ? "left out, hold met" : "run"}]"
+  return [route_new_cells $stage $tries $before]
+}
+# Legalize a repair's new cells, route their nets, and return 1, or 0 where
+# the repair changed nothing, or -1 where the route does not close
+proc route_new_cells {stage tries before} {
   legalize
   set names {}
   foreach inst [$::block getInsts] {
@@ -1191,11 +1202,40 @@ set clean [report_slack "first route"]
 # trials 11 and 12: trying such a round again with its new cells kept out of
 # the spine's approach to its east mouth left 662 and 641 violations, and
 # cost a route each time, so the retry is gone.)
+# Buffer the start nets that still miss a limit, with every other signal
+# net held. Their drivers are start cells, whose rows can be too full to
+# size them in place.
+proc start_nets_round {stage nets} {
+  set before [llength [$::block getInsts]]
+  global_route -start_incremental
+  set closed {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
+    $net setDoNotTouch 1
+    lappend closed $net
+  }
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  repair_design -slew_margin 15 -cap_margin 10
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach net $closed {
+    $net setDoNotTouch 0
+  }
+  return [route_new_cells $stage 1 $before]
+}
+# Once setup and hold are met, one round buffers the limit misses alone,
+# and the sizing below takes what it leaves. (A second such round, for the
+# start nets that the first opened, put buffers on the spine's approach to
+# its east mouth and cost 42 ps of setup.)
 # Take a trial round back, with the lists of the cells and nets that it added
 proc take_back {saved} {
   eco_undo_trial
   lassign $saved ::known ::repairs ::touched
 }
+set limits_round 0
 for {set round 1} {!$clean && $round <= 5} {incr round} {
   if {$round == 1} {
     set result [repair "repair round 1"]
@@ -1204,8 +1244,12 @@ for {set round 1} {!$clean && $round <= 5} {incr round} {
     }
   } else {
     if {$::setup_met && $::hold_met} {
-      note "repair round $round would buffer limit misses alone, which the sizing below takes instead"
-      break
+      if {$limits_round} {
+        note "repair round $round would buffer limit misses alone again, which the sizing below takes instead"
+        break
+      }
+      set limits_round $round
+      note "repair round $round buffers limit misses alone"
     }
     set saved [list $known $repairs $touched]
     eco_begin_trial
@@ -1226,11 +1270,10 @@ for {set round 1} {!$clean && $round <= 5} {incr round} {
 
 # Size up the drivers of the last limit misses, where the repairs have
 # ended with some. A limits round that buffers puts its cells where the
-# misses are, and the worst of them lie on the spine's approach to its east
-# mouth, where no new cell has routed since (run 022: 18 buffers there left
-# 54 violations). A larger driver takes the same place, less one or two
-# sites, and its nets keep their ways. Each driver is one of the ECO's own
-# cells; a start cell's net that misses is left to the report.
+# misses are, and the worst of them can lie on the spine's approach to its
+# east mouth, where its route may not close and the round is taken back
+# (run 022: 18 buffers there left 54 violations). A larger driver takes the
+# same place, less one or two sites, and its nets keep their ways.
 proc drive_of {name} {
   if {![regexp {^(.+?)(xp(\d+)|x(\d+)(p(\d+))?)(f?)_ASAP7_75t_(\w+)$} $name -> base - fraction whole - part fast flavour]} {
     return ""
@@ -1279,6 +1322,28 @@ proc larger_master {master factor} {
   }
   return [expr {$best ne "" ? $best : $largest}]
 }
+# A start buffer that drives a start net over its limit, where the router
+# took the net round the new wires, is sized where it stands, and only where
+# the larger cell fits there without touching another cell, so that no start
+# cell moves
+proc fits_in_place {inst master} {
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set x_max [expr {$x_min + [$master getWidth]}]
+  set y_min [$box yMin]
+  set y_max [$box yMax]
+  if {$x_max > [[$::block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min && [$other_box yMin] < $y_max && [$other_box yMax] > $y_min} {
+      return 0
+    }
+  }
+  return 1
+}
 proc size_limit_drivers {limits} {
   set sized {}
   set done [dict create]
@@ -1293,17 +1358,21 @@ proc size_limit_drivers {limits} {
     }
     if {$driver eq "" || [dict exists $done [$driver getName]]} continue
     dict set done [$driver getName] 1
-    if {[dict exists $::start_status [$driver getName]]} {
+    set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
+    set start [dict exists $::start_status [$driver getName]]
+    if {$start && ($master eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![fits_in_place $driver $master])} {
       note "sizing: $pin misses its limit on a net that a start cell drives, [$driver getName]; left as it is"
       continue
     }
-    set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
     if {$master eq ""} {
       note "sizing: no larger cell for [$driver getName] ([[$driver getMaster] getName])"
       continue
     }
     set old [[$driver getMaster] getName]
-    if {![replace_cell [$driver getName] [$master getName]]} {
+    $driver setDoNotTouch 0
+    set replaced [replace_cell [$driver getName] [$master getName]]
+    $driver setDoNotTouch $start
+    if {!$replaced} {
       note "sizing: [$driver getName] could not become [$master getName]"
       continue
     }
@@ -1339,6 +1408,35 @@ if {!$clean} {
     }
   } else {
     global_route -end_incremental
+    eco_keep_trial
+  }
+}
+
+# Buffer the start nets that still miss a limit, as a trial that is taken
+# back where its route does not close, or where setup, hold or the count of
+# limit misses gets worse
+set missing {}
+foreach miss [limit_misses $::last_limits] {
+  set net [lindex $miss 3]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [dict exists $start_nets [$net getName]] && [lsearch -exact $missing $net] < 0} {
+    lappend missing $net
+  }
+}
+if {[llength $missing]} {
+  set saved [list $known $repairs $touched]
+  set before_setup [worst max]
+  set before_hold [worst min]
+  set before_misses [llength [limit_misses $::last_limits]]
+  eco_begin_trial
+  set result [start_nets_round "start nets" $missing]
+  if {$result > 0} {
+    set clean [report_slack "start nets"]
+  }
+  if {$result < 0 || ($result > 0 && ([worst max] < min(0.0, $before_setup) || [worst min] < min(0.0, $before_hold)
+      || [llength [limit_misses $::last_limits]] >= $before_misses))} {
+    take_back $saved
+    set clean [report_slack "start nets taken back"]
+  } else {
     eco_keep_trial
   }
 }
