@@ -9,18 +9,18 @@ def = "build/inlet_mpre_eco1/final.def"
 gds = "build/inlet_mpre_eco1/final.gds"
 
 # The ECO's own targets, each bounded by what the patch needs (derived in
-# run 022). Cells added: the patch brings 925 cells (840 copied gates and
-# 85 flops); the base flow placed 27,252 logic cells for the top's 11,508
+# run 025). Cells added: the patch brings 981 cells (895 copied gates and
+# 86 flops); the base flow placed 27,252 logic cells for the top's 11,508
 # synthesized ones, 2.37 each, and the ECO, which cannot place again what its
-# cones connect to, may use half as much again: 925 x 2.37 x 1.5 = 3,288.
+# cones connect to, may use half as much again: 981 x 2.37 x 1.5 = 3,487.
 [[goal]]
 figure = "cells_added"
-max = 3300
+max = 3500
 
-# Nets rerouted: the nets whose pins the stage changes (3,339 in run 022:
+# Nets rerouted: the nets whose pins the stage changes (3,928 in run 025:
 # the cones' new nets, the repeaters' and the repairs', and the start nets
 # that gained or lost a pin), and at most one neighbour for each that the
 # incremental router moves out of its way.
 [[goal]]
 figure = "nets_rerouted"
-max = 6700
+max = 7900
