@@ -126,14 +126,14 @@ The static IR limit of 2% of the supply per rail is shared between the levels, b
      - Added up (limit 2%)
    * - VDD
      - 0.40%
-     - 0.35%
-     - 0.75%
+     - 1.05%
+     - 1.45%
    * - VSS
-     - 0.31%
-     - 0.37%
-     - 0.68%
+     - 0.32%
+     - 1.05%
+     - 1.37%
 
-These figures take each partition SRAM at 1.5 mW and each record store at 3 mW, so they are estimates.
+These figures take each partition SRAM at its Liberty power plus 1.5 mW, each record store at its Liberty power plus 3 mW, and each partition at 11.0 mW at the top, so they are estimates.
 
 Clocks
 ------

@@ -874,6 +874,10 @@ Power and IR drop
 
 The static IR drop limit of 2% of the supply is shared between the levels, because their drops add: 0.5% inside a partition from its M6 pins, and 1.5% at the top from the bump sources on M9.
 For the drop analysis, each partition macro is taken at 1.5 mW and each record store at 3 mW.
+The sign-off command adds a macro's given power to its Liberty power and cannot replace it, so inside a partition each SRAM counts at its Liberty power plus 1.5 mW, and at the top each record store at its Liberty power plus 3 mW.
+Drop grows with every load current, so these figures bound the drop at the stated powers from above.
+At the top each partition counts at 11.0 mW: the 4.99 mW of its logic in its own workload, and its four SRAMs at 1.5 mW each.
+The top is fed at bumps on a 50 um pitch, VDD and VSS staggered, each bump feeding the M9 straps of its net under a 16 um pad (46 VDD and 44 VSS points).
 Results that rest on these figures or on the typical-only SRAM views are estimates.
 
 Verification
