@@ -5,38 +5,29 @@ Release 1.2, in progress
 ------------------------
 
 Release 1.2 is not made yet.
-Its change is a functional ECO of the top that makes a malformed slice leave as a rejected descriptor (status 3) and disturb no other slice (INLET-MPRE specification, Malformed slices).
-The RTL and the tests are done and pass on the patched RTL (run 020), and the ECO's layout passes the sign-off command's checks in its record run (run 022) but for ``levels``, whose partition report in that build judged an earlier GDS; one project check, the clock layer check, fails on it.
-A release run at commit 895b196 (run 024), with a step that routed the clock trunk again at the spine's east mouth, gave SIGNOFF PASS at both base levels and SIGNOFF FAIL on the ECO, so release 1.2 is not made and release 1.1 stays the signed-off release.
+It is a functional ECO of the top on release 1.1's routed layout: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
+In the record run of 3784c58 (run 026) the partition, the base top and the ECO each give SIGNOFF PASS, and every project check passes on the ECO design but ``clock-transition-eco1``, so release 1.1 stays the signed-off release.
 
 Changes so far
 ~~~~~~~~~~~~~~
 
-* The top's ingress judges every record, closes a faulty slice itself with an end-of-slice record made by rewriting 31 bits of the store word, drops the rest to ``rec_tlast`` and sends the slice's verdict into a 64-entry queue beside it. The selector sends a rejected slice as its descriptor alone and releases every pass's buffer. The passes are not changed, because no faulty record reaches them. Release 1.1 sent such slices as coded data, could merge a slice into the next one's buffer and could hold the last descriptor back until a core reset (E1 to E4, run 019).
-* The change is a patch in ``eco/inlet_mpre_eco1`` that make applies to a copy (``make eco-source``), and the frozen design's RTL, testbench and scripts are as they were: ``make route-top`` rebuilds release 1.1's routed DEFs byte for byte (``release-layouts``).
-* The ECO stage (``make route-top-eco``) copies the changed cones into release 1.1's routed top, with no start cell moved and the clock tree kept but for new sinks (frozen check passed on trial 4 of run 020).
-* The patched testbench adds cases for every fault kind, E1 to E4, back-to-back rejections, faults at record 511, each reset in the middle of a rejected slice and a mixed sustained run. On the patched RTL it passes 16 of 16 items, coverage is 99.78% of lines and 99.36% of branches, and mutants are caught 30 of 30 and 18 of 20 (run 020). slice_overrun_cycles is 0 over the good slices of the mixed run.
-* The design review has rows E1 to E5 and F1 to F13 from the review of the mechanism.
-* The ECO stage's timer now reads the routed wires (the extraction is handed to it), where it had read pin loads only; with that its repairs see the copied cones' long new wires (run 021).
-* The stage closes its route: the router's mending step and further calls take its last markers, new cells fill the spine's last 32.4 um before the east mouth to at most 25%, the four new nets that cross the die keep to M4 and M5, and a later repair round whose route does not close is taken back (run 021, trials 6 to 12).
-* On trial 12 the sign-off command's frozen, routing, parasitics and slack checks pass: setup +20.3 ps at SS, hold +17.9 ps at FF, so the pop across the die meets. Flat timing gives +16.4 ps and +11.6 ps, insertion delay 578.1 ps, skew 40.6 ps, and the worst clock pin 49.4 ps (run 021).
-* The stage balances the scan chains: each new flop takes the nearest free leaf, and joins, in west-to-east order, the nearest own flop with the same clock pin behind it in a chain under its even share of all own flops, which leaves 472 to 473 own flops a chain (461 to 514 before), and the floorplan check passes (run 022).
-* New nets whose loads lie over 200 um from their drivers get a BUFx6f beside the driver and one every 100 um, on M4 and M5 (26 repeaters on 4 nets); the first route's setup went from -1,319.2 to -749.6 ps in the stage's timer, where the repairs had left the verdict across the die behind 20 small buffers (run 022).
-* Start nets whose pins changed, or that miss a limit after a route, are open to the repairs, which mends the hold of new flops whose scan predecessor is a start flop on another leaf; a round repairs setup or hold only while it misses, a later round gets one mending step, and once timing is met the last limit misses are mended by giving the ECO's own drivers a larger cell in place (run 022).
-* The ECO's configuration has its targets: at most 3,300 cells added and 6,700 nets rerouted, derived from the patch's 925 cells and the nets whose pins the stage changes. The record run (run 022) passes every check of ``signoff/inlet_mpre_eco1.toml`` but ``levels``: setup +25.1 ps at SS, hold +17.9 ps at FF, electrical with no pin over its limit, goals with 2,092 cells added and 5,829 nets rerouted, and equivalence, LVS, DRC, gate-level simulation and IR on the ECO's layout; its figures are in ``runs/signoff.csv``.
-* Own checks on the ECO design in run 022: flat timing +13.9 ps and +11.6 ps, insertion delay 577.7 ps and skew 40.7 ps, worst clock pin 51.7 ps, SLVT share 5.72%, IR 0.80%, scan shift of 47,263 bits, four-state, floorplan and the frozen table pass.
-* ``make handoff`` writes the top's views from the ECO's layout, and ``make pictures`` draws the ECO's top with its new cells marked.
-* The top's sign-off configuration shares its settings with the ECO's (``signoff/inlet_mpre_common.toml``).
-* The router's own commands that the stage called directly (trials, layer rules) go through the route procedures in ``tools/``, and the stage reports the clock nets whose wires its routes moved (67 of 593) and the nets that miss their routing rules (runs 023 and 024).
+* The top's ingress judges every record against the slice rules, closes a faulty slice itself with an end-of-slice record, drops its later records to ``rec_tlast`` and queues the slice's verdict. The selector sends a rejected slice as its descriptor alone and releases every pass's buffer. Release 1.1 sent such slices as coded data, could merge a slice into the next one's buffer and could hold the last descriptor back until a core reset (E1 to E4, run 019). The partitions are not changed, because no faulty record reaches them.
+* In a slice whose header does not enable WPP, the ingress clears value bits 1 and 2 of each end of CTU element after judging the record. Release 1.1's passes coded end_of_subset_one_bit and started a new substream for value bit 1 in any slice, so such a slice did not decode (run 025).
+* The ingress reads CTRL.ENABLE directly, so that a slice offered during a core reset is held while ENABLE reads 0. Release 1.1 accepted it, because its copy of ENABLE came out of reset at 1 (run 025).
+* The RTL and test changes are patches in ``eco/inlet_mpre_eco1`` that make applies to a copy (``make eco-source``). The frozen design's RTL, testbench and scripts are as they were, and ``make route-pass route-top`` rebuilds release 1.1's routed DEFs byte for byte (``release-layouts``, runs 025 and 026).
+* The patched testbench adds a case for every fault kind, E1 to E4, back-to-back rejections, faults at record 511, each reset in the middle of a rejected slice, a mixed sustained run (slice_overrun_cycles 0 over its good slices), end of CTU bits with and without WPP (``ctu_end_bits``) and ENABLE cleared across a core reset. The last two fail on the patch before their mends (run 025). Bench, coverage (99.78% of lines, 99.36% of branches) and mutants (30 of 30, control 18 of 20) pass on the patched RTL, and the bench and gate-level simulation pass on the ECO's netlist (run 026).
+* The ECO stage (``make route-top-eco``) copies the changed registers' cones into release 1.1's routed top with no start cell moved, balances the scan chains (472 to 473 own flops a chain), clocks the new flops from the existing leaves, puts repeaters on nets that cross the die and repairs on extracted parasitics. It holds the 360 clock nets above the leaves as drawn while it routes, so the clock network's wires and layers are the start layout's (runs 025 and 026); release run 024's step that routed the trunk again afterwards stays in ``flow/retired``.
+* The ECO's configuration keeps the top's locked limits, a [frozen] table with its 796 removed cells and 86 new sinks, and its own targets of at most 3,500 cells added and 7,900 nets rerouted, derived from the patch's 981 cells (run 025). Run 026 reads 2,665 and 6,042.
+* Static IR is run on the specification's basis at both levels: each partition SRAM and each record store at its stated power over its Liberty power (the command adds, and cannot replace), each partition at 11.0 mW at the top, and the top fed at its bumps on a 50 um pitch. The drops add up to 1.45% on VDD and 1.37% on VSS for release 1.1's layouts and 1.46% for the ECO (run 026), where release 1.1's figures had fed the top over every M9 strap.
+* ``make handoff`` refuses unless the partition's and the ECO's whole sign-off reports hold PASS (``handoff-gate-fails``).
+* The documents state the per-record broadcast bound, the tie between passes that share an offset, that the end-of-slice row-end fault holds with or without WPP, a forced luma block without a base level, when a write of 0 to ENABLE acts, a read after a write, how soon core events reach their registers, and the reset edge of the partitions.
 
 What is open
 ~~~~~~~~~~~~
 
-* The clock layer check fails on the ECO design: the ECO's routes push 0.176 um of ``clock_trunk_net_9`` onto M5 at the spine's east mouth (x 626 um). Routing it again ahead of its 104 neighbours there left 37 violations (run 022, trial 18); keeping the ECO's new nets at the mouth off M6 and M7 left a short between two start nets on M6 there (trial 19). A step after the stage that routed it again ahead of the 140 signal nets in a fixed box at the mouth closed its route and kept the trunk on its layers (run 023), but in the release run those nets' new routes missed setup by 219 ps and the slew limit on 21 pins at SS (run 024), so the step is out of the flow again. ``signoff/pending`` row ``eco_layout``.
-* The ECO's recorded figures must be written again: run 022 recorded 7.6 mW of power for the ECO's top, where run 024 and the base top read about 155 mW, and run 024's record check failed on it.
-* In run 024 ``levels`` passed on the ECO, the partition having been signed off in the same build first.
-* In run 024 ``make handoff`` wrote views of the failed ECO layout (not kept), since it checked only that its inputs existed; it now refuses unless the partition's and the ECO's sign-off reports both hold PASS, and ``handoff-gate-fails`` sees it refuse a failed report.
-* The stage's own timer reads setup about 32 ps worse than the sign-off command on the same layout (-7.0 ps against +25.1 ps in run 022), so the stage does not stop on its own reading, and its repairs are sensitive to small changes: trial 14's new chaining and repair rules took round 2 from +6.2 to -204.3 ps.
+* ``clock-transition-eco1`` fails on the ECO design: six clock pins reach 63.1 ps at SS against 55 ps, on ``clock_trunk_net_9`` and two tree nets at the spine's east mouth. The held clock wires are the start layout's, but the router keeps only the layer's spacing from them, and new wires run 32 nm from the trunk, whose rule asks for 160 nm. Growing the held shapes broke the layers' width rules, and blockages beside them broke end-of-line rules against the held wires (run 026, trials 26 and 27). ``signoff/pending`` row ``eco_clock_transition``.
+* The ECO's figures are to be recorded again once its layout changes, and release 1.2's release run is to follow from a clean checkout.
+* The stage's own timer still reads the ECO's setup about 17 ps worse than sign-off (+12.8 ps against +30.1 ps in run 026), so the stage does not stop on its own reading.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
 
 Release 1.1

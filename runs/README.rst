@@ -288,3 +288,23 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - clock layers pass on the ECO (0.000 um outside), but the neighbours rerouted by its clock layer step miss setup and 21 slew limits; ECO power recorded in run 022 as 7.6 mW reads 155 mW
+   * - `025 <025-eco-wpp-enable-ir.rst>`_
+     - 6a7535f to 6f2b707
+     - all three
+     - WPP-bit and ENABLE tests failing before their mends; IR on the stated basis; ECO stage trials 21 to 25 with the clock nets held
+     - ECO +30.1 (trial 25, sign-off partial)
+     - 
+     - +17.2
+     - 
+     - 0 router
+     - 2,665 cells added, 6,042 nets rerouted; IR partition 0.404%, top 1.049%
+   * - `026 <026-eco-record.rst>`_
+     - 3784c58
+     - all three
+     - record run: SIGNOFF PASS on all three; own checks pass but clock-transition-eco1 (63.1 ps against 55); trials 26 and 27 of the hold's spacing did not route
+     - +53.0, +28.6, ECO +30.1 (flat ECO +32.4)
+     - 
+     - +11.0, +17.9, ECO +17.2 (flat +11.6)
+     - 
+     - 0 router, DRC pass
+     - ECO power 101.65 mW with the IR table's macro figures; IR added up 1.463%

@@ -12,17 +12,17 @@ The picture shows the routed top of release 1.1 with the grid above M4 left out:
 ## Release 1.2, in progress
 
 Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
-Release 1.1 breaks that rule on malformed input: such a slice can be sent as coded data, can take the next slice's bytes into its buffer, or can hold the last descriptor back until a core reset (run 019).
-The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL (run 020).
-The ECO stage (commit c80adba) now balances the scan chains (472 to 473 own flops each), puts repeaters on the new nets across the die and sizes the last slew misses in place, and its layout passes every check of the sign-off command in the record run, run 022 (setup +25.1 ps at SS, hold +17.9 ps at FF, 2,092 cells added and 5,829 nets rerouted within the ECO's own bounds of 3,300 and 6,700), except `levels`, whose partition report in that build folder judged an earlier GDS of the partition.
-Every project check passes on the ECO design but one: the clock layer check finds 0.176 um of the clock trunk pushed onto M5 at the spine's east mouth by the ECO's routes.
-A release run at 895b196 (run 024) had a step that routed the trunk again there: it kept the trunk on M6 and M7, but the nets it moved missed setup by 219 ps and the slew limit on 21 pins at SS, so the ECO got SIGNOFF FAIL (slack, electrical, record) while both base levels gave SIGNOFF PASS; the step is out of the flow again (b360d7c), and `make route-top-eco` gives run 022's layout.
-Run 024's record check also found the ECO's power recorded in run 022 at 7.6 mW against 155 mW measured, so the ECO's figures must be recorded again.
-So **the signed-off product is still release 1.1**.
-`make handoff` now writes the top's views from the ECO's layout, and so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
-The release notes give what is done and what is open, and `signoff/pending` lists the ECO's open item (`eco_layout`).
+It also clears the WPP bits of end of CTU elements in slices without WPP, which release 1.1's passes coded as a new substream, and holds a slice offered during a core reset while CTRL.ENABLE reads 0, which release 1.1 accepted (run 025).
+Release 1.1 breaks these rules: on malformed input it can send a slice as coded data, take the next slice's bytes into its buffer, or hold the last descriptor back until a core reset (run 019).
+The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, and the two newest tests fail before their mends (run 025).
 
-![Routed top of the ECO, run 022: the cells that the ECO added in yellow, in the west column, the repeaters along the spine, and in the east block](doc/images/inlet_mpre_eco1_routed.png)
+The ECO stage (58810d8) holds the 360 clock nets above the leaves as drawn while it routes, so the clock trunk keeps its layers, and the record run of 3784c58 (run 026) gives SIGNOFF PASS on the partition, the base top and the ECO: setup +30.1 ps at SS, hold +17.2 ps at FF, 2,665 cells added and 6,042 nets rerouted within the ECO's bounds of 3,500 and 7,900, and every project check passes on the ECO design but one.
+`clock-transition-eco1` finds 63.1 ps at SS on `clock_gate_root_east/A` against 55 ps, because the router keeps only the layer's spacing from the held wires, and new wires ran 32 nm from the trunk, whose rule asks for 160 nm.
+So **the signed-off product is still release 1.1**; `signoff/pending` row `eco_clock_transition` holds the miss.
+`make handoff` writes the top's views from the ECO's layout, so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
+The step that routed the trunk again after the stage in release run 024 (895b196) stays in `flow/retired`, outside the build.
+
+![Routed top of the ECO, run 026: the cells that the ECO added in yellow, in the west column, the repeaters along the spine, and in the east block](doc/images/inlet_mpre_eco1_routed.png)
 
 ## Release 1.1
 
@@ -42,7 +42,7 @@ The outline of each level at freeze, with its derivation, is in doc/plan.rst (Fl
 
 ## Targets and results
 
-Figures come from run 018 at 1bde3bd (record in `runs/`).
+Figures come from run 018 at 1bde3bd (record in `runs/`), but static IR, which run 026 measured on the same layouts on the stated basis.
 Timing is at SS with OCV, the grade's derates and the uncertainties, on extracted parasitics.
 Figures marked *estimate* rest on the SRAM abstracts or their typical-only timing.
 
@@ -63,7 +63,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 | SLVT share | at most 28% of cells | partition 5.90%, top 5.83%, both levels 5.89% | 018 |
 | Partition utilization | 54% | 53.7% at the floorplan, 60.8% routed with tree, hold and repair buffers | 018 |
 | Top channels | at most 12 um | 2.160 um, spine 11.88 um | 018 |
-| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | VDD 0.80% added up (partition 0.40%, top 0.40%), VSS 0.68% (0.31% and 0.37%) (*estimate*) | 018 |
+| Static IR drop | 2% per rail: 0.5% partition, 1.5% top | VDD 1.45% added up (partition 0.40%, top 1.05%), VSS 1.37% (0.32% and 1.05%), each SRAM at its Liberty power plus 1.5 mW (record stores 3 mW), each partition at 11.0 mW at the top, the top fed at its bumps on a 50 um pitch (*estimate*) | 026 |
 | DRC | no marker beyond the stock blocks' rules | 0 at both levels | 018 |
 | Throughput | no slice over R + ceil(Y / BYPASS_BINS) + 40 cycles | slice_overrun_cycles 0 | 018 |
 | Padding | every slice within two bytes of its target | target_gap_bytes 2 | 018 |
@@ -73,13 +73,14 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` also holds the ECO's open item (`eco_layout`, runs 022 and 024): the clock trunk off its layers at the spine's east mouth after the ECO's routes, the failed release run, and the ECO's figures to record again.
-In run 024 `make handoff` wrote views of the failed ECO layout, which were not kept, since it checked only that its inputs existed; it now refuses unless both levels' sign-off reports hold PASS (`handoff-gate-fails` sees it refuse a failed report).
+For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition` (run 026): the ECO's routes run new wires within the clock nets' spacing rules, so six clock pins reach 63.1 ps against 55 ps at SS. Two trials that kept the held wires' rule spacing (grown boxes, and blockages beside them) did not route.
+The release 1.2 figures must then be recorded again before its release run.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
-The project's `clock-transition` check stands in, and it passes at SS, TT and FF.
+The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1.
+Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin.
 These also remain, each with its reason in the release notes:
 
-- Timing through the SRAMs, their power and IR share and their layout rest on typical-only abstracts, so those figures are estimates.
+- Timing through the SRAMs, their power and IR share and their layout rest on typical-only abstracts, so those figures are estimates. The command adds a macro's stated power to its Liberty power rather than replacing it, so the drop is taken above the specification's macro figures.
 - Surviving mutants: `mpre_residual.sv` lines 594 and 601 and `mpre_bs_buffers.sv` lines 336 and 342 are shown equivalent to the RTL only for 20 cycles from a start of zeros or from reset (`make mutant-proofs` and `make mutant-miters`), not by a full proof. `mpre_parser.sv` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
 - The scan input leg runs from `scan_in` on the west edge to `u_pass0` in the east column, because the partitions keep the RTL's series. It meets its functional budget of 500 ps with +57.3 ps at SS.
 
@@ -114,6 +115,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `clock-layers-pass`, `clock-layers-top` | routed clock wire above the leaves on M5-M6 and M6-M7 |
 | `slvt-share` | SLVT cells at each level and in all |
 | `ir-sum` | static drop of both levels added up per rail |
+| `power-sources-current` | the top's bump sources in `signoff/inlet_mpre_power.toml` against the points that its floorplan writes (`make power-sources` writes the table) |
 | `scan-shift-pass`, `scan-shift-top` | a pattern through every chain of the routed netlist |
 | `four-state-pass`, `four-state-top` | control outputs known after reset, from an unknown start |
 | `check-floorplan-pass-final`, `check-floorplan-top-final` | utilization, channels, spine, pin sides, macro orientation, chains and layers of the routed layouts |
@@ -123,7 +125,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 | `handoff-gate-fails` | the sign-off gate of `make handoff`, which refuses unless the whole sign-off runs of the partition and of the ECO's top both hold the verdict PASS |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 818f0fa from a clean clone with an empty HOME passed in 23 minutes.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 3784c58 from a clean clone with an empty HOME passed in 29 minutes, beside the record run.
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
