@@ -80,7 +80,9 @@ Two trials of the stage (8 threads, on the same start) tried to keep new wires a
      - the boxes as drawn, with blockages along both sides of each such segment from the layer's spacing out to the rule's
      - 6,981 violations: 5,268 end-of-line keep-out and 698 shorts between the blockages and the held nets' own wires (``clock_trunk_net_7``, ``_4``, ``_9``)
 
-A blockage must therefore leave out every held shape with its end-of-line and spacing zones, or the new wires that come within the rule's spacing of a held net must be routed again after the hold with the held nets' rules in force.
+Trial 28 took trial 25's routed ECO instead (a scratch session at 4 threads, not a stage): it found the 960 signal nets with wire on a layer within a clock net's rule spacing of that net's wire (70 of them beside ``clock_trunk_net_9``, 73 beside ``clknet_0_clock_local_0``), took up their wires and routed them again with the clock nets as regular wires under their rules.
+The route ended with 5 violations; no clock net left its layers, and every clock pin met 55 ps at SS in that session's timer (``clock_gate_root_east/A`` had read 59.3 ps there), but 15 data pins missed the slew limit against 9 before, setup moved from +11.3 to +16.1 ps, and one start net (``net17326``) left its routing rule's layers.
+So a step of this kind, followed by the stage's repair and route, is the next candidate; blockages would have to leave out every held shape with its end-of-line and spacing zones.
 
 What follows
 ------------
