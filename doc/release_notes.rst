@@ -25,7 +25,7 @@ Changes so far
 What is open
 ~~~~~~~~~~~~
 
-* ``clock-transition-eco1`` fails on the ECO design: six clock pins reach 63.1 ps at SS against 55 ps, on ``clock_trunk_net_9`` and two tree nets at the spine's east mouth. The held clock wires are the start layout's, but the router keeps only the layer's spacing from them, and new wires run 32 nm from the trunk, whose rule asks for 160 nm. Growing the held shapes broke the layers' width rules, and blockages beside them broke end-of-line rules against the held wires (run 026, trials 26 and 27). Routing the neighbours within the rules' spacing again with the clock nets under their rules met 55 ps on every clock pin but left router violations and data slew misses to repair (trial 28). ``signoff/pending`` row ``eco_clock_transition``.
+* ``clock-transition-eco1`` fails on the ECO design: six clock pins reach 63.1 ps at SS against 55 ps, on ``clock_trunk_net_9`` and two tree nets at the spine's east mouth. The held clock wires are the start layout's, but the router keeps only the layer's spacing from them, and new wires run 32 nm from the trunk, whose rule asks for 160 nm. Growing the held shapes broke the layers' width rules, and blockages beside them broke end-of-line rules against the held wires (run 026, trials 26 and 27). Routing the neighbours within the rules' spacing again with the clock nets under their rules brought the worst clock pin to 57.7 ps, but the rerouted nets missed the data slew limit by up to 210 ps (trials 28 and 29). ``signoff/pending`` row ``eco_clock_transition``.
 * The ECO's figures are to be recorded again once its layout changes, and release 1.2's release run is to follow from a clean checkout.
 * The stage's own timer still reads the ECO's setup about 17 ps worse than sign-off (+12.8 ps against +30.1 ps in run 026), so the stage does not stop on its own reading.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.

@@ -82,7 +82,9 @@ Two trials of the stage (8 threads, on the same start) tried to keep new wires a
 
 Trial 28 took trial 25's routed ECO instead (a scratch session at 4 threads, not a stage): it found the 960 signal nets with wire on a layer within a clock net's rule spacing of that net's wire (70 of them beside ``clock_trunk_net_9``, 73 beside ``clknet_0_clock_local_0``), took up their wires and routed them again with the clock nets as regular wires under their rules.
 The route ended with 5 violations; no clock net left its layers, and every clock pin met 55 ps at SS in that session's timer (``clock_gate_root_east/A`` had read 59.3 ps there), but 15 data pins missed the slew limit against 9 before, setup moved from +11.3 to +16.1 ps, and one start net (``net17326``) left its routing rule's layers.
-So a step of this kind, followed by the stage's repair and route, is the next candidate; blockages would have to leave out every held shape with its end-of-line and spacing zones.
+Trial 29 put that step into the stage after the start nets' round (the clock nets regular in that one route, then one repair round as a trial): the route closed with 0 violations, 394 of the 960 nets were still within a rule's spacing afterwards, the clock layer check passed, and sign-off's slack passed (+29.3 ps at SS, +17.9 ps at FF), but ``clock-transition-eco1`` still read 57.7 ps at SS on ``clock_gate_root_east/A`` (2 pins over at SS, 1 at TT), and electrical failed with 10 pins over at SS, worst ``eco1_u_cmd_stage0._027_/B`` at 300 ps, on nets that the step had taken round.
+It is not in the flow.
+What remains to try is a hold whose blockages leave out every held shape with its end-of-line and spacing zones, so that new wires keep the rules' spacing from the first route on.
 
 What follows
 ------------

@@ -73,7 +73,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition` (run 026): the ECO's routes run new wires within the clock nets' spacing rules, so six clock pins reach 63.1 ps against 55 ps at SS. Two trials that kept the held wires' rule spacing (grown boxes, and blockages beside them) did not route; a scratch session that routed the 960 signal nets within a clock net's rule spacing again, with the clock nets under their rules, brought every clock pin under 55 ps with no clock net off its layers, but left 5 router violations and 15 data slew misses, so such a step with the stage's repairs after it is the next candidate.
+For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition` (run 026): the ECO's routes run new wires within the clock nets' spacing rules, so six clock pins reach 63.1 ps against 55 ps at SS. Two trials that kept the held wires' rule spacing (grown boxes, and blockages beside them) did not route; routing the 960 signal nets within a clock net's rule spacing again with the clock nets under their rules brought the worst clock pin to 57.7 ps inside the stage (trial 29), but the nets taken round missed the data slew limit by up to 210 ps, so it is not in the flow.
 The release 1.2 figures must then be recorded again before its release run.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1.
