@@ -301,7 +301,7 @@ A dash means the stage was not reached.
    * - `026 <026-eco-record.rst>`_
      - 3784c58
      - all three
-     - record run: SIGNOFF PASS on all three; own checks pass but clock-transition-eco1 (63.1 ps against 55); trials 26 and 27 of the hold's spacing did not route
+     - record run: SIGNOFF PASS on all three; own checks pass but clock-transition-eco1 (63.1 ps against 55); trials 26 to 29 on keeping the clock rules' spacing did not close it
      - +53.0, +28.6, ECO +30.1 (flat ECO +32.4)
      - 
      - +11.0, +17.9, ECO +17.2 (flat +11.6)

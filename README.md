@@ -29,7 +29,7 @@ The step that routed the trunk again after the stage in release run 024 (895b196
 **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022, and the layouts of run 024 had the same checksums); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
+Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022, 025 and 026, and the layouts of run 024 had the same checksums); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
 The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
