@@ -1202,30 +1202,6 @@ set clean [report_slack "first route"]
 # trials 11 and 12: trying such a round again with its new cells kept out of
 # the spine's approach to its east mouth left 662 and 641 violations, and
 # cost a route each time, so the retry is gone.)
-# Buffer the start nets that still miss a limit, with every other signal
-# net held. Their drivers are start cells, whose rows can be too full to
-# size them in place.
-proc start_nets_round {stage nets} {
-  set before [llength [$::block getInsts]]
-  global_route -start_incremental
-  set closed {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
-    $net setDoNotTouch 1
-    lappend closed $net
-  }
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-  repair_design -slew_margin 15 -cap_margin 10
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
-  foreach net $closed {
-    $net setDoNotTouch 0
-  }
-  return [route_new_cells $stage 1 $before]
-}
 # Once setup and hold are met, one round buffers the limit misses alone,
 # and the sizing below takes what it leaves. (A second such round, for the
 # start nets that the first opened, put buffers on the spine's approach to
@@ -1412,6 +1388,30 @@ if {!$clean} {
   }
 }
 
+# Buffer the start nets that still miss a limit, with every other signal
+# net held. Their drivers are start cells, whose rows can be too full to
+# size them in place.
+proc start_nets_round {stage nets} {
+  set before [llength [$::block getInsts]]
+  global_route -start_incremental
+  set closed {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
+    $net setDoNotTouch 1
+    lappend closed $net
+  }
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  repair_design -slew_margin 15 -cap_margin 10
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach net $closed {
+    $net setDoNotTouch 0
+  }
+  return [route_new_cells $stage 1 $before]
+}
 # Buffer the start nets that still miss a limit, as a trial that is taken
 # back where its route does not close, or where setup, hold or the count of
 # limit misses gets worse

@@ -49,7 +49,7 @@ def main():
         lines.append(f"sources.{net} = [{entries}]")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"power_sources: " + ", ".join(f"{net} {len(points[net])} points" for net in args.nets) + f" in {args.out}")
+    print("power_sources: " + ", ".join(f"{net} {len(points[net])} points" for net in args.nets) + f" in {args.out}")
     return 0
 
 
