@@ -987,24 +987,45 @@ note "routed [dict size $touched] changed nets globally, [llength $sinks] new si
 # each is counted again by a check of the wiring that routes nothing. The
 # clock nets above the leaves are held as drawn while the router runs,
 # because it moves any regular wire that is in the way of new ones, and can
-# push the trunk off its layers.
+# push the trunk off its layers; blockages beside them keep their rules'
+# spacing, which the router does not keep from special wiring.
+set ::relieved {}
 proc route {stage {tries 2}} {
   set held [hold_wires [upper_clock_nets]]
-  note "$stage: [llength $held] clock nets above the leaves held as drawn"
+  set keepouts [rule_keepouts $held]
+  # Where an earlier route gave way, the wires that it laid there stay
+  # clear of new blockages
+  lassign [relieve_keepouts $keepouts $::relieved 3000] keepouts dropped
+  note "$stage: [llength $held] clock nets above the leaves held as drawn, [llength $keepouts] blockages keep their rules' spacing, [format %.1f [expr {$dropped / 1000.0}]] um left out where earlier routes gave way"
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set violations [route_violations]
   note "$stage: detailed route leaves $violations violations"
-  for {set try 1} {$violations && $violations <= 60 && $try <= $tries} {incr try} {
-    eco_finish_route
-    eco_check_route $::env(REPORTS_DIR)/eco_drc.rpt
-    set violations [route_violations]
-    note "$stage: mending the last markers leaves $violations violations"
-    if {!$violations} break
-    eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
-    set violations [route_violations]
-    note "$stage: a further detailed route leaves $violations violations"
+  for {set relief 0} {$relief <= 2} {incr relief} {
+    if {$relief} {
+      if {!$violations || $violations > 400} break
+      # Where the route does not close beside the held nets, their keep-outs
+      # give way within 3 um of each marker, and the route goes on from its
+      # wires, as often as twice
+      set markers [marker_boxes $::env(REPORTS_DIR)/eco_drc.rpt]
+      lappend ::relieved {*}$markers
+      lassign [relieve_keepouts $keepouts $markers 3000] keepouts dropped
+      note "$stage: keep-outs cut back within 3 um of the $violations markers, [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away"
+      eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
+      set violations [route_violations]
+      note "$stage: a further detailed route leaves $violations violations"
+    }
+    for {set try 1} {$violations && $violations <= 60 && $try <= $tries} {incr try} {
+      eco_finish_route
+      eco_check_route $::env(REPORTS_DIR)/eco_drc.rpt
+      set violations [route_violations]
+      note "$stage: mending the last markers leaves $violations violations"
+      if {!$violations} break
+      eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
+      set violations [route_violations]
+      note "$stage: a further detailed route leaves $violations violations"
+    }
   }
-  release_wires $held
+  release_wires $held $keepouts
   if {$violations} {
     write_db $::env(RESULTS_DIR)/eco_unrouted.odb
     note "$stage: wrote the unclosed route to $::env(RESULTS_DIR)/eco_unrouted.odb"
@@ -1209,7 +1230,7 @@ set clean [report_slack "first route"]
 # Take a trial round back, with the lists of the cells and nets that it added
 proc take_back {saved} {
   eco_undo_trial
-  lassign $saved ::known ::repairs ::touched
+  lassign $saved ::known ::repairs ::touched ::relieved
 }
 set limits_round 0
 for {set round 1} {!$clean && $round <= 5} {incr round} {
@@ -1227,7 +1248,7 @@ for {set round 1} {!$clean && $round <= 5} {incr round} {
       set limits_round $round
       note "repair round $round buffers limit misses alone"
     }
-    set saved [list $known $repairs $touched]
+    set saved [list $known $repairs $touched $::relieved]
     eco_begin_trial
     set result [repair "repair round $round" 1]
     if {$result < 0} {

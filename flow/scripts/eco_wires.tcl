@@ -85,11 +85,257 @@ proc hold_wires {nets} {
   }
   return $held
 }
-proc release_wires {held} {
+proc release_wires {held {keepouts {}}} {
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach item $held {
     lassign $item net wire swire
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
   }
+}
+
+# Keep-outs for the held nets' rule spacing. The router keeps only a layer's
+# own spacing from special wiring, not the larger spacing that a held net's
+# non-default rule asks for, so new wires would run on the tracks beside a
+# held trunk. On M4 to M7, each track beside a held segment that lies closer
+# to it than its rule's spacing gets a blockage of the layer's width along
+# the segment. A blockage stops short of other fixed shapes (special wiring,
+# vias, ports and blocks), so that it breaks no rule with them. Returns the
+# blockages, which release_wires takes away again.
+set ::keepout_layers {M4 M5 M6 M7}
+proc rule_keepouts {held} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set bin 4000
+  # Along-track margin at a fixed shape's ends, for end-of-line rules (dbu)
+  set margin 100
+  set layers [dict create]
+  foreach name $::keepout_layers {
+    set layer [$tech findLayer $name]
+    dict set layers $name [list $layer [expr {[$layer getDirection] eq "HORIZONTAL"}] \
+      [$layer getPitch] [$layer getWidth] [$layer getSpacing]]
+  }
+  # Fixed shapes by layer and bin: {x0 y0 x1 y1}
+  set fixed [dict create]
+  set add_fixed {{fixed bin layer x0 y0 x1 y1} {
+    upvar $fixed index
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        dict lappend index "$layer,$x,$y" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set names [list [[$sbox getTechLayer] getName]]
+        }
+        foreach name $names {
+          if {[dict exists $layers $name]} {
+            apply $add_fixed fixed $bin $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {[dict exists $layers $name]} {
+          apply $add_fixed fixed $bin $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set used {}
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      if {[$box getTechLayer] ne "NULL"} {
+        lappend used [[$box getTechLayer] getName]
+      }
+    }
+    set box [$inst getBBox]
+    foreach name [lsort -unique $used] {
+      if {[dict exists $layers $name]} {
+        apply $add_fixed fixed $bin $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  # Strips beside each held segment, cut where they would come within a
+  # spacing of a fixed shape: the layer's spacing from a shape of the
+  # layer's width, the wide spacing (0.072 um on M4 to M7) from a wider one
+  set wide 72
+  set keepouts {}
+  foreach item $held {
+    lassign $item net wire swire
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set name [[$sbox getTechLayer] getName]
+      if {![dict exists $layers $name]} continue
+      lassign [dict get $layers $name] layer horizontal pitch width spacing
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set rule_spacing [$layer_rule getSpacing]
+      if {$rule_spacing <= $spacing} continue
+      if {$horizontal} {
+        set a0 [$sbox xMin]; set a1 [$sbox xMax]; set c0 [$sbox yMin]; set c1 [$sbox yMax]
+      } else {
+        set a0 [$sbox yMin]; set a1 [$sbox yMax]; set c0 [$sbox xMin]; set c1 [$sbox xMax]
+      }
+      set centre [expr {($c0 + $c1) / 2}]
+      set half [expr {($c1 - $c0) / 2}]
+      for {set j 1} {$j * $pitch - $half - $width / 2 < $rule_spacing} {incr j} {
+        foreach side {1 -1} {
+          set s0 [expr {$centre + $side * $j * $pitch - $width / 2}]
+          set s1 [expr {$s0 + $width}]
+          set pieces [list [list $a0 $a1]]
+          if {$horizontal} {
+            set bx0 [expr {$a0 / $bin}]; set bx1 [expr {$a1 / $bin}]
+            set by0 [expr {($s0 - $wide) / $bin}]; set by1 [expr {($s1 + $wide) / $bin}]
+          } else {
+            set bx0 [expr {($s0 - $wide) / $bin}]; set bx1 [expr {($s1 + $wide) / $bin}]
+            set by0 [expr {$a0 / $bin}]; set by1 [expr {$a1 / $bin}]
+          }
+          set seen [dict create]
+          for {set x $bx0} {$x <= $bx1} {incr x} {
+            for {set y $by0} {$y <= $by1} {incr y} {
+              if {![dict exists $fixed "$name,$x,$y"]} continue
+              foreach shape [dict get $fixed "$name,$x,$y"] {
+                if {[dict exists $seen $shape]} continue
+                dict set seen $shape 1
+                lassign $shape x0 y0 x1 y1
+                if {$horizontal} {
+                  set f0 $x0; set f1 $x1; set g0 $y0; set g1 $y1
+                } else {
+                  set f0 $y0; set f1 $y1; set g0 $x0; set g1 $x1
+                }
+                set keep [expr {$g1 - $g0 > $width ? $wide : $spacing}]
+                if {$g1 <= $s0 - $keep || $g0 >= $s1 + $keep} continue
+                set cut0 [expr {$f0 - $margin}]
+                set cut1 [expr {$f1 + $margin}]
+                set next {}
+                foreach piece $pieces {
+                  lassign $piece p0 p1
+                  if {$cut1 <= $p0 || $cut0 >= $p1} {
+                    lappend next $piece
+                    continue
+                  }
+                  if {$cut0 > $p0} {
+                    lappend next [list $p0 $cut0]
+                  }
+                  if {$cut1 < $p1} {
+                    lappend next [list $cut1 $p1]
+                  }
+                }
+                set pieces $next
+              }
+            }
+          }
+          foreach piece $pieces {
+            lassign $piece p0 p1
+            if {$p1 - $p0 < $margin} continue
+            if {$horizontal} {
+              lappend keepouts [odb::dbObstruction_create $block $layer $p0 $s0 $p1 $s1]
+            } else {
+              lappend keepouts [odb::dbObstruction_create $block $layer $s0 $p0 $s1 $p1]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $keepouts
+}
+
+# The boxes of the router's markers in its report, in database units
+proc marker_boxes {report} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+  if {[llength $boxes] != [regexp -all {violation type} $text]} {
+    error "eco: unread marker boxes in $report"
+  }
+  return $boxes
+}
+
+# Cut the keep-outs back where the route does not close: each blockage loses
+# its part within reach of a marker, and what is left of it stays. Returns
+# the blockages that stand and the length taken away, in database units.
+proc relieve_keepouts {keepouts boxes reach} {
+  set block [ord::get_db_block]
+  set kept {}
+  set dropped 0
+  foreach obstruction $keepouts {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set pieces [list [expr {$horizontal ? [list $x0 $x1] : [list $y0 $y1]}]]
+    foreach marker $boxes {
+      lassign $marker m0 n0 m1 n1
+      if {$m1 + $reach <= $x0 || $m0 - $reach >= $x1 || $n1 + $reach <= $y0 || $n0 - $reach >= $y1} continue
+      set cut [expr {$horizontal ? [list [expr {$m0 - $reach}] [expr {$m1 + $reach}]] : [list [expr {$n0 - $reach}] [expr {$n1 + $reach}]]}]
+      lassign $cut cut0 cut1
+      set next {}
+      foreach piece $pieces {
+        lassign $piece p0 p1
+        if {$cut1 <= $p0 || $cut0 >= $p1} {
+          lappend next $piece
+          continue
+        }
+        if {$cut0 > $p0} {
+          lappend next [list $p0 $cut0]
+        }
+        if {$cut1 < $p1} {
+          lappend next [list $cut1 $p1]
+        }
+      }
+      set pieces $next
+    }
+    set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [expr {$horizontal ? [list $x0 $x1] : [list $y0 $y1]}]} {
+      lappend kept $obstruction
+      continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    foreach piece $pieces {
+      lassign $piece p0 p1
+      if {$p1 - $p0 < 100} continue
+      set length [expr {$length - ($p1 - $p0)}]
+      if {$horizontal} {
+        lappend kept [odb::dbObstruction_create $block $layer $p0 $y0 $p1 $y1]
+      } else {
+        lappend kept [odb::dbObstruction_create $block $layer $x0 $p0 $x1 $p1]
+      }
+    }
+    incr dropped $length
+  }
+  return [list $kept $dropped]
 }
