@@ -339,3 +339,36 @@ proc relieve_keepouts {keepouts boxes reach} {
   }
   return [list $kept $dropped]
 }
+
+# Signal nets whose routed wire is longer than three times the span of their
+# pins and 20 um more: the router can take a net far round a crowded spot,
+# off its guide, where the blockages narrow it. Returns {net box} pairs, the
+# box spanning the net's pins.
+proc detour_nets {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set detours {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lassign $box x0 y0 x1 y1
+    if {[$wire getLength] > 3 * ($x1 - $x0 + $y1 - $y0) + 20 * $dbu} {
+      lappend detours [list $net $box]
+    }
+  }
+  return $detours
+}
