@@ -1000,9 +1000,9 @@ proc route {stage {tries 2}} {
   eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 1200
   set violations [route_violations]
   note "$stage: detailed route leaves $violations violations"
-  for {set relief 0} {$relief <= 2} {incr relief} {
-    if {$relief} {
-      if {!$violations || $violations > 400} break
+  for {set relief 0} {$relief <= 3} {incr relief} {
+    if {$relief && $violations} {
+      if {$violations > 400} break
       # Where the route does not close beside the held nets, their keep-outs
       # give way within 3 um of each marker, and the route goes on from its
       # wires, as often as twice
@@ -1010,6 +1010,25 @@ proc route {stage {tries 2}} {
       lappend ::relieved {*}$markers
       lassign [relieve_keepouts $keepouts $markers 3000] keepouts dropped
       note "$stage: keep-outs cut back within 3 um of the $violations markers, [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away"
+      eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
+      set violations [route_violations]
+      note "$stage: a further detailed route leaves $violations violations"
+    } elseif {$relief} {
+      # A net that the router took far off its guides is routed again, with
+      # the keep-outs given way over its guides
+      set detours [detour_nets]
+      if {![llength $detours]} break
+      set boxes {}
+      set names {}
+      foreach item $detours {
+        lassign $item net box
+        lappend names "[$net getName] ([format %.1f [expr {[[$net getWire] getLength] / 1000.0}]] um)"
+        lappend boxes $box
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::relieved {*}$boxes
+      lassign [relieve_keepouts $keepouts $boxes 3000] keepouts dropped
+      note "$stage: [llength $detours] nets routed far off their guides, routed again with [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away: [join $names {, }]"
       eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
       set violations [route_violations]
       note "$stage: a further detailed route leaves $violations violations"
@@ -1025,37 +1044,10 @@ proc route {stage {tries 2}} {
       note "$stage: a further detailed route leaves $violations violations"
     }
   }
-  # A net that the router took far round, off its guide, is routed again
-  # with the blockages given way over its pins' span
   if {!$violations} {
-    set detours [detour_nets]
-    if {[llength $detours]} {
-      set boxes {}
-      set names {}
-      foreach item $detours {
-        lassign $item net box
-        lappend names "[$net getName] ([format %.1f [expr {[[$net getWire] getLength] / 1000.0}]] um)"
-        lappend boxes $box
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend ::relieved {*}$boxes
-      lassign [relieve_keepouts $keepouts $boxes 3000] keepouts dropped
-      note "$stage: [llength $detours] nets routed over three times their pins' span and 20 um more, routed again with [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away: [join $names {, }]"
-      eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
-      set violations [route_violations]
-      note "$stage: the route again leaves $violations violations"
-      for {set try 1} {$violations && $violations <= 60 && $try <= $tries} {incr try} {
-        eco_finish_route
-        eco_check_route $::env(REPORTS_DIR)/eco_drc.rpt
-        set violations [route_violations]
-        note "$stage: mending the last markers leaves $violations violations"
-        if {!$violations} break
-        eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
-        set violations [route_violations]
-        note "$stage: a further detailed route leaves $violations violations"
-      }
-      set left [detour_nets]
-      note "$stage: [llength $left] nets still routed so far round[expr {[llength $left] ? ": [join [lmap item $left {[lindex $item 0] getName}] {, }]" : ""}]"
+    set left [detour_nets]
+    if {[llength $left]} {
+      note "$stage: [llength $left] nets still routed far off their guides: [join [lmap item $left {[lindex $item 0] getName}] {, }]"
     }
   }
   release_wires $held $keepouts

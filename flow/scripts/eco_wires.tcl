@@ -340,34 +340,41 @@ proc relieve_keepouts {keepouts boxes reach} {
   return [list $kept $dropped]
 }
 
-# Signal nets whose routed wire is longer than three times the span of their
-# pins and 20 um more: the router can take a net far round a crowded spot,
-# off its guide, where the blockages narrow it. Returns {net box} pairs, the
-# box spanning the net's pins.
+# Signal nets that the router took far off their guides: the router can
+# take a net round a crowded spot, where the blockages narrow it, and leave
+# its global route's guides far behind. A net counts whose wire is longer
+# than twice the span of its guides and 20 um more, and reaches more than
+# 20 um beyond them. Returns {net box} pairs, the box spanning the guides.
 proc detour_nets {} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set detours {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set guides [$net getGuides]
+    if {$wire eq "NULL" || ![llength $guides]} continue
+    set box [[lindex $guides 0] getBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach guide $guides {
+      set box [$guide getBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$wire getLength] <= 2 * ($x1 - $x0 + $y1 - $y0) + $far} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    set out 0
+    while {[$shapes next $shape]} {
+      if {[$shape xMin] < $x0 - $far || [$shape xMax] > $x1 + $far || [$shape yMin] < $y0 - $far || [$shape yMax] > $y1 + $far} {
+        set out 1
+        break
+      }
     }
-    if {[llength $xs] < 2} continue
-    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    lassign $box x0 y0 x1 y1
-    if {[$wire getLength] > 3 * ($x1 - $x0 + $y1 - $y0) + 20 * $dbu} {
-      lappend detours [list $net $box]
+    if {$out} {
+      lappend detours [list $net [list $x0 $y0 $x1 $y1]]
     }
   }
   return $detours
