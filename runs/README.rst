@@ -308,3 +308,13 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - ECO power 101.65 mW with the IR table's macro figures; IR added up 1.463%
+   * - `027 <027-eco-keepouts.rst>`_
+     - a22754e (trial 34), f7b59f0 (trial 35)
+     - inlet_mpre_eco1
+     - ECO stage trials 30 to 35 with blockages that keep the clock rules' spacing; sign-off of trial 34: FAIL on electrical alone (one data pin at 107.5 ps on a net routed 211 um round), clock-transition-eco1 passes (49.7 ps)
+     - ECO +19.7
+     - 
+     - ECO +17.9
+     - 
+     - 0 router, DRC pass
+     - 2,227 cells added, 5,765 nets rerouted; IR 1.063%; 80 signal shapes of 52 nets inside the blockages, against 1,110 of 375 on run 026's layout
