@@ -16,9 +16,10 @@ It also clears the WPP bits of end of CTU elements in slices without WPP, which 
 Release 1.1 breaks these rules: on malformed input it can send a slice as coded data, take the next slice's bytes into its buffer, or hold the last descriptor back until a core reset (run 019).
 The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, and the two newest tests fail before their mends (run 025).
 
-The ECO stage (58810d8) holds the 360 clock nets above the leaves as drawn while it routes, so the clock trunk keeps its layers, and the record run of 3784c58 (run 026) gives SIGNOFF PASS on the partition, the base top and the ECO: setup +30.1 ps at SS, hold +17.2 ps at FF, 2,665 cells added and 6,042 nets rerouted within the ECO's bounds of 3,500 and 7,900, and every project check passes on the ECO design but one.
-`clock-transition-eco1` finds 63.1 ps at SS on `clock_gate_root_east/A` against 55 ps, because the router keeps only the layer's spacing from the held wires, and new wires ran 32 nm from the trunk, whose rule asks for 160 nm.
-So **the signed-off product is still release 1.1**; `signoff/pending` row `eco_clock_transition` holds the miss.
+The ECO stage holds the 360 clock nets above the leaves as drawn while it routes, so the clock trunk keeps its layers, and since a22754e it blocks the tracks beside them that their non-default rules keep free, which the router does not keep from held wiring (run 026 had read 63.1 ps at SS on `clock_gate_root_east/A` against 55 ps, with new wires 32 nm from a trunk whose rule asks for 160 nm).
+In run 027 the layout of a22754e meets the clock transition limit on every clock pin (`clock-transition-eco1`: 49.7 ps at SS, `clock_gate_root_east/A` 47.1 ps) with setup +19.7 ps at SS and hold +17.9 ps at FF, but the sign-off command's electrical check fails on one data pin at 107.5 ps against 90 ps, on a net that the router took 211 um round, off its 20 um guide.
+e62a49b routes such nets again within the stage; release run 028 of e62a49b, from a clean clone, decides release 1.2.
+Until it passes, **the signed-off product is release 1.1**.
 `make handoff` writes the top's views from the ECO's layout, so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
 The step that routed the trunk again after the stage in release run 024 (895b196) stays in `flow/retired`, outside the build.
 
@@ -73,11 +74,10 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition` (run 026): the ECO's routes run new wires within the clock nets' spacing rules, so six clock pins reach 63.1 ps against 55 ps at SS. Two trials that kept the held wires' rule spacing (grown boxes, and blockages beside them) did not route; routing the 960 signal nets within a clock net's rule spacing again with the clock nets under their rules brought the worst clock pin to 57.7 ps inside the stage (trial 29), but the nets taken round missed the data slew limit by up to 210 ps, so it is not in the flow.
-The release 1.2 figures must then be recorded again before its release run.
+For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition`, until a release run passes: run 026's layout missed the clock transition limit, and run 027's, which meets it, missed one data pin's slew limit, which e62a49b's stage is made to mend.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1.
-Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin.
+Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin; tried again in run 027 with the same version, with the same result.
 These also remain, each with its reason in the release notes:
 
 - Timing through the SRAMs, their power and IR share and their layout rest on typical-only abstracts, so those figures are estimates. The command adds a macro's stated power to its Liberty power rather than replacing it, so the drop is taken above the specification's macro figures.
