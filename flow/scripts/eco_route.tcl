@@ -1020,6 +1020,7 @@ proc route {stage {tries 2}} {
       if {![llength $detours]} break
       set boxes {}
       set names {}
+      global_route -start_incremental
       foreach item $detours {
         lassign $item net box
         lappend names "[$net getName] ([format %.1f [expr {[[$net getWire] getLength] / 1000.0}]] um)"
@@ -1028,7 +1029,9 @@ proc route {stage {tries 2}} {
       }
       lappend ::relieved {*}$boxes
       lassign [relieve_keepouts $keepouts $boxes 3000] keepouts dropped
-      note "$stage: [llength $detours] nets routed far off their guides, routed again with [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away: [join $names {, }]"
+      # New guides, since a wire taken up without them leaves its pins open
+      global_route -end_incremental
+      note "$stage: [llength $detours] nets routed far off their guides, routed again globally and in detail with [format %.1f [expr {$dropped / 1000.0}]] um of blockage taken away: [join $names {, }]"
       eco_detailed_route $::env(REPORTS_DIR)/eco_drc.rpt 600
       set violations [route_violations]
       note "$stage: a further detailed route leaves $violations violations"

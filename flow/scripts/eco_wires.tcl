@@ -276,7 +276,7 @@ proc marker_boxes {report} {
   set text [read $channel]
   close $channel
   set boxes {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
     lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
   }
   if {[llength $boxes] != [regexp -all {violation type} $text]} {
