@@ -318,3 +318,13 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - 2,227 cells added, 5,765 nets rerouted; IR 1.063%; 80 signal shapes of 52 nets inside the blockages, against 1,110 of 375 on run 026's layout
+   * - `028 <028-release-1.2-attempt.rst>`_
+     - e62a49b
+     - all three
+     - release run of release 1.2 from a clone beside the locked limits: the ECO stage stopped in repair round 2 (three nets routed again from stale guides left opens, whose marker boxes the relief step could not read); no sign-off ran; not a release
+     - 
+     - 
+     - 
+     - 
+     - 3 opens (router)
+     - 
