@@ -25,7 +25,7 @@ Changes so far
 What is open
 ~~~~~~~~~~~~
 
-* ``clock-transition-eco1`` failed on run 026's ECO layout at 63.1 ps at SS against 55 ps, because the router keeps only the layer's spacing from the held clock wires and ran new wires 32 nm from the trunk, whose rule asks for 160 nm. With blockages on the tracks that the rules keep free, run 027's layout (a22754e) meets 55 ps on every clock pin (49.7 ps worst, ``clock_gate_root_east/A`` 47.1 ps) but misses the data slew limit on one pin (107.5 ps against 90 ps at SS) on a net that the router took 211 um round, off its 20 um guide. e62a49b routes such nets again, but routed from stale guides they kept opens, and release run 028 stopped in the stage; 2b57f60 gives them new guides first. ``signoff/pending`` row ``eco_clock_transition`` stays until a release run passes.
+* ``clock-transition-eco1`` failed on run 026's ECO layout at 63.1 ps at SS against 55 ps, because the router keeps only the layer's spacing from the held clock wires and ran new wires 32 nm from the trunk, whose rule asks for 160 nm. With blockages on the tracks that the rules keep free, run 027's layout (a22754e) meets 55 ps on every clock pin (49.7 ps worst, ``clock_gate_root_east/A`` 47.1 ps) but misses the data slew limit on one pin (107.5 ps against 90 ps at SS) on a net that the router took 211 um round, off its 20 um guide. e62a49b routes such nets again, but routed from stale guides they kept opens, and release run 028 stopped in the stage; 2b57f60 gives them new guides first, and its layout meets every clock pin (52.0 ps) and setup and hold, but misses the data slew limit on two pins by 3 ps, after its routes took nets at the spine's east mouth about 190 um round (run 029). ``signoff/pending`` row ``eco_clock_transition`` stays until a release run passes.
 * ``runs/signoff.csv`` holds the ECO figures of run 026; run 027's layout lies within the record check's bar of them (setup +19.7 ps against +30.1 ps, within 2% of the period), and its own figures were not committed, since it failed.
 * The stage's own timer still reads the ECO's setup worse than sign-off (+12.8 ps against +30.1 ps in run 026, -8.0 ps against +19.7 ps in run 027), so the stage does not stop on its own reading.
 * The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.

@@ -328,3 +328,13 @@ A dash means the stage was not reached.
      - 
      - 3 opens (router)
      - 
+   * - `029 <029-eco-stage-trial-36.rst>`_
+     - 2b57f60
+     - inlet_mpre_eco1
+     - ECO stage trial 36 and a partial sign-off (parasitics, electrical, slack): clock-transition-eco1 passes (52.0 ps), electrical fails on 2 data pins (93.0 ps against 90); round 3 took 16 nets at the spine's east mouth about 190 um round and was taken back
+     - ECO +15.8
+     - 
+     - ECO +17.9
+     - 
+     - 0 router
+     - stage timer -11.1 ps, 3 limit misses; net17882 off its routing rule's layers
