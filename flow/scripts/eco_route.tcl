@@ -1005,7 +1005,7 @@ proc route {stage {tries 2}} {
       if {$violations > 400} break
       # Where the route does not close beside the held nets, their keep-outs
       # give way within 3 um of each marker, and the route goes on from its
-      # wires, as often as twice
+      # wires; this and the detour step below take at most three turns
       set markers [marker_boxes $::env(REPORTS_DIR)/eco_drc.rpt]
       lappend ::relieved {*}$markers
       lassign [relieve_keepouts $keepouts $markers 3000] keepouts dropped

@@ -106,6 +106,27 @@ proc release_wires {held {keepouts {}}} {
 # vias, ports and blocks), so that it breaks no rule with them. Returns the
 # blockages, which release_wires takes away again.
 set ::keepout_layers {M4 M5 M6 M7}
+# A blockage piece shorter than this is left out (dbu)
+set ::keepout_shortest 100
+
+# Intervals {p0 p1} along a track less the interval from cut0 to cut1
+proc cut_pieces {pieces cut0 cut1} {
+  set next {}
+  foreach piece $pieces {
+    lassign $piece p0 p1
+    if {$cut1 <= $p0 || $cut0 >= $p1} {
+      lappend next $piece
+      continue
+    }
+    if {$cut0 > $p0} {
+      lappend next [list $p0 $cut0]
+    }
+    if {$cut1 < $p1} {
+      lappend next [list $cut1 $p1]
+    }
+  }
+  return $next
+}
 proc rule_keepouts {held} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -233,29 +254,13 @@ proc rule_keepouts {held} {
                 }
                 set keep [expr {$g1 - $g0 > $width ? $wide : $spacing}]
                 if {$g1 <= $s0 - $keep || $g0 >= $s1 + $keep} continue
-                set cut0 [expr {$f0 - $margin}]
-                set cut1 [expr {$f1 + $margin}]
-                set next {}
-                foreach piece $pieces {
-                  lassign $piece p0 p1
-                  if {$cut1 <= $p0 || $cut0 >= $p1} {
-                    lappend next $piece
-                    continue
-                  }
-                  if {$cut0 > $p0} {
-                    lappend next [list $p0 $cut0]
-                  }
-                  if {$cut1 < $p1} {
-                    lappend next [list $cut1 $p1]
-                  }
-                }
-                set pieces $next
+                set pieces [cut_pieces $pieces [expr {$f0 - $margin}] [expr {$f1 + $margin}]]
               }
             }
           }
           foreach piece $pieces {
             lassign $piece p0 p1
-            if {$p1 - $p0 < $margin} continue
+            if {$p1 - $p0 < $::keepout_shortest} continue
             if {$horizontal} {
               lappend keepouts [odb::dbObstruction_create $block $layer $p0 $s0 $p1 $s1]
             } else {
@@ -302,22 +307,7 @@ proc relieve_keepouts {keepouts boxes reach} {
       lassign $marker m0 n0 m1 n1
       if {$m1 + $reach <= $x0 || $m0 - $reach >= $x1 || $n1 + $reach <= $y0 || $n0 - $reach >= $y1} continue
       set cut [expr {$horizontal ? [list [expr {$m0 - $reach}] [expr {$m1 + $reach}]] : [list [expr {$n0 - $reach}] [expr {$n1 + $reach}]]}]
-      lassign $cut cut0 cut1
-      set next {}
-      foreach piece $pieces {
-        lassign $piece p0 p1
-        if {$cut1 <= $p0 || $cut0 >= $p1} {
-          lappend next $piece
-          continue
-        }
-        if {$cut0 > $p0} {
-          lappend next [list $p0 $cut0]
-        }
-        if {$cut1 < $p1} {
-          lappend next [list $cut1 $p1]
-        }
-      }
-      set pieces $next
+      set pieces [cut_pieces $pieces {*}$cut]
     }
     set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
     if {[llength $pieces] == 1 && [lindex $pieces 0] eq [expr {$horizontal ? [list $x0 $x1] : [list $y0 $y1]}]} {
@@ -327,7 +317,7 @@ proc relieve_keepouts {keepouts boxes reach} {
     odb::dbObstruction_destroy $obstruction
     foreach piece $pieces {
       lassign $piece p0 p1
-      if {$p1 - $p0 < 100} continue
+      if {$p1 - $p0 < $::keepout_shortest} continue
       set length [expr {$length - ($p1 - $p0)}]
       if {$horizontal} {
         lappend kept [odb::dbObstruction_create $block $layer $p0 $y0 $p1 $y1]
