@@ -23,7 +23,7 @@ So **the signed-off product is release 1.1**.
 `make handoff` writes the top's views from the ECO's layout, so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
 The step that routed the trunk again after the stage in release run 024 (895b196) stays in `flow/retired`, outside the build.
 
-![Routed top of the ECO, run 026: the cells that the ECO added in yellow, in the west column, the repeaters along the spine, and in the east block](doc/images/inlet_mpre_eco1_routed.png)
+![Routed top of the ECO, run 029 (the stage of 2b57f60, not signed off): the 2,226 cells that the ECO added in yellow, in the west column, the repeaters along the spine, and the repairs crowded at the spine's east mouth and in the east block](doc/images/inlet_mpre_eco1_routed.png)
 
 ## Release 1.1
 
