@@ -206,10 +206,10 @@ Where requests meet
      - not accepted: ``lite_awready`` and ``lite_wready`` stay low from the acceptance of a channel's beat until the write response transfers
    * - a second read before the first's data
      - not accepted: ``lite_arready`` stays low until the read data transfers; ``lite_rvalid`` rises in the cycle after the read address is accepted
-   * - a read and a write of one register accepted in one cycle
+   * - a read accepted in the cycle in which a write is accepted, to the same register, or to a counter that the write clears through COUNTER_CLEAR
      - the read returns the value from before the write
-   * - a read of a register accepted in a cycle after the one in which a write to it is accepted
-     - the read returns the written value
+   * - such a read accepted in a later cycle
+     - the read returns the value after the write: CTRL as written, the STATUS bits that the write cleared at 0 unless an event has set them again, and a cleared counter counted from 0
    * - a write of 1 to a STATUS bit in the cycle in which its event arrives
      - the bit stays set, because the event wins
    * - COUNTER_CLEAR in the cycle in which its counter counts

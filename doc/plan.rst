@@ -634,7 +634,7 @@ The first slice after a reset is not held to it, because the record stores fill 
 
 The output carries 8 bytes a cycle.
 A slice needs 1 + ceil(E / 4) + ceil(B / 8) beats, for E entry points and B bytes of slice data and padding.
-Where the earlier slice's beat count exceeds the later slice's coding interval, as for a heavily padded slice, the output sets the interval instead, and it is then at most that beat count plus 4 cycles.
+Where the earlier slice's beat count plus 9 exceeds the later slice's coding interval, as for a heavily padded slice or a long slice followed by a short one, the output sets the interval instead, and it is then at most that beat count plus 9 cycles.
 
 Replay starts a slice as soon as the previous slice's replay has ended and the slice's first store word is written, so a long slice behind a short one does not wait for its own input to end.
 The ingress judges each record in the cycle in which it takes it from the skid buffer, so a good slice meets no added delay.
