@@ -1129,6 +1129,10 @@ proc report_slack {stage} {
   set misses [regexp -all -line {VIOLATED} $limits]
   set ::last_limits $limits
   note "$stage: worst setup [worst max] ps, worst hold [worst min] ps, $misses limit misses"
+  if {$misses && $misses <= 12} {
+    note "$stage: limit misses at [join [lmap miss [limit_misses $limits] {
+      format {%s %.1f} [lindex $miss 0] [lindex $miss 2]}] {, }]"
+  }
   set opened [open_limit_nets $limits]
   if {$opened} {
     note "$stage: $opened start nets with a limit miss opened to the next repair"
@@ -1369,8 +1373,37 @@ proc fits_in_place {inst master} {
   }
   return 1
 }
-proc size_limit_drivers {limits} {
+# The driver's own cell in the fastest threshold flavour, where it has a
+# slower one. The flavours' layouts differ in their threshold layers alone,
+# so the pins and wires stay as they are and no route follows. (Run 030:
+# load_slew17203, a BUFx3 in RVT at the spine's east mouth, drove
+# eco1_u_selector._1249_/B2 at 94.2 ps in sign-off's timing, 75.1 ps in SLVT
+# and 82.3 ps as a BUFx4; its sizing to BUFx8 left routes at the mouth that
+# did not close, twice.)
+proc faster_master {master} {
+  set from [drive_of [$master getName]]
+  if {$from eq ""} {
+    return ""
+  }
+  lassign $from base flavour drive
+  if {$flavour eq "SL"} {
+    return ""
+  }
+  set name [regsub {_ASAP7_75t_\w+$} [$master getName] {_ASAP7_75t_SL}]
+  set other [$::db findMaster $name]
+  if {$other eq "NULL" || [barred $name] || [$other getWidth] != [$master getWidth]
+      || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $other
+}
+# Change the drivers of the last limit misses: a faster flavour of the same
+# cell where there is one, a larger cell otherwise. Returns the drivers
+# that changed size, which need a route; ::swapped lists those whose
+# flavour alone changed.
+proc size_limit_drivers {limits stage} {
   set sized {}
+  set ::swapped {}
   set done [dict create]
   foreach miss [limit_misses $limits] {
     lassign $miss pin limit value net
@@ -1383,14 +1416,27 @@ proc size_limit_drivers {limits} {
     }
     if {$driver eq "" || [dict exists $done [$driver getName]]} continue
     dict set done [$driver getName] 1
-    set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
     set start [dict exists $::start_status [$driver getName]]
+    set faster [faster_master [$driver getMaster]]
+    if {$faster ne "" && (!$start || [regexp {^BUF} [[$driver getMaster] getName]])} {
+      set old [[$driver getMaster] getName]
+      $driver setDoNotTouch 0
+      $driver swapMaster $faster
+      $driver setDoNotTouch $start
+      if {[$driver getMaster] ne $faster} {
+        error "eco: [$driver getName] could not become [$faster getName]"
+      }
+      note "$stage: [$driver getName] from $old to [$faster getName], for $pin at $value against $limit"
+      lappend ::swapped $driver
+      continue
+    }
+    set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
     if {$start && ($master eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![fits_in_place $driver $master])} {
-      note "sizing: $pin misses its limit on a net that a start cell drives, [$driver getName]; left as it is"
+      note "$stage: $pin misses its limit on a net that a start cell drives, [$driver getName]; left as it is"
       continue
     }
     if {$master eq ""} {
-      note "sizing: no larger cell for [$driver getName] ([[$driver getMaster] getName])"
+      note "$stage: no larger cell for [$driver getName] ([[$driver getMaster] getName])"
       continue
     }
     set old [[$driver getMaster] getName]
@@ -1398,43 +1444,65 @@ proc size_limit_drivers {limits} {
     set replaced [replace_cell [$driver getName] [$master getName]]
     $driver setDoNotTouch $start
     if {!$replaced} {
-      note "sizing: [$driver getName] could not become [$master getName]"
+      note "$stage: [$driver getName] could not become [$master getName]"
       continue
     }
-    note "sizing: [$driver getName] from $old to [$master getName], for $pin at $value against $limit"
+    note "$stage: [$driver getName] from $old to [$master getName], for $pin at $value against $limit"
     lappend sized $driver
   }
   return $sized
 }
-if {!$clean} {
-  set saved [list $known $repairs $touched]
+# One sizing pass: size the drivers, route what changed as a trial, and take
+# it back where the route does not close. Returns 1 where it kept a layout
+# with larger drivers.
+proc sizing_pass {stage} {
+  global known repairs touched
+  set saved [list $known $repairs $touched $::relieved]
   eco_begin_trial
   global_route -start_incremental
-  set sized [size_limit_drivers $::last_limits]
-  if {[llength $sized]} {
-    legalize
-    set names {}
-    foreach inst $sized {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend names [[$iterm getNet] getName]
-          dict set touched [[$iterm getNet] getName] 1
-        }
-      }
-    }
-    drop_wires [lsort -unique $names]
-    global_route -end_incremental
-    if {[route "sizing" 1]} {
-      take_back $saved
-      note "sizing taken back, so the layout is the last repair round's"
-    } else {
-      eco_keep_trial
-      set clean [report_slack "sizing"]
-    }
-  } else {
+  set sized [size_limit_drivers $::last_limits $stage]
+  if {![llength $sized]} {
     global_route -end_incremental
     eco_keep_trial
+    if {![llength $::swapped]} {
+      return 0
+    }
+    set ::clean [report_slack $stage]
+    return 1
   }
+  legalize
+  set names {}
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend names [[$iterm getNet] getName]
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  drop_wires [lsort -unique $names]
+  global_route -end_incremental
+  if {[route $stage 1]} {
+    take_back $saved
+    note "$stage taken back, so the layout is the one before it"
+    return 0
+  }
+  eco_keep_trial
+  set ::clean [report_slack $stage]
+  return 1
+}
+# Size in passes while limit misses are left and a pass sizes something:
+# a pass's routes can lengthen other nets near the misses (run 029: after
+# one pass, the repairs' buffers load_slew16928 and load_slew17500 at the
+# spine's east mouth drove 47 and 66 um of wire and read 99 and 95 ps
+# against 90, and no later step sized them)
+proc sizing_passes {label most} {
+  for {set pass 1} {$pass <= $most && [llength [limit_misses $::last_limits]]} {incr pass} {
+    if {![sizing_pass [expr {$pass == 1 ? $label : "$label $pass"}]]} break
+  }
+}
+if {!$clean} {
+  sizing_passes "sizing" 3
 }
 
 # Buffer the start nets that still miss a limit, with every other signal
@@ -1472,7 +1540,7 @@ foreach miss [limit_misses $::last_limits] {
   }
 }
 if {[llength $missing]} {
-  set saved [list $known $repairs $touched]
+  set saved [list $known $repairs $touched $::relieved]
   set before_setup [worst max]
   set before_hold [worst min]
   set before_misses [llength [limit_misses $::last_limits]]
@@ -1488,6 +1556,11 @@ if {[llength $missing]} {
   } else {
     eco_keep_trial
   }
+}
+
+# Size the drivers of what the start nets' round leaves
+if {[llength [limit_misses $::last_limits]]} {
+  sizing_passes "last sizing" 2
 }
 
 # Repair antennas, and route again while that adds cells
