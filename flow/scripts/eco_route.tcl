@@ -1397,13 +1397,9 @@ proc faster_master {master} {
   }
   return $other
 }
-# Change the drivers of the last limit misses: a faster flavour of the same
-# cell where there is one, a larger cell otherwise. Returns the drivers
-# that changed size, which need a route; ::swapped lists those whose
-# flavour alone changed.
-proc size_limit_drivers {limits stage} {
-  set sized {}
-  set ::swapped {}
+# The drivers of the last limit misses, each with its pin, limit and value
+proc limit_drivers {limits} {
+  set drivers {}
   set done [dict create]
   foreach miss [limit_misses $limits] {
     lassign $miss pin limit value net
@@ -1416,20 +1412,48 @@ proc size_limit_drivers {limits stage} {
     }
     if {$driver eq "" || [dict exists $done [$driver getName]]} continue
     dict set done [$driver getName] 1
+    lappend drivers [list $driver $pin $limit $value]
+  }
+  return $drivers
+}
+# Give the drivers of the last limit misses a faster flavour of their own
+# cell where there is one (start cells only where they are buffers, as for
+# sizing). This runs outside an incremental global route, whose end takes
+# the wires off every net of a changed cell: run 030's trial 38 swapped
+# three drivers inside one, and their six nets were left without wires.
+# Returns the drivers that changed.
+proc swap_limit_drivers {limits stage} {
+  set swapped {}
+  foreach entry [limit_drivers $limits] {
+    lassign $entry driver pin limit value
     set start [dict exists $::start_status [$driver getName]]
     set faster [faster_master [$driver getMaster]]
-    if {$faster ne "" && (!$start || [regexp {^BUF} [[$driver getMaster] getName]])} {
-      set old [[$driver getMaster] getName]
-      $driver setDoNotTouch 0
-      $driver swapMaster $faster
-      $driver setDoNotTouch $start
-      if {[$driver getMaster] ne $faster} {
-        error "eco: [$driver getName] could not become [$faster getName]"
-      }
-      note "$stage: [$driver getName] from $old to [$faster getName], for $pin at $value against $limit"
-      lappend ::swapped $driver
-      continue
+    if {$faster eq "" || ($start && ![regexp {^BUF} [[$driver getMaster] getName]])} continue
+    set old [[$driver getMaster] getName]
+    $driver setDoNotTouch 0
+    $driver swapMaster $faster
+    $driver setDoNotTouch $start
+    if {[$driver getMaster] ne $faster} {
+      error "eco: [$driver getName] could not become [$faster getName]"
     }
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+        error "eco: [$net getName] lost its wires when [$driver getName] became [$faster getName]"
+      }
+    }
+    note "$stage: [$driver getName] from $old to [$faster getName], for $pin at $value against $limit"
+    lappend swapped $driver
+  }
+  return $swapped
+}
+# Size up the drivers of the last limit misses. Returns the drivers that
+# changed.
+proc size_limit_drivers {limits stage} {
+  set sized {}
+  foreach entry [limit_drivers $limits] {
+    lassign $entry driver pin limit value
+    set start [dict exists $::start_status [$driver getName]]
     set master [larger_master [$driver getMaster] [expr {2.0 * $value / $limit}]]
     if {$start && ($master eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![fits_in_place $driver $master])} {
       note "$stage: $pin misses its limit on a net that a start cell drives, [$driver getName]; left as it is"
@@ -1452,11 +1476,16 @@ proc size_limit_drivers {limits stage} {
   }
   return $sized
 }
-# One sizing pass: size the drivers, route what changed as a trial, and take
-# it back where the route does not close. Returns 1 where it kept a layout
-# with larger drivers.
+# One sizing pass: where a driver has a faster flavour, swap it and route
+# nothing; otherwise size the drivers, route what changed as a trial, and
+# take it back where the route does not close. Returns 1 where it kept a
+# changed layout.
 proc sizing_pass {stage} {
   global known repairs touched
+  if {[llength [swap_limit_drivers $::last_limits $stage]]} {
+    set ::clean [report_slack $stage]
+    return 1
+  }
   set saved [list $known $repairs $touched $::relieved]
   eco_begin_trial
   global_route -start_incremental
@@ -1464,11 +1493,7 @@ proc sizing_pass {stage} {
   if {![llength $sized]} {
     global_route -end_incremental
     eco_keep_trial
-    if {![llength $::swapped]} {
-      return 0
-    }
-    set ::clean [report_slack $stage]
-    return 1
+    return 0
   }
   legalize
   set names {}
