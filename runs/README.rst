@@ -338,3 +338,13 @@ A dash means the stage was not reached.
      - 
      - 0 router
      - stage timer -11.1 ps, 3 limit misses; net17882 off its routing rule's layers
+   * - `030 <030-eco-sizing-swaps.rst>`_
+     - 31ce3c1, 92fd233
+     - inlet_mpre_eco1
+     - ECO stage trials 37 to 39 and partial sign-offs: sizing passes left a miss at the spine's east mouth (94.1 ps); flavour swaps in place of larger cells, outside the incremental global route, give a layout that passes electrical, slack and parasitics and clock-transition-eco1 (49.7 ps)
+     - ECO +19.0
+     - 
+     - ECO +17.9
+     - 
+     - 0 router
+     - 2,225 cells added, 3,488 nets rerouted; worst data pin 87.2 ps at SS

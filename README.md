@@ -18,8 +18,9 @@ The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage a
 
 The ECO stage holds the 360 clock nets above the leaves as drawn while it routes, so the clock trunk keeps its layers, and since a22754e it blocks the tracks beside them that their non-default rules keep free, which the router does not keep from held wiring (run 026 had read 63.1 ps at SS on `clock_gate_root_east/A` against 55 ps, with new wires 32 nm from a trunk whose rule asks for 160 nm).
 In run 027 the layout of a22754e meets the clock transition limit on every clock pin (`clock-transition-eco1`: 49.7 ps at SS, `clock_gate_root_east/A` 47.1 ps) with setup +19.7 ps at SS and hold +17.9 ps at FF, but the sign-off command's electrical check fails on one data pin at 107.5 ps against 90 ps, on a net that the router took 211 um round, off its 20 um guide.
-e62a49b routes such nets again within the stage, but release run 028 of it stopped in the stage: the nets were routed from stale guides and left opens, whose markers the stage could not read (run 028). 2b57f60 gives them new guides first and reads those markers; its layout (run 029, partial sign-off) meets 55 ps on every clock pin (52.0 ps) and setup and hold (+15.8 ps, +17.9 ps), but two data pins miss 90 ps by 3 ps, because the blockages leave too few M6 tracks at the spine's east mouth and the router takes nets there far round.
-So **the signed-off product is release 1.1**.
+e62a49b routes such nets again within the stage, but release run 028 of it stopped in the stage: the nets were routed from stale guides and left opens, whose markers the stage could not read (run 028). 2b57f60 gives them new guides first and reads those markers; its layout (run 029, partial sign-off) meets 55 ps on every clock pin (52.0 ps) and setup and hold (+15.8 ps, +17.9 ps), but two data pins miss 90 ps by 3 ps, because the blockages leave too few M6 tracks at the spine's east mouth and the larger drivers that the stage's sizing chose there needed routes that lengthened other nets or did not close.
+Since 92fd233 the stage gives the last misses' drivers their own cell in SLVT, whose pins and wires are the same, before any larger size, and its layout (run 030, partial sign-off) passes electrical (worst data pin 87.2 ps at SS), parasitics and slack (setup +19.0 ps at SS, hold +17.9 ps at FF) and `clock-transition-eco1` (49.7 ps at SS).
+The release run of release 1.2 is run 031; until it passes, **the signed-off product is release 1.1**.
 `make handoff` writes the top's views from the ECO's layout, so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
 The step that routed the trunk again after the stage in release run 024 (895b196) stays in `flow/retired`, outside the build.
 
@@ -74,7 +75,7 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` holds the ECO's open item, `eco_clock_transition`, until a release run passes: run 026's layout missed the clock transition limit, and run 027's, which meets it, missed one data pin's slew limit, which the stage of 2b57f60 mends while two others miss by 3 ps (run 029); the spine's east mouth, where the blockages leave too few M6 tracks, is the next step.
+For release 1.2, `signoff/pending` no longer holds the ECO's row `eco_clock_transition`: the layout of 92fd233 meets the clock transition limit on every clock pin and the data slew limit on every data pin in a partial sign-off (run 030), and release run 031 decides the rest.
 `signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
 The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1.
 Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin; tried again in run 027 with the same version, with the same result.
