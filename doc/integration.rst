@@ -326,6 +326,6 @@ Both levels give SIGNOFF PASS in the release run under the release bars, and eve
 The SRAM figures remain estimates, as given under Hand-off views.
 
 The sign-off command's electrical check holds clock-network pins to the 90 ps data limit rather than the grade's 55 ps clock limit, so the project's ``clock-transition`` check stands in for it on the clock path (``signoff/pending``).
-In release 1.1 every clock pin meets 55 ps at every corner by that check.
+In release 1.1 every clock pin meets 55 ps at every corner by that check, and in release 1.2 every clock pin of the ECO's top does too (``clock-transition-eco1``, 49.7 ps worst at SS, run 031).
 
 The RTL reads no array past its end (run 012), and the partition's netlist is proved equal to its RTL with unknowns taken strictly.

@@ -1,15 +1,18 @@
 INLET-MPRE release notes
 ========================
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not made yet.
+Release 1.2 of INLET-MPRE is commit 2f5babb.
 It is a functional ECO of the top on release 1.1's routed layout: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
-In the record run of 3784c58 (run 026) the partition, the base top and the ECO each give SIGNOFF PASS, and every project check passes on the ECO design but ``clock-transition-eco1``. The stage of a22754e meets that check (run 027) but misses one data pin's slew limit, and release run 028 of e62a49b stopped in the stage. The stage of 92fd233 meets both limits in a partial sign-off (run 030), and release 1.1 stays the signed-off release until its release run (run 031) passes.
+Its release run, run 031, built every layout in a clean clone beside the locked limits whose build folder began empty, with ``make signoff SIGNOFF_RELEASE=--release``, and wrote the hand-off views with ``make handoff RUN=031``.
+The partition (29 checks), the base top (30) and the ECO of the top (31) each give SIGNOFF PASS under the release bars, and every project check passes on the release design and on the ECO design, ``clock-transition-eco1`` among them.
+``signoff/pending`` holds one row, whose reason starts with 'tool:' (Known limitations below).
+The README gives the run's figures against the targets.
 
-Changes so far
-~~~~~~~~~~~~~~
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top's ingress judges every record against the slice rules, closes a faulty slice itself with an end-of-slice record, drops its later records to ``rec_tlast`` and queues the slice's verdict. The selector sends a rejected slice as its descriptor alone and releases every pass's buffer. Release 1.1 sent such slices as coded data, could merge a slice into the next one's buffer and could hold the last descriptor back until a core reset (E1 to E4, run 019). The partitions are not changed, because no faulty record reaches them.
 * In a slice whose header does not enable WPP, the ingress clears value bits 1 and 2 of each end of CTU element after judging the record. Release 1.1's passes coded end_of_subset_one_bit and started a new substream for value bit 1 in any slice, so such a slice did not decode (run 025).
@@ -20,15 +23,39 @@ Changes so far
 * The ECO's configuration keeps the top's locked limits, a [frozen] table with its 796 removed cells and 86 new sinks, and its own targets of at most 3,500 cells added and 7,900 nets rerouted, derived from the patch's 981 cells (run 025). Run 026 reads 2,665 and 6,042.
 * Static IR is run on the specification's basis at both levels: each partition SRAM and each record store at its stated power over its Liberty power (the command adds, and cannot replace), each partition at 11.0 mW at the top, and the top fed at its bumps on a 50 um pitch. The drops add up to 1.45% on VDD and 1.37% on VSS for release 1.1's layouts and 1.46% for the ECO (run 026), where release 1.1's figures had fed the top over every M9 strap.
 * ``make handoff`` refuses unless the partition's and the ECO's whole sign-off reports hold PASS (``handoff-gate-fails``).
-* The documents state the per-record broadcast bound, the tie between passes that share an offset, that the end-of-slice row-end fault holds with or without WPP, a forced luma block without a base level, when a write of 0 to ENABLE acts, a read after a write, how soon core events reach their registers, and the reset edge of the partitions.
+* Run 031 signs off the ECO's layout at setup +19.0 ps at SS and hold +17.9 ps at FF (flat +19.1 ps and +11.6 ps), every clock pin at most 49.7 ps and every data pin at most 87.2 ps at SS, 2,225 cells added and 796 removed, static IR 1.467% over both levels on VDD.
+* The documents state that the output sets a slice's interval at up to the earlier slice's beat count plus 9 cycles, and what a read after a write to STATUS or COUNTER_CLEAR returns; they also state the per-record broadcast bound, the tie between passes that share an offset, that the end-of-slice row-end fault holds with or without WPP, a forced luma block without a base level, when a write of 0 to ENABLE acts, a read after a write, how soon core events reach their registers, and the reset edge of the partitions.
 
-What is open
-~~~~~~~~~~~~
+Known limitations
+~~~~~~~~~~~~~~~~~
 
-* ``clock-transition-eco1`` failed on run 026's ECO layout at 63.1 ps at SS against 55 ps, because the router keeps only the layer's spacing from the held clock wires and ran new wires 32 nm from the trunk, whose rule asks for 160 nm. With blockages on the tracks that the rules keep free, run 027's layout (a22754e) meets 55 ps on every clock pin (49.7 ps worst, ``clock_gate_root_east/A`` 47.1 ps) but misses the data slew limit on one pin (107.5 ps against 90 ps at SS) on a net that the router took 211 um round, off its 20 um guide. e62a49b routes such nets again, but routed from stale guides they kept opens, and release run 028 stopped in the stage; 2b57f60 gives them new guides first, and its layout meets every clock pin (52.0 ps) and setup and hold, but misses the data slew limit on two pins by 3 ps, after its routes took nets at the spine's east mouth about 190 um round (run 029). With the flavour swaps of 92fd233 the layout passes electrical (87.2 ps worst data pin), slack and ``clock-transition-eco1`` (49.7 ps) in a partial sign-off (run 030), so ``signoff/pending`` no longer holds the row ``eco_clock_transition``; release run 031 decides.
-* ``runs/signoff.csv`` holds the ECO figures of run 026; run 027's layout lies within the record check's bar of them (setup +19.7 ps against +30.1 ps, within 2% of the period), and its own figures were not committed, since it failed.
-* The stage's own timer still reads the ECO's setup worse than sign-off (+12.8 ps against +30.1 ps in run 026, -8.0 ps against +19.7 ps in run 027), so the stage does not stop on its own reading.
-* The surviving mutant at ``mpre_parser.sv`` line 373 acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design. It still survives in the partition's own draw, which the ECO does not change.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run 031
+     - Reason
+   * - Sign-off command's clock transition limit
+     - ``signoff/pending`` row ``clock_pin_transition``
+     - The command's electrical check holds clock-network pins to the 90 ps data limit, not to the grade's 55 ps set in the SDC. ``clock-transition`` and ``clock-transition-eco1`` stand in and pass at SS, TT and FF (49.7 ps worst on the ECO).
+   * - ECO repair round 3
+     - taken back; the stage keeps round 2's layout
+     - Its cells land at the spine's east mouth, where the blockages along the trunk and the tree's upper nets leave few M6 tracks, and its route took 16 nets about 190 um round and then did not close (runs 029 and 030). The round costs about half of the stage's 62 minutes. Setup is met without it (+19.0 ps at SS).
+   * - Held clock nets' rule spacing on M1 to M3
+     - not kept by the stage
+     - The blockages cover M4 to M7, since blockages on M1 to M3 would take pin access. ``clock-transition-eco1`` judges the result.
+   * - Stage timer
+     - -8.6 ps of setup against sign-off's +19.0 ps
+     - The stage's own extraction and timing read setup about 28 ps worse than sign-off, so the stage does not stop on its own reading.
+   * - Recorded figures
+     - ``runs/signoff.csv`` holds run 026's ECO figures
+     - A release run cannot record; run 031's figures lie within the record check's bars of them (setup +19.0 ps against +30.1 ps, within 2% of the period; cell area 3,679.5 against 3,716.3 um2).
+   * - Detour bound
+     - a wire over twice its guides' span plus 20 um, reaching over 20 um beyond them
+     - Set by reasoning from three nets, not derived.
+   * - Surviving mutant ``mpre_parser.sv`` line 373
+     - survives in the partition's draw
+     - It acts only on a record of an unknown type, which the ECO's ingress no longer lets reach a pass, so it can change no output of the ECO design.
 
 Release 1.1
 -----------

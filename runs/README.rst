@@ -348,3 +348,13 @@ A dash means the stage was not reached.
      - 
      - 0 router
      - 2,225 cells added, 3,488 nets rerouted; worst data pin 87.2 ps at SS
+   * - `031 <031-release-1.2.rst>`_
+     - 2f5babb
+     - all three
+     - release run of release 1.2 from a clean clone beside the locked limits: SIGNOFF PASS at the partition (29 checks), the base top (30) and the ECO (31) under the release bars, every own check passes, hand-off views written
+     - ECO +19.0
+     - 
+     - ECO +17.9
+     - 
+     - 0 router, DRC pass
+     - 2,225 cells added; worst data pin 87.2 ps, clock pin 49.7 ps at SS; IR 1.063%

@@ -9,30 +9,47 @@ It is built in ASAP7 at 800 MHz at the SS corner with a long-life grade, as two 
 The picture shows the routed top of release 1.1 with the grid above M4 left out: the eight partitions (named, hatched), the two record stores in the west column, the spine between the rows, and the clock trunk (red) from the clock pins at the southwest corner along the spine to the east block, with the feed to the store channel's roots.
 `make pictures` draws it and the partition (`doc/images/mpre_pass_routed.png`).
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is a functional ECO of the top: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
+**Release 1.2 is commit 2f5babb, and its figures come from run 031, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=031` in a clean clone whose build folder began empty.
+The partition (29 checks), the base top (30) and the ECO of the top (31) each give SIGNOFF PASS under the release bars, and every project check passes on the release design and on the ECO design, `clock-transition-eco1` among them.
+`signoff/pending` holds one row, the sign-off command's fault `clock_pin_transition` (below).
+
+Release 1.2 is a functional ECO of the top on release 1.1's routed layout: a malformed slice leaves as its descriptor beat alone with status 3 (rejected), sets RECORD_ERROR, and leaves every other slice as it would be without it (INLET-MPRE specification, Malformed slices).
 It also clears the WPP bits of end of CTU elements in slices without WPP, which release 1.1's passes coded as a new substream, and holds a slice offered during a core reset while CTRL.ENABLE reads 0, which release 1.1 accepted (run 025).
 Release 1.1 breaks these rules: on malformed input it can send a slice as coded data, take the next slice's bytes into its buffer, or hold the last descriptor back until a core reset (run 019).
 The RTL and test patches in `eco/inlet_mpre_eco1` pass the testbench, coverage and mutants on the patched RTL, and the two newest tests fail before their mends (run 025).
+The partitions are not changed.
 
-The ECO stage holds the 360 clock nets above the leaves as drawn while it routes, so the clock trunk keeps its layers, and since a22754e it blocks the tracks beside them that their non-default rules keep free, which the router does not keep from held wiring (run 026 had read 63.1 ps at SS on `clock_gate_root_east/A` against 55 ps, with new wires 32 nm from a trunk whose rule asks for 160 nm).
-In run 027 the layout of a22754e meets the clock transition limit on every clock pin (`clock-transition-eco1`: 49.7 ps at SS, `clock_gate_root_east/A` 47.1 ps) with setup +19.7 ps at SS and hold +17.9 ps at FF, but the sign-off command's electrical check fails on one data pin at 107.5 ps against 90 ps, on a net that the router took 211 um round, off its 20 um guide.
-e62a49b routes such nets again within the stage, but release run 028 of it stopped in the stage: the nets were routed from stale guides and left opens, whose markers the stage could not read (run 028). 2b57f60 gives them new guides first and reads those markers; its layout (run 029, partial sign-off) meets 55 ps on every clock pin (52.0 ps) and setup and hold (+15.8 ps, +17.9 ps), but two data pins miss 90 ps by 3 ps, because the blockages leave too few M6 tracks at the spine's east mouth and the larger drivers that the stage's sizing chose there needed routes that lengthened other nets or did not close.
-Since 92fd233 the stage gives the last misses' drivers their own cell in SLVT, whose pins and wires are the same, before any larger size, and its layout (run 030, partial sign-off) passes electrical (worst data pin 87.2 ps at SS), parasitics and slack (setup +19.0 ps at SS, hold +17.9 ps at FF) and `clock-transition-eco1` (49.7 ps at SS).
-The release run of release 1.2 is run 031; until it passes, **the signed-off product is release 1.1**.
-`make handoff` writes the top's views from the ECO's layout, so it has no signed-off views to write until release 1.2 is signed off; release 1.1's views come from its commit, 1bde3bd.
+The ECO stage copies the changed cones into release 1.1's routed top with no start cell moved, holds the 360 clock nets above the leaves as drawn while it routes, and blocks the tracks beside them that their non-default rules keep free (runs 026 to 029).
+Its last slew misses at the spine's east mouth, where the blockages leave few M6 tracks, are mended by giving their drivers their own cell in SLVT, which keeps pins and wires, since larger cells there needed routes that did not close (run 030).
+In run 031 the ECO's layout meets 55 ps on every clock pin (`clock-transition-eco1`: 49.7 ps at SS on `clock_trunk_8/A`), the data slew limit (worst 87.2 ps at SS), setup +19.0 ps at SS and hold +17.9 ps at FF (flat over both levels +19.1 ps and +11.6 ps), with 2,225 cells added and 796 removed.
+`make handoff` writes the top's views from the ECO's layout; release 1.1's views come from its commit, 1bde3bd.
 The step that routed the trunk again after the stage in release run 024 (895b196) stays in `flow/retired`, outside the build.
 
-![Routed top of the ECO, run 029 (the stage of 2b57f60, not signed off): the 2,226 cells that the ECO added in yellow, in the west column, the repeaters along the spine, and the repairs crowded at the spine's east mouth and in the east block](doc/images/inlet_mpre_eco1_routed.png)
+![Routed top of the ECO, release 1.2 (run 031): the 2,225 cells that the ECO added in yellow, in the west column, the repeaters along the spine, and the repairs at the spine's east mouth and in the east block](doc/images/inlet_mpre_eco1_routed.png)
+
+The picture is drawn from the layout of the stage of 92fd233, which run 031 signed off; at this scale it is the same image as that of run 029's layout.
+
+| Target, ECO of the top | Specification | Measured in run 031 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars |
+| Setup at SS, hold at FF | met | +19.0 ps, +17.9 ps; flat over both levels +19.1 ps and +11.6 ps |
+| Transitions | 90 ps data, 55 ps clock | worst data pin 87.2 ps (`rebuffer8367/A`); `clock-transition-eco1` 49.7 ps at SS, 0 pins over at SS, TT and FF |
+| Insertion delay and skew, flat | 600 ps, 100 ps | clk 577.9 ps and 40.8 ps over 46,575 registers; clk_lite 555.4 ps and 2.6 ps |
+| ECO targets | at most 3,500 cells added, 7,900 nets rerouted | 2,225 added, 796 removed, none moved or resized among start cells; 5,765 nets rerouted |
+| Frozen design | ports, pins, outline, start placement and clock tree | frozen check 0 changes; [frozen] exceptions match the stage's listing (`eco-frozen-current`) |
+| Static IR | 2% per rail over both levels | 1.467% (VDD), top 1.063% |
+| SLVT share | at most 28% | top 5.47%, both levels 5.86% |
+| DRC | no marker beyond the stock blocks' rules | 0 |
 
 ## Release 1.1
 
-**Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
+Release 1.1 stays buildable from its commit. **Release 1.1 is commit 1bde3bd, and its figures come from run 018, the release run:** `make signoff SIGNOFF_RELEASE=--release` and `make handoff RUN=018` from a clean checkout with an empty build folder.
 Both levels give SIGNOFF PASS under the release bars (the partition with 29 checks, the top with 30), and every project check passes, `clock-transition` among them, so the block is signed off at its targets.
 `signoff/pending` holds one project row, a fault of the sign-off command that the project's own check stands in for (below).
-Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022, 025 and 026, and the layouts of run 024 had the same checksums); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
-The release notes (doc/release_notes.rst) give the changes since release 1.0, what remains open or estimated, and each item's reason.
+Commits after 1bde3bd leave the base levels' RTL, constraints and layout scripts as they were, so that `make route-pass route-top` rebuilds release 1.1's routed DEFs byte for byte (`release-layouts`, checked in runs 019 to 022, 025, 026 and 031, and the layouts of run 024 had the same checksums); they add the ECO of release 1.2, documents, pictures and run records, and 8692067 merges two recipes of the bounded mutant checks into one with the same verdicts.
+The release notes (doc/release_notes.rst) give each release's changes, what remains open or estimated, and each item's reason.
 Release 1.0 is commit b58a925 (run 015).
 
 Release 1.1 holds every pin of both clock networks within the long-life grade's 55 ps clock transition, not only the register clock pins, and a check of its own measures it (`clock-transition`).
@@ -44,7 +61,7 @@ The outline of each level at freeze, with its derivation, is in doc/plan.rst (Fl
 
 ## Targets and results
 
-Figures come from run 018 at 1bde3bd (record in `runs/`), but static IR, which run 026 measured on the same layouts on the stated basis.
+The table gives the base levels of release 1.1, which release 1.2 keeps byte for byte (`release-layouts` in run 031); the ECO's figures are in the table above. Figures come from run 018 at 1bde3bd (record in `runs/`), but static IR, which run 026 measured on the same layouts on the stated basis.
 Timing is at SS with OCV, the grade's derates and the uncertainties, on extracted parasitics.
 Figures marked *estimate* rest on the SRAM abstracts or their typical-only timing.
 
@@ -75,14 +92,17 @@ Figures marked *estimate* rest on the SRAM abstracts or their typical-only timin
 
 ## What is open
 
-For release 1.2, `signoff/pending` no longer holds the ECO's row `eco_clock_transition`: the layout of 92fd233 meets the clock transition limit on every clock pin and the data slew limit on every data pin in a partial sign-off (run 030), and release run 031 decides the rest.
-`signoff/pending` holds one row for release 1.1, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
-The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1.
-Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin; tried again in run 027 with the same version, with the same result.
+Release 1.2 closes the ECO's row `eco_clock_transition`: run 031 signs off a layout that meets the clock transition limit on every clock pin and the data slew limit on every data pin.
+`signoff/pending` holds one row, `clock_pin_transition`, a fault of the sign-off command: its electrical check holds the pins of both clock networks to the 90 ps data limit, although every mode's SDC sets the grade's 55 ps on the clock path.
+The project's `clock-transition` check stands in, and it passes at SS, TT and FF on release 1.1, and `clock-transition-eco1` on release 1.2.
+Tried again in run 026 with the command's version 1.6d: electrical still gives one slew item a mode and corner against 0.09 ns, and it passed the ECO while `clock-transition-eco1` read 63.1 ps on a clock pin; tried again in run 027 with the same version, with the same result; in run 031 (version 1.6d) electrical again gives one slew item a mode and corner, against 0.09 ns.
 These also remain, each with its reason in the release notes:
 
 - Timing through the SRAMs, their power and IR share and their layout rest on typical-only abstracts, so those figures are estimates. The command adds a macro's stated power to its Liberty power rather than replacing it, so the drop is taken above the specification's macro figures.
 - Surviving mutants: `mpre_residual.sv` lines 594 and 601 and `mpre_bs_buffers.sv` lines 336 and 342 are shown equivalent to the RTL only for 20 cycles from a start of zeros or from reset (`make mutant-proofs` and `make mutant-miters`), not by a full proof. `mpre_parser.sv` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
+- The ECO stage's repair round 3 puts its cells at the spine's east mouth, where its route takes 16 nets about 190 um round or does not close, and is taken back each time; the stage keeps round 2's layout, and the round costs about half of the stage's 62 minutes (run 030).
+- The ECO stage's own timer reads setup about 28 ps worse than sign-off (-8.6 ps against +19.0 ps in run 030), so the stage does not stop on its own reading.
+- `runs/signoff.csv` keeps run 026's ECO figures, which run 031's lie within (a release run cannot record).
 - The scan input leg runs from `scan_in` on the west edge to `u_pass0` in the east column, because the partitions keep the RTL's series. It meets its functional budget of 500 ps with +57.3 ps at SS.
 
 ## Building the views
@@ -126,7 +146,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 | `handoff-gate-fails` | the sign-off gate of `make handoff`, which refuses unless the whole sign-off runs of the partition and of the ECO's top both hold the verdict PASS |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of fd8c08c from a clean clone with an empty HOME passed in 26 minutes, beside a release run's ECO stage; later commits change the ECO stage's scripts, which `make test` does not run, and documents.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of fd8c08c from a clean clone with an empty HOME passed in 26 minutes, beside a release run's ECO stage; later commits change the ECO stage's scripts, which `make test` does not run, documents and run records.
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
