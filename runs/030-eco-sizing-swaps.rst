@@ -45,7 +45,7 @@ At the spine's east mouth a larger cell is a new route: the legalizer moves the 
 In trial 37 a route that closed lengthened another net (``net17117``, 38 um apart, 59.3 um of wire, 94.1 ps at the load in sign-off's timing), and the two routes that sized its driver left markers that relief at the markers did not clear.
 The same cell in SLVT has the same pins, so its wires stay: a scratch timing of trial 37's layout with sign-off's parasitics read ``eco1_u_selector._1249_/B2`` at 94.2 ps with ``load_slew17203`` as a BUFx3 in RVT, 81.9 ps in LVT, 75.1 ps in SLVT and 82.3 ps as a BUFx4 in RVT.
 The swap must not happen inside an incremental global route: its end takes the wires off the nets of every cell changed within it, which trial 38 showed as six opens at the final extraction, while the stage's own timer, extracting the unwired nets, read no miss.
-The stage now stops when a swap leaves a net of its cell without wires.
+The stage now stops when a swap leaves a net of its cell without wires; in a scratch session on trial 39's layout, with ``net17116``'s wire destroyed first, the swap step refused ``load_slew17202`` ("net17116 lost its wires"). That guard reads the wires right after the swap, so a loss at a later incremental route's end would pass it, and the final extraction's open check is what stopped trial 38.
 
 The release clone (``/work/rel12``, beside the locked limits, its build folder begun empty at 97ccbb1) built the stage of 92fd233 at the same time, and its DEF is byte-identical to trial 39's.
 
