@@ -49,7 +49,7 @@ Known limitations
      - The stage's own extraction and timing read setup about 28 ps worse than sign-off, so the stage does not stop on its own reading.
    * - Recorded figures
      - ``runs/signoff.csv`` holds run 026's ECO figures
-     - A release run cannot record; run 031's figures lie within the record check's bars of them (setup +19.0 ps against +30.1 ps, within 2% of the period; cell area 3,679.5 against 3,716.3 um2).
+     - Run 031's figures lie within the record check's bars of them (setup +19.0 ps against +30.1 ps, within 2% of the period; cell area 3,679.5 against 3,716.3 um2). The record run of the released layout, run 032, came after the release run, so its figures are in the commits after 2f5babb.
    * - Detour bound
      - a wire over twice its guides' span plus 20 um, reaching over 20 um beyond them
      - Set by reasoning from three nets, not derived.

@@ -358,3 +358,13 @@ A dash means the stage was not reached.
      - 
      - 0 router, DRC pass
      - 2,225 cells added; worst data pin 87.2 ps, clock pin 49.7 ps at SS; IR 1.063%
+   * - `032 <032-eco-record.rst>`_
+     - 33d6a62
+     - inlet_mpre_eco1
+     - record run of the ECO's sign-off on release 1.2's layout, after the release run: SIGNOFF PASS, 16 figures written to runs/signoff.csv
+     - ECO +19.0
+     - 
+     - ECO +17.9
+     - 
+     - 0 router, DRC pass
+     - cell area 3,679.5 um2, wire 392,190 um, power 101.6 mW

@@ -17,20 +17,20 @@ inlet_mpre,timed_endpoints,17470
 inlet_mpre,wire_length_um,352728
 inlet_mpre_eco1,bench_slice_overrun_cycles,0
 inlet_mpre_eco1,bench_target_gap_bytes,2
-inlet_mpre_eco1,cell_area_um2,3716.31
+inlet_mpre_eco1,cell_area_um2,3679.48
 inlet_mpre_eco1,core_area_um2,132181
 inlet_mpre_eco1,die_area_um2,134121
 inlet_mpre_eco1,excepted_endpoints,426
 inlet_mpre_eco1,exceptions,12
-inlet_mpre_eco1,hold_slack_ns,0.017221
+inlet_mpre_eco1,hold_slack_ns,0.017911
 inlet_mpre_eco1,max_delays_ns,13.75
 inlet_mpre_eco1,multicycles,3
 inlet_mpre_eco1,period_ns,1.25
-inlet_mpre_eco1,power_mw,101.65
-inlet_mpre_eco1,setup_slack_ns,0.030103
+inlet_mpre_eco1,power_mw,101.617
+inlet_mpre_eco1,setup_slack_ns,0.018997
 inlet_mpre_eco1,synth_cells,12051
 inlet_mpre_eco1,timed_endpoints,17810
-inlet_mpre_eco1,wire_length_um,393062
+inlet_mpre_eco1,wire_length_um,392190
 mpre_pass,bench_slice_overrun_cycles,0
 mpre_pass,bench_target_gap_bytes,2
 mpre_pass,cell_area_um2,5065.03

@@ -102,7 +102,7 @@ These also remain, each with its reason in the release notes:
 - Surviving mutants: `mpre_residual.sv` lines 594 and 601 and `mpre_bs_buffers.sv` lines 336 and 342 are shown equivalent to the RTL only for 20 cycles from a start of zeros or from reset (`make mutant-proofs` and `make mutant-miters`), not by a full proof. `mpre_parser.sv` line 373 acts only on a record of an unknown type, whose output the specification leaves undefined, so no test can settle it.
 - The ECO stage's repair round 3 puts its cells at the spine's east mouth, where its route takes 16 nets about 190 um round or does not close, and is taken back each time; the stage keeps round 2's layout, and the round costs about half of the stage's 62 minutes (run 030).
 - The ECO stage's own timer reads setup about 28 ps worse than sign-off (-8.6 ps against +19.0 ps in run 030), so the stage does not stop on its own reading.
-- `runs/signoff.csv` keeps run 026's ECO figures, which run 031's lie within (a release run cannot record).
+- Release 1.2's commit holds run 026's ECO figures in `runs/signoff.csv`, which run 031's lie within; the record run of the released layout (run 032) came after the release run, and later runs compare with its figures.
 - The scan input leg runs from `scan_in` on the west edge to `u_pass0` in the east column, because the partitions keep the RTL's series. It meets its functional budget of 500 ps with +57.3 ps at SS.
 
 ## Building the views
