@@ -146,7 +146,7 @@ The project's own checks, each with a `-fails` twin that must see it refuse a ba
 | `handoff-checks` | the hand-off views: the partition merged into the top's GDS, the top abstract's pins and supply, and each level's models across the corners and without a driving cell |
 | `handoff-gate-fails` | the sign-off gate of `make handoff`, which refuses unless the whole sign-off runs of the partition and of the ECO's top both hold the verdict PASS |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 3be3ee1 from a clean clone with an empty HOME passed in 23 minutes; later commits change run records only.
+CI runs `.ci/run`, which installs what it needs and calls `make test`; a dry run of 3be3ee1 from a clean clone with an empty HOME passed in 23 minutes; later commits change run records, documents and the ECO's rows of `runs/signoff.csv`.
 Build output goes to `build/`, which can be a link to a larger disk.
 
 | Folder | Contents |
